@@ -1,0 +1,197 @@
+Chasmophyte-ESP design review
+=============================
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the hierarchy and the
+corners, the clock and power plans, and the design's own hazards. Each row is
+a case that broke the plan, with the fix that "Chasmophyte-ESP plan" and
+"Chasmophyte-ESP interface" now carry and the test or run that covers it.
+Rows R1 to R17 come from the first review. Rows S1 to S3 come from a second
+review of the fixed plan.
+
+Testbench runs are named as in the top-level testbench. The slot protocol and
+directory pipeline models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Eight misses in one beat on an idle block. The AR channel takes one
+       address a cycle, so the eighth prefetch leaves at edge 15, past the
+       11-cycle bound, and no single AR channel can do better.
+     - high
+     - The bound covers misses that do not wait behind an earlier miss. The
+       burst is measured and reported as ``prefetch_latency_burst``.
+     - run latency (lone misses in both halves of a beat, and a beat of eight
+       misses)
+   * - R2
+     - A lane waits on head slot S while its fill lands. The slot is marked
+       resident when beat 1 arrives, before it is written, and the head read
+       returns the previous row with check bits that decode clean.
+     - high
+     - A slot becomes resident only when its later beat is written to the
+       banks.
+     - run hazards (waiting request, back-to-back fill beats, data compared),
+       slot protocol model
+   * - R3
+     - R, X, R into one partition. The directory is read at edge 4 and written
+       at edge 6, so the second R misses too, takes a second slot and issues a
+       second read.
+     - medium
+     - Both younger lookups are compared against both inserts in flight.
+     - directory pipeline model, run hazards (R, R and R, X, R)
+   * - R4
+     - With one entry per index lane the credit loop allows one index every
+       four cycles, 0.25 lookups a cycle against 0.95. The prefetch lanes have
+       the same loop.
+     - medium
+     - At least four entries per index lane in the partition and per prefetch
+       lane at the arbiter.
+     - run workload (``lookups_per_cycle``)
+   * - R5
+     - A lane that sends requests at edges 0 and 1 gets its second row at edge
+       10, past the 8-cycle bound, while a lane that waits for each row gets
+       only 0.14 rows a cycle.
+     - medium
+     - Requests are taken at most one every four cycles, and the bound counts
+       from the accepted request.
+     - run workload (``rows_per_cycle`` and ``delivery_latency`` together)
+   * - R6
+     - ``rst_n`` alone in mid-traffic. The directory SRAMs keep their entries
+       while the allocator is reset, so an old row hits a slot that is never
+       filled and its lane waits forever. In four-state simulation the
+       unwritten SRAMs make the hit unknown.
+     - high
+     - After release each partition clears both ways in 128 cycles, and the
+       stream, request and retire ports stay not ready until it ends.
+     - run reset_core (reset in mid-traffic, access in the first cycle after
+       the clear), four-state simulation
+   * - R7
+     - Across ``rst_n`` alone, a lane retires an old slot 0 that now holds a
+       new row, or an outstanding read returns old beats for slot 0.
+     - high
+     - The fabric and lanes are reset with ``rst_n``. ``poolN_retire_ready``
+       exists. Retires to a zero count and beats for a slot with no fill
+       pending are dropped and counted.
+     - run reset_core (stray retire and stray fill beat, COUNTERS read)
+   * - R8
+     - BIST started while rows are queued rewrites every macro and ends with
+       all zeros, which decode clean, so the lane gets zero rows unflagged. A
+       start bit left at 1 across ``rst_n`` starts BIST again.
+     - high
+     - The core is held in reset during BIST and the directory clear follows.
+       The start is a rising edge whose history resets to 1. S1 closes the
+       rest.
+     - runs bist and bist_resets (``rst_n`` alone and ``trst_n`` alone during
+       BIST)
+   * - R9
+     - With synchronous resets the ready and valid outputs keep their value at
+       the first edge of reset, so a beat, an R beat and a request are taken
+       and lost, and ``m_axi_arvalid`` stays high. A reader count behind a
+       clock gate gets no edge during reset and is never cleared.
+     - medium
+     - The asynchronously asserted reset forces every ready and valid output
+       to 0, on a path constrained as asynchronous. The clock-gate wrapper
+       enables its clock during reset.
+     - run reset_core (reset in the cycle of a handshake at every port),
+       four-state simulation
+   * - R10
+     - A double-bit error in a hot row is flagged on every delivery, and the
+       row stays resident until its slot is reused.
+     - medium
+     - An uncorrectable error poisons the slot, so the next lookup of the row
+       fetches it again (made immediate by S3).
+     - run errors (injected double error, next lookup misses)
+   * - R11
+     - Over the banks only M6 runs east to west, about 1,300 tracks, and the
+       fill chain, lanes and bank write data need about 1,240 of them. The
+       partition fails global route.
+     - high
+     - A 20 um macro-free corridor on the north side carries the fill chain,
+       each bank is written from a tap on the passing chain, and the lanes use
+       M6 over the banks.
+     - global route of the partition with no overflow, congestion map in
+       ``runs/``
+   * - R12
+     - With scan flops (about 6,500 at 0.36 um2) and about 4,500 hold buffers
+       on 914 SRAM inputs, the partition's cells exceed the planned area by a
+       third, so both utilizations and the ``SLOTS`` choice were wrong.
+     - medium
+     - Area is estimated from scan-flop area with an explicit SRAM hold plan
+       (an early SRAM clock), and ``SLOTS`` is set from the placed count.
+     - first synthesis and placement counts in ``runs/``
+   * - R13
+     - About 70 mW of logic on top of 112 mW of macros gives about 2.3 W/mm2,
+       and the top's drop comes to about 2.1% at workload power, over its
+       share.
+     - medium
+     - 0.5% for a partition and 2.5% for the top at 1.25 times peak (0.4% and
+       2.0% at workload power), sources on the straps under each bump, strap
+       widths derived from the power estimate.
+     - sign-off ir at both levels
+   * - R14
+     - 673 AXI pins on a 55 um north edge, on every third M5 and M7 track, find
+       only 667 places.
+     - medium
+     - Pins on every other M5 and M7 track, with the west region at least
+       40 um wide (728 places).
+     - pin placement of the top, held by the floorplan check
+   * - R15
+     - Way 0 set X holds {A, slot 5} with slot 5 unpinned. Lookup of B misses
+       and writes {B, 5} at X on edge 6, the edge at which a lookup of A reads
+       X. That lookup gets the old word, its owner check passes, and row B is
+       later delivered as row A without a flag.
+     - high
+     - The compare stage uses the inserts in flight wherever the set matches,
+       and the pipeline model's register file returns old data on a shared
+       edge.
+     - directory pipeline model, run hazards (B, X, A with A's slot reused)
+   * - R16
+     - A delayed SRAM clock branch makes SRAM hold worse. A directory read
+       address launched about 30 ps after the flop clock at FF misses the
+       50 ps hold by about 28 ps plus the delay.
+     - medium
+     - The SRAM clock is about 60 ps early, checked against SRAM input setup
+       and the 100 ps skew limit, with a hold buffer where FF still fails.
+     - hold at FF and SS in sign-off at both levels, the skew script
+   * - R17
+     - ``lookups_per_cycle`` over 512 random resident rows reads about 0.86,
+       because the busiest partition stretches the burst, and a burst longer
+       than the order queue falls to the delivery rate.
+     - medium
+     - The burst has at most ``SLOTS`` lookups a partition, and each group of
+       four indices covers all four partitions.
+     - run workload (``lookups_per_cycle``)
+   * - S1
+     - BIST started through the TAP under live traffic resets the core but not
+       the fabric and lanes. A waiting ARVALID is withdrawn, which AXI
+       forbids, accepted requests are lost, and old beats with ARID 0 later
+       match a new fill of slot 0 for another row and are stored with valid
+       ECC, so the lane gets the wrong row unflagged.
+     - high
+     - A start is refused once any port has made a transfer or raised a valid
+       since ``rst_n`` was released, and BIST_STATUS shows the refusal.
+     - run bist_resets
+   * - S2
+     - A batch whose length is not a multiple of eight cannot be sent. The
+       stream had no byte enables, so the unused words of a last beat were
+       looked up and shifted every later row of a lane.
+     - high
+     - ``s_axis_tkeep`` with whole words. Absent words are dropped at the
+       stream input.
+     - run config
+   * - S3
+     - A transient RRESP error on a hot row poisons its slot. Every new lookup
+       hits the poisoned slot and raises its count, so the slot is never
+       freed and every later delivery of the row is flagged.
+     - medium
+     - The slot's owner is cleared when it is poisoned, so the next lookup
+       misses and fetches the row again. Readers already queued drain the old
+       slot with the flag.
+     - run errors
