@@ -1,0 +1,48 @@
+include = "signoff/esp_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/esp_top/synth.v"
+def = "build/esp_top/final.def"
+gds = "build/esp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/esp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esp_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/esp_top_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/esp_top_bist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "esp_stage"
+lef = "build/esp_stage/esp_stage.lef"
+gds = "build/esp_stage/final.gds"
+lib = { slow = "build/esp_stage/esp_stage_SS.lib", typical = "build/esp_stage/esp_stage_TT.lib", fast = "build/esp_stage/esp_stage_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
