@@ -1,0 +1,50 @@
+# Top layout settings, by stage of the flow
+
+TOP_UTILIZATION := 52
+TOP_MACRO_HALO := 1.08
+TOP_ROUTING_LAYERS := M2-M7
+
+$(TOP)/%: export DESIGN := esp_top
+$(TOP)/%: export RESULTS := $(TOP)
+$(TOP)/%: export NETLIST := $(TOP)/synth.v
+$(TOP)/%: export SDC := constraints/esp_top_func.sdc
+$(TOP)/%: export BLOCK_LEFS := $(STAGE)/esp_stage.lef
+$(TOP)/%: export BLOCK_LIBS := $(STAGE)/esp_stage_SS.lib
+$(TOP)/%: export MACRO_HALO := $(TOP_MACRO_HALO)
+
+# Floorplan: 52% over the whole die, partitions' cells included; the west region is at least
+# 40 um wide for the fabric's 673 pins on every other M5 and M7 track
+$(TOP)/1_floorplan.odb: private export START := netlist
+$(TOP)/1_floorplan.odb: private export BLOCK_AREA := $(STAGE)/esp_stage.area
+$(TOP)/1_floorplan.odb: private export CORE_UTILIZATION := $(TOP_UTILIZATION)
+$(TOP)/1_floorplan.odb: private export CELL_GROWTH := 1.15
+$(TOP)/1_floorplan.odb: private export WEST_REGION := 40
+$(TOP)/1_floorplan.odb: private export PARTITION_GAP := 3
+$(TOP)/1_floorplan.odb: private export SOUTH_BAND := 3
+$(TOP)/1_floorplan.odb: private export NORTH_MARGIN := 1.08
+$(TOP)/1_floorplan.odb: private export EAST_MARGIN := 1.08
+$(TOP)/1_floorplan.odb: private export WEST_EDGE_ROOM := 4.32
+$(TOP)/1_floorplan.odb: private export REGFILE_CHANNEL := 6.48
+
+# Scan swap: the TAP's registers stay out of the chains
+$(TOP)/2_scan.odb: private export START := $(TOP)/1_floorplan.odb
+$(TOP)/2_scan.odb: private export SCAN_EXCLUDE := u_tap.*
+
+# Power grid: M7 straps over the partitions, an M8 and M9 mesh from the bumps
+$(TOP)/3_grid.odb: private export START := $(TOP)/2_scan.odb
+$(TOP)/3_grid.odb: private export BUMP_PITCH := 50
+$(TOP)/3_grid.odb: private export BUMP_OFFSET := 25
+$(TOP)/3_grid.odb: private export MESH_PITCH := 10
+# 2.3 W/mm2 at the typical corner's 0.7 V, from the plan's power estimate
+$(TOP)/3_grid.odb: private export POWER_DENSITY := 2.3
+$(TOP)/3_grid.odb: private export SUPPLY := 0.7
+# M8 and M9 as sign-off reads them, and half a percent of the top's drop for the mesh
+$(TOP)/3_grid.odb: private export MESH_SHEET_OHMS := 0.4
+$(TOP)/3_grid.odb: private export MESH_DROP_PCT := 0.5
+
+# Placement
+$(TOP)/4_place.odb: private export START := $(TOP)/3_grid.odb
+$(TOP)/4_place.odb: private export PLACE_DENSITY := 0.60
+$(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
+$(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
+$(TOP)/4_place.odb: private export SETUP_MARGIN := 0

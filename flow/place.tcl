@@ -1,0 +1,39 @@
+# Placement for either level: port buffers, timing-driven global placement, repair, legal rows
+
+source flow/setup.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Slew, load and fan-out first, then setup against ideal clocks
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Timing repair may take out port buffers; the limits on port loads bring them back. A second round
+# of timing repair upsizes them past those limits again, so the limits have the last word here.
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+set reports $::env(RESULTS)/4_place
+report_worst_slack -max > $reports.slack.txt
+report_tns >> $reports.slack.txt
+report_worst_slack -min >> $reports.slack.txt
+report_checks -path_delay max -format end -group_path_count 200 > $reports.ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+report_design_area > $reports.area.txt
+
+# Worst path of each kind, for the RTL's owners
+group_path -name reg2reg -from [all_registers] -to [all_registers]
+group_path -name in2reg -from [all_inputs] -to [all_registers]
+group_path -name reg2out -from [all_registers] -to [all_outputs]
+group_path -name in2out -from [all_inputs] -to [all_outputs]
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports.paths.txt
+
+save_stage 4_place
+write_verilog $::env(RESULTS)/4_place.v
+check_placement -verbose

@@ -1,0 +1,50 @@
+# ASAP7 views for every step, read in place from the installed kit
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+
+# Threshold flavours, the first gives the flip-flops
+VT_LIST := L R SL
+VT_FIRST := $(firstword $(VT_LIST))
+
+# Standard cells by corner (SS is slow, FF fast, TT typical)
+kit_libs = $(foreach vt,$(VT_LIST),\
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+LIBS_SS := $(call kit_libs,SS)
+LIBS_FF := $(call kit_libs,FF)
+LIBS_TT := $(call kit_libs,TT)
+
+# Memories, typical views only
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
+
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_LIST),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+
+# No scan twin for DFFHQx4; the smallest drive strengths crowd the pins
+DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+# Flip-flops and latches come from the first flavour only
+DONT_USE += $(foreach vt,$(filter-out $(VT_FIRST),$(VT_LIST)),DFF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt))
+
+export PLATFORM_DIR
+
+PLACE_SITE := asap7sc7p5t
+TRACKS_FILE := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+TAP_CELL := TAPCELL_ASAP7_75t_$(VT_FIRST)
+# Taps every 25 um keep each cell within the kit's 30 um of one
+TAP_DISTANCE := 25
+# Row pieces narrower than this, as in the channels between partitions, get no cells
+ROW_MIN_WIDTH := 2
+
+# Layout stages time the slow corner unless a target names another
+LIBS := $(LIBS_SS)
+
+export TECH_LEF CELL_LEFS MACRO_LEFS LIBS MACRO_LIBS RC_FILE DONT_USE
+export PLACE_SITE TRACKS_FILE TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH

@@ -1,0 +1,212 @@
+# Partition floorplan: a macro-free corridor along the north side, the banks in a row under it,
+# the directory at the west end where the lanes enter, and a band of logic along the south edge
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cell area, counting each plain flip-flop as the scan flop that replaces it
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[0-9])_(ASAP7.*)$} [$master getName] -> drive kit]} {
+        set master [$db findMaster SDFH${drive}_$kit]
+    }
+    set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
+proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
+
+set banks [macros_of fakeram_256x128]
+set check [lindex [macros_of fakeram_256x64] 0]
+set ways [macros_of fakeregfile_128x64]
+if {[llength $banks] != 4 || $check eq "" || [llength $ways] != 2} {
+    error "expected four data banks, one check bank and two directory ways"
+}
+
+# Die: rows of 0.27 um; widths on 0.432 um, a common step of the sites and the M5 tracks
+set row 0.27
+set step 0.432
+set south $::env(SOUTH_BAND)
+set corridor $::env(CORRIDOR)
+set bank_height [height_of [lindex $banks 0]]
+set bank_y [expr {ceil($south / $row) * $row}]
+set height [expr {ceil(($bank_y + $bank_height + $corridor) / $row) * $row}]
+
+# Free area for the cells at the target utilization, with room for taps, buffers and the clock tree
+set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set needed [expr {$cell_area * $::env(CELL_GROWTH) / $util + $macro_area}]
+set width [expr {ceil($needed / $height / $step) * $step}]
+
+# The row of banks and the directory set a least width, whatever the cells need
+set row_width [expr {$::env(EAST_CHANNEL) + [width_of $check] + 2 * $::env(MACRO_GAP) + 2 * $::env(BANK_CHANNEL)}]
+foreach bank $banks { set row_width [expr {$row_width + [width_of $bank]}] }
+set least [expr {ceil(($row_width + $::env(WEST_REGION)) / $step) * $step}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.3f um wide by area, %.3f um at least" \
+    $cell_area $macro_area $width $least]
+set width [expr {max($width, $least)}]
+puts [format "floorplan: die %.3f x %.3f um" $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site $::env(PLACE_SITE)
+source $::env(TRACKS_FILE)
+
+# Banks from the east edge westward: check bank, then two pairs whose pin edges face a channel.
+# Pins are on the west side in R0, so MY turns them east.
+set channel $::env(BANK_CHANNEL)
+set gap $::env(MACRO_GAP)
+set x [expr {$width - $::env(EAST_CHANNEL) - [width_of $check]}]
+place_macro -macro_name [$check getName] -location [list $x $bank_y] -orientation MY
+lassign $banks bank0 bank1 bank2 bank3
+set x [expr {$x - $gap - [width_of $bank3]}]
+place_macro -macro_name [$bank3 getName] -location [list $x $bank_y] -orientation R0
+set x [expr {$x - $channel - [width_of $bank2]}]
+place_macro -macro_name [$bank2 getName] -location [list $x $bank_y] -orientation MY
+set x [expr {$x - $gap - [width_of $bank1]}]
+place_macro -macro_name [$bank1 getName] -location [list $x $bank_y] -orientation R0
+set x [expr {$x - $channel - [width_of $bank0]}]
+place_macro -macro_name [$bank0 getName] -location [list $x $bank_y] -orientation MY
+set west_region $x
+
+# Directory ways as a facing pair in the south of the west region, clear of the lane pins above
+lassign $ways way0 way1
+set way_x $::env(MACRO_HALO)
+set way_y [expr {ceil(($south + $::env(MACRO_HALO)) / $row) * $row}]
+place_macro -macro_name [$way0 getName] -location [list $way_x $way_y] -orientation MY
+set way_x [expr {$way_x + [width_of $way0] + $::env(DIRECTORY_CHANNEL)}]
+place_macro -macro_name [$way1 getName] -location [list $way_x $way_y] -orientation R0
+if {$way_x + [width_of $way1] + $::env(MACRO_HALO) > $west_region} {
+    error "west region of $west_region um is too narrow for the directory"
+}
+foreach inst [concat $banks [list $check] $ways] {
+    $inst setPlacementStatus FIRM
+}
+
+# Edge pins. Each west pin and its partner on the east edge share a height, so that the top's wires
+# cross the channels straight; a lane that leaves one edge one place lower is shifted inside.
+proc port_bits {name} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set term_name [$term getName]
+        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
+            lappend found $term_name
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc lane_bits {name width lane} {
+    set found {}
+    for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
+        lappend found "$name\[$bit\]"
+    }
+    return $found
+}
+
+# Rows of {west east} pairs, from the north edge down
+set rows {}
+proc pair {west east} {
+    upvar rows rows
+    foreach w $west e $east { lappend rows [list $w $e] }
+}
+foreach field {valid id resp last data check} {
+    pair [port_bits fill_in_$field] [port_bits fill_out_$field]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach {field bits} {valid 1 row 32 set0 7 set1 7 clear 1} {
+        set east {}
+        if {$lane < 3} { set east [lane_bits idx_out_$field $bits $lane] }
+        pair [lane_bits idx_in_$field $bits $lane] $east
+    }
+    set east {}
+    if {$lane < 3} { set east [list "idx_out_credit\[$lane\]"] }
+    pair [list "idx_in_credit\[$lane\]"] $east
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach {field bits} {valid 1 row 32 slot 7} {
+        set east {}
+        if {$lane < 3} { set east [lane_bits pf_in_$field $bits $lane] }
+        pair [lane_bits pf_out_$field $bits $lane] $east
+    }
+    set east {}
+    if {$lane < 3} { set east [list "pf_in_credit\[$lane\]"] }
+    pair [list "pf_out_credit\[$lane\]"] $east
+}
+foreach field {run step elem} {
+    pair [port_bits bist_in_$field] [port_bits bist_out_$field]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach {west east bits} {bist_out_done bist_in_done 1 bist_out_pass bist_in_pass 7
+                               stat_out_idle stat_in_idle 1 stat_out_drop_fill stat_in_drop_fill 8
+                               stat_out_drop_retire stat_in_drop_retire 8} {
+        set partner {}
+        if {$lane < 3} { set partner [lane_bits $east $bits $lane] }
+        pair [lane_bits $west $bits $lane] $partner
+    }
+}
+pair [port_bits scan_in] [port_bits scan_out]
+pair [port_bits scan_ret_out] [port_bits scan_ret_in]
+foreach name {rst_n stage_id scan_en test_mode} {
+    pair [port_bits $name] {}
+}
+
+# Slots on every other M4 and M6 track, merged by height
+set layers {}
+foreach {layer pitch offset} {M4 0.096 0.012 M6 0.128 0.016} {
+    for {set y [expr {$offset + floor(($height - 0.5 - $offset) / $pitch) * $pitch}]} {$y > $south} \
+        {set y [expr {$y - $pitch}]} {
+        lappend layers [list $y $layer]
+    }
+}
+set slots [lsort -real -decreasing -index 0 $layers]
+if {[llength $rows] > [llength $slots]} {
+    error "[llength $rows] edge pin rows need more than the [llength $slots] slots above the south band"
+}
+foreach entry $rows slot [lrange $slots 0 [llength $rows]-1] {
+    lassign $entry west east
+    lassign $slot y layer
+    foreach name [list $west $east] x [list 0 $width] {
+        if {$name eq ""} continue
+        if {[$block findBTerm $name] eq "NULL"} { error "no port $name" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+}
+
+# Pooling lane on every other M5 track of the south edge, in two halves around the clock at the middle
+set pool {}
+foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready pool_retire_slot
+              pool_data_valid pool_data_ready pool_data_last pool_data_err pool_data_slot pool_data} {
+    set pool [concat $pool [port_bits $name]]
+}
+set pitch 0.096
+set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+set half [expr {[llength $pool] / 2}]
+set x [expr {$middle - 1.0 - $half * $pitch}]
+foreach name $pool {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+    if {abs($x - $middle) < 1.0} { set x [expr {$middle + 1.008}] }
+}
+
+# Rows stop short of the macros, and taps keep every well within reach
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -row_min_width $::env(ROW_MIN_WIDTH) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+save_stage 1_floorplan

@@ -1,0 +1,33 @@
+# Partition power grid on M1 to M6, with its pins on the M6 straps for the top to join from M7
+
+source flow/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 at every row boundary; M5 straps over cells and memories alike, M6 across them.
+# At about 3 uW/um2 the rails carry 1.1 uA per um, so 5.4 um between straps of one net keeps the
+# rail drop near 0.1 mV, well inside the partition's share of the drop.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Memories: their supply pins run along M4, under the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+    -halo [lrepeat 4 $::env(MACRO_HALO)] -default
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 3_grid

@@ -1,0 +1,186 @@
+# Top floorplan: the four partitions in one row from west to east, a west region for the top's own
+# logic and its two register files, and a band under the partitions for the pool registers
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
+proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
+
+set stages [macros_of esp_stage]
+set ways [macros_of fakeregfile_128x64]
+if {[llength $stages] != 4 || [llength $ways] != 2} {
+    error "expected four partitions and two register files"
+}
+
+# The top's own cells, counting each plain flip-flop as its scan flop
+set top_cells 0.0
+set top_memories 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "esp_stage"} continue
+    if {[regexp {^DFFHQN(x[0-9])_(ASAP7.*)$} [$master getName] -> drive kit]} {
+        set master [$db findMaster SDFH${drive}_$kit]
+    }
+    set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set top_memories [expr {$top_memories + $area}]
+    } else {
+        set top_cells [expr {$top_cells + $area}]
+    }
+}
+
+# The partition's own cells and memories, from its placed views
+set file [open $::env(BLOCK_AREA) r]
+set stage_area [dict create {*}[read $file]]
+close $file
+
+# Die: partitions on the row grid above the south band; widths on 0.432 um
+set row 0.27
+set step 0.432
+set stage_width [width_of [lindex $stages 0]]
+set stage_height [height_of [lindex $stages 0]]
+set gap [expr {ceil($::env(PARTITION_GAP) / $step) * $step}]
+set south [expr {ceil($::env(SOUTH_BAND) / $row) * $row}]
+set north $::env(NORTH_MARGIN)
+set east $::env(EAST_MARGIN)
+set height [expr {ceil(($south + $stage_height + $north) / $row) * $row}]
+
+# The flat utilization counts every cell of the die over the core less the memories, and the
+# west region takes whatever width brings it to the target, but never under its least width.
+set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set all_cells [expr {4 * [dict get $stage_area cell_area] + $top_cells * $::env(CELL_GROWTH)}]
+set memories [expr {4 * [dict get $stage_area macro_area] + $top_memories}]
+set needed [expr {$all_cells / $util + $memories}]
+set row_width [expr {4 * $stage_width + 3 * $gap + $east}]
+set west [expr {ceil(($needed / $height - $row_width) / $step) * $step}]
+set west [expr {max($west, ceil($::env(WEST_REGION) / $step) * $step)}]
+set width [expr {$west + $row_width}]
+puts [format "floorplan: top cells %.0f um2, partitions' cells %.0f um2, memories %.0f um2" \
+    $top_cells [expr {4 * [dict get $stage_area cell_area]}] $memories]
+puts [format "floorplan: west region %.3f um, die %.3f x %.3f um" $west $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site $::env(PLACE_SITE)
+source $::env(TRACKS_FILE)
+
+# Partitions in R0, west to east
+set x $west
+foreach stage $stages {
+    place_macro -macro_name [$stage getName] -location [list $x $south] -orientation R0
+    $stage setPlacementStatus FIRM
+    set x [expr {$x + $stage_width + $gap}]
+}
+
+# Channels between partitions carry wires only
+set x $west
+foreach stage [lrange $stages 0 end-1] {
+    set x [expr {$x + $stage_width}]
+    create_blockage -region [list $x $south [expr {$x + $gap}] [expr {$south + $stage_height}]]
+    set x [expr {$x + $gap}]
+}
+
+# Scanner register files as a facing pair low in the west region, clear of the stream pins
+lassign $ways way0 way1
+set halo $::env(MACRO_HALO)
+set way_y [expr {ceil(($south + $halo) / $row) * $row}]
+set way_x [expr {ceil($::env(WEST_EDGE_ROOM) / $step) * $step}]
+place_macro -macro_name [$way0 getName] -location [list $way_x $way_y] -orientation MY
+set way_x [expr {$way_x + [width_of $way0] + $::env(REGFILE_CHANNEL)}]
+place_macro -macro_name [$way1 getName] -location [list $way_x $way_y] -orientation R0
+foreach way $ways {
+    $way setPlacementStatus FIRM
+}
+if {$way_x + [width_of $way1] + $halo > $west} {
+    error "west region of $west um is too narrow for the register files"
+}
+
+proc port_bits {name} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set term_name [$term getName]
+        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
+            lappend found $term_name
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Slots on every other track of two layers, from a start point in one direction
+proc slots {layers from to} {
+    set found {}
+    foreach {layer pitch offset} $layers {
+        set first [expr {$offset + ceil((min($from, $to) - $offset) / $pitch) * $pitch}]
+        for {set at $first} {$at <= max($from, $to)} {set at [expr {$at + $pitch}]} {
+            lappend found [list $at $layer]
+        }
+    }
+    set order [expr {$from < $to ? "-increasing" : "-decreasing"}]
+    return [lsort -real $order -index 0 $found]
+}
+
+proc place_row {names slots edge} {
+    if {[llength $names] > [llength $slots]} {
+        error "[llength $names] pins for [llength $slots] slots on the $edge edge"
+    }
+    foreach name $names slot [lrange $slots 0 [llength $names]-1] {
+        lassign $slot at layer
+        if {$edge eq "west"} {
+            set location [list 0 $at]
+        } elseif {$edge eq "north"} {
+            set location [list $at $::height]
+        } else {
+            set location [list $at 0]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    }
+}
+
+set horizontal {M4 0.096 0.012 M6 0.128 0.016}
+set vertical {M5 0.096 0.012 M7 0.128 0.016}
+
+# Memory fabric on the north edge above the west region, read address channel first
+set fabric {}
+foreach field {arvalid arready arid araddr arlen arsize arburst arcache arprot arqos
+               rvalid rready rid rresp rlast rcheck rdata} {
+    set fabric [concat $fabric [port_bits m_axi_$field]]
+}
+place_row $fabric [slots $vertical 0.5 [expr {$west - 0.5}]] north
+
+# West edge: clock and reset at the south end, then TAP, scan and the index stream northward
+set west_pins {}
+foreach name {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in scan_out
+              s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tkeep s_axis_tdata} {
+    set west_pins [concat $west_pins [port_bits $name]]
+}
+place_row $west_pins [slots $horizontal 0.5 [expr {$height - 0.5}]] west
+
+# Each pooling lane on the south edge under its own partition, centred on the partition's lane pins
+set x $west
+for {set lane 0} {$lane < 4} {incr lane} {
+    set pool {}
+    foreach name {req_valid req_ready retire_valid retire_ready retire_slot
+                  data_valid data_ready data_last data_err data_slot data} {
+        set pool [concat $pool [port_bits pool${lane}_$name]]
+    }
+    # Every other track of M5 and M7 gives a pin every 0.055 um
+    set middle [expr {$x + $stage_width / 2}]
+    set half [expr {[llength $pool] * 0.055 / 2}]
+    place_row $pool [slots $vertical [expr {$middle - $half - 1.0}] [expr {$middle + $half + 4.0}]] south
+    set x [expr {$x + $stage_width + $gap}]
+}
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -row_min_width $::env(ROW_MIN_WIDTH) \
+    -halo_width_x $halo -halo_width_y $halo
+
+save_stage 1_floorplan

@@ -1,0 +1,63 @@
+# Top power grid: rails, M5 and M6 straps for the top's own cells, M7 straps over everything to reach
+# the partitions' M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um array for each rail
+
+source flow/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh widths from the power estimate. The bumps of one rail stand L apart and the other rail's sit
+# 25 um off in both directions, so straps of one net every p with p = 50/(2k+1) pass under all of
+# their net's bumps; we take p = 10 um. Along a strap fed at both ends of L and loaded by a band p
+# wide, the drop is J p L^2 Rs / (8 w); M8 and M9 share the load, and the bump's point feed doubles it.
+set bump_pitch $::env(BUMP_PITCH)
+set strap_pitch $::env(MESH_PITCH)
+set current [expr {$::env(POWER_DENSITY) * 1e-6 / $::env(SUPPLY)}]
+set sheet $::env(MESH_SHEET_OHMS)
+set allowed [expr {$::env(MESH_DROP_PCT) / 100.0 * $::env(SUPPLY)}]
+set mesh_width [expr {2 * $current * $strap_pitch * $bump_pitch ** 2 * $sheet / (16 * $allowed)}]
+set mesh_width [expr {ceil($mesh_width / 0.08) * 0.08}]
+puts [format "grid: %.2f uA/um2, M8 and M9 straps %.2f um wide every %.1f um for each net" \
+    [expr {$current * 1e6}] $mesh_width $strap_pitch]
+
+# VDD bumps at (25 + 50i, 25 + 50j) and VSS bumps 25 um off: straps of each net alternate every 5 um
+set half [expr {$strap_pitch / 2.0}]
+set first [expr {fmod($::env(BUMP_OFFSET), $strap_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$half - 0.544}] -pitch $strap_pitch \
+    -offset $first -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$half - $mesh_width}] \
+    -pitch $strap_pitch -offset $first -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half - $mesh_width}] \
+    -pitch $strap_pitch -offset $first -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's deck wants wider gaps between V6 and V8 cuts than pdngen's default arrays leave.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: their M6 pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells esp_stage -halo 0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Register files: M4 supply pins under the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 3_grid
