@@ -164,8 +164,8 @@ any      1        single error at position s (s = 0: in c[7]), corrected
 not 0    0        double error, not corrected
 =======  =======  =====================================================
 
-A single error at a position above 72 (only possible with three or more errors)
-is reported as a double error.
+Odd parity with a syndrome above 71, which no single error gives, is reported
+as a double error.
 
 Pooling lanes
 -------------
@@ -238,6 +238,9 @@ are seen at the ports.
   poisons the slot: its beats go out with error 2 to every reader already queued,
   and its directory entry stops matching at once, so the next lookup of the row
   misses, takes a new slot and fetches the row again.
+  A lookup that was compared before the poisoning edge still counts as a hit
+  and is served from the poisoned slot with error 2. A poisoned slot is
+  delivered only once both beats are written, like any other.
 * A fill beat and a head read that want a bank in one cycle: the read goes
   first and the beat waits in a one-beat buffer. No beat is lost.
 

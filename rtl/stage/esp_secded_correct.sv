@@ -15,8 +15,8 @@ module esp_secded_correct
     assign corrected[data_bit] = data[data_bit] ^ (parity & (syndrome == POSITION));
   end
 
-  // Position 72 holds no bit, but a syndrome of 72 with odd parity still counts as corrected.
-  assign single_error = parity & (syndrome <= 7'd72);
-  assign double_error = (~parity & (syndrome != 7'd0)) | (parity & (syndrome > 7'd72));
+  // Positions above 71 hold no bit, so such a syndrome with odd parity is a multiple error.
+  assign single_error = parity & (syndrome <= 7'd71);
+  assign double_error = (~parity & (syndrome != 7'd0)) | (parity & (syndrome > 7'd71));
 
 endmodule
