@@ -22,6 +22,72 @@ sdc = ["constraints/esp_stage_capture.sdc"]
 name = "bist"
 sdc = ["constraints/esp_stage_bist.sdc"]
 
+# Port budgets derived from the top floorplan in the plan ("Partition port budgets")
+[[timing.port]]
+name = "fill_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.641]
+
+[[timing.port]]
+name = "idx_in_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "idx_out_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.371]
+output_ns = [0.0, 0.371]
+
+[[timing.port]]
+name = "pf_out_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "pf_in_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.371]
+output_ns = [0.0, 0.371]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.371]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "bist_in_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.371]
+
+[[timing.port]]
+name = "bist_out_*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.191]
+
+[[timing.port]]
+name = "pool_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

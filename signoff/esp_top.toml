@@ -23,6 +23,14 @@ sdc = ["constraints/esp_top_capture.sdc"]
 name = "bist"
 sdc = ["constraints/esp_top_bist.sdc"]
 
+# Ports the specification gives no budget (TAP, scan, reset)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
