@@ -1,0 +1,467 @@
+// Reference model of Chasmophyte-ESP as seen at its ports
+`timescale 1ns / 1ps
+package esp_ref_pkg;
+
+  localparam int WORDS_PER_BEAT = 8;
+
+  // Configuration operation codes
+  localparam logic [3:0] OP_SET_BASE = 4'h1;
+  localparam logic [3:0] OP_SET_ATTRIBUTES = 4'h2;
+  localparam logic [3:0] OP_INVALIDATE = 4'h3;
+
+  // Fabric response codes
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_EXOKAY = 2'd1;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+  localparam logic [1:0] RESP_DECERR = 2'd3;
+
+  // Beat status on poolN_data_err
+  localparam int ERR_CLEAN = 0;
+  localparam int ERR_CORRECTED = 1;
+  localparam int ERR_BAD = 2;
+
+  typedef struct {
+    logic [47:0] base;
+    logic [3:0] cache;
+    logic [2:0] prot;
+    logic [3:0] qos;
+    int generation;
+  } esp_settings_t;
+
+  // One index as the block must treat it
+  typedef struct {
+    logic [31:0] row;
+    int partition;
+    logic [47:0] address;
+    logic [3:0] cache;
+    logic [2:0] prot;
+    logic [3:0] qos;
+    int generation;
+    longint accept_edge;
+    int word;
+  } esp_lookup_t;
+
+  // One read as the memory fabric answers it
+  typedef struct {
+    logic [8:0] id;
+    logic [47:0] address;
+    logic [511:0] data0;
+    logic [511:0] data1;
+    logic [63:0] check0;
+    logic [63:0] check1;
+    logic [1:0] resp0;
+    logic [1:0] resp1;
+    longint ready_edge;
+    int beats_total;
+    int beats_sent;
+    bit stray;
+  } esp_read_t;
+
+  // A prefetch and what became of its slot
+  typedef struct {
+    int partition;
+    int slot;
+    logic [47:0] address;
+    int generation;
+    logic [511:0] data0;
+    logic [511:0] data1;
+    logic [63:0] check0;
+    logic [63:0] check1;
+    logic [1:0] resp0;
+    logic [1:0] resp1;
+    longint ar_edge;
+    int beats_in;
+    longint fill_done_edge;
+    longint poison_edge;
+    int double_delivery;
+    int delivered;
+    int retired;
+    longint superseded_edge;
+    int previous;
+  } esp_fill_t;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // Index hash
+
+  // Shifts {a, b} of the circulant block (r, c) of the hash matrix
+  function automatic int hash_shift(input int r, input int c, input int which);
+    int shift;
+    case ({r[0], c[1:0], which[0]})
+      4'b0000: shift = 0;
+      4'b0001: shift = 3;
+      4'b0010: shift = 1;
+      4'b0011: shift = 5;
+      4'b0100: shift = 2;
+      4'b0101: shift = 7;
+      4'b0110: shift = 4;
+      4'b0111: shift = 6;
+      4'b1000: shift = 1;
+      4'b1001: shift = 6;
+      4'b1010: shift = 0;
+      4'b1011: shift = 2;
+      4'b1100: shift = 3;
+      4'b1101: shift = 5;
+      4'b1110: shift = 4;
+      default: shift = 7;
+    endcase
+    return shift;
+  endfunction
+
+  // Input bits that feed hash bit 8r+i
+  function automatic logic [31:0] hash_mask(input int out_bit);
+    logic [31:0] mask;
+    int r;
+    int i;
+    mask = '0;
+    r = out_bit / 8;
+    i = out_bit % 8;
+    for (int c = 0; c < 4; c++) begin
+      mask[8 * c + ((i + hash_shift(r, c, 0)) % 8)] = ~mask[8 * c + ((i + hash_shift(r, c, 0)) % 8)];
+      mask[8 * c + ((i + hash_shift(r, c, 1)) % 8)] = ~mask[8 * c + ((i + hash_shift(r, c, 1)) % 8)];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [511:0] hash_masks();
+    logic [511:0] masks;
+    for (int b = 0; b < 16; b++)
+      masks[32 * b +: 32] = hash_mask(b);
+    return masks;
+  endfunction
+
+  localparam logic [511:0] HASH_MASKS = hash_masks();
+
+  function automatic logic [15:0] index_hash(input logic [31:0] x);
+    logic [15:0] h;
+    for (int b = 0; b < 16; b++)
+      h[b] = ^(x & HASH_MASKS[32 * b +: 32]);
+    return h;
+  endfunction
+
+  function automatic int index_partition(input logic [31:0] x);
+    logic [15:0] h;
+    h = index_hash(x);
+    return int'(h[1:0]);
+  endfunction
+
+  function automatic int index_set0(input logic [31:0] x);
+    logic [15:0] h;
+    h = index_hash(x);
+    return int'(h[8:2]);
+  endfunction
+
+  function automatic int index_set1(input logic [31:0] x);
+    logic [15:0] h;
+    h = index_hash(x);
+    return int'(h[15:9]);
+  endfunction
+
+  // Every circulant block has two ones in each row and each column, so each
+  // output byte of the hash has even parity. h[0] is the XOR of h[7:1], h[8]
+  // is the XOR of h[15:9], and the matrix has rank 14. For each free bit b
+  // (1 to 7 and 9 to 15) we keep an index whose hash is b and the parity bit
+  // of its byte, found by Gaussian elimination over the matrix columns.
+  function automatic logic [511:0] hash_preimages();
+    logic [255:0] basis_hash;
+    logic [511:0] basis_index;
+    logic [15:0] present;
+    logic [15:0] v;
+    logic [31:0] combo;
+    logic [511:0] preimages;
+    logic [15:0] want;
+    logic [31:0] x;
+    int leading_bit;
+    present = '0;
+    basis_hash = '0;
+    basis_index = '0;
+    preimages = '0;
+    for (int j = 0; j < 32; j++) begin
+      for (int b = 0; b < 16; b++)
+        v[b] = HASH_MASKS[32 * b + j];
+      combo = 32'd1 << j;
+      for (int b = 15; b >= 0; b--)
+        if (v[b] && present[b]) begin
+          v = v ^ basis_hash[16 * b +: 16];
+          combo = combo ^ basis_index[32 * b +: 32];
+        end
+      leading_bit = -1;
+      for (int b = 0; b < 16; b++)
+        if (v[b])
+          leading_bit = b;
+      if (leading_bit >= 0) begin
+        basis_hash[16 * leading_bit +: 16] = v;
+        basis_index[32 * leading_bit +: 32] = combo;
+        present[leading_bit] = 1'b1;
+      end
+    end
+    for (int t = 1; t < 16; t++) begin
+      want = (16'd1 << t) | ((t < 8) ? 16'h0001 : 16'h0100);
+      x = '0;
+      for (int b = 15; b >= 0; b--)
+        if (want[b] && present[b]) begin
+          want = want ^ basis_hash[16 * b +: 16];
+          x = x ^ basis_index[32 * b +: 32];
+        end
+      if (t != 8)
+        preimages[32 * t +: 32] = x;
+    end
+    return preimages;
+  endfunction
+
+  localparam logic [511:0] HASH_PREIMAGES = hash_preimages();
+
+  // An index derived from seed whose hash has the bits of target selected by
+  // mask. Bits 0 and 8 are reached through a free bit of their byte. The
+  // caller checks the result, since a mask without a free bit can fail.
+  function automatic logic [31:0] index_with_hash(input logic [15:0] target,
+                                                  input logic [15:0] mask,
+                                                  input logic [31:0] seed);
+    logic [31:0] x;
+    logic [15:0] h;
+    bit done;
+    x = seed;
+    for (int b = 1; b < 16; b++) begin
+      h = index_hash(x);
+      if (b != 8 && mask[b] && h[b] != target[b])
+        x = x ^ HASH_PREIMAGES[32 * b +: 32];
+    end
+    h = index_hash(x);
+    if (mask[0] && h[0] != target[0]) begin
+      done = 0;
+      for (int b = 2; b < 8; b++)
+        if (!done && !mask[b]) begin
+          x = x ^ HASH_PREIMAGES[32 * b +: 32];
+          done = 1;
+        end
+    end
+    h = index_hash(x);
+    if (mask[8] && h[8] != target[8]) begin
+      done = 0;
+      for (int b = 9; b < 16; b++)
+        if (!done && !mask[b]) begin
+          x = x ^ HASH_PREIMAGES[32 * b +: 32];
+          done = 1;
+        end
+    end
+    return x;
+  endfunction
+
+  // SEC-DED (72,64)
+
+  // Codeword position of data bit k. Positions 1, 2, 4, 8, 16, 32 and 64
+  // hold the check bits, and the data bits fill the others from 3 to 71.
+  function automatic int data_position(input int k);
+    if (k < 1)
+      return k + 3;
+    if (k < 4)
+      return k + 4;
+    if (k < 11)
+      return k + 5;
+    if (k < 26)
+      return k + 6;
+    if (k < 57)
+      return k + 7;
+    return k + 8;
+  endfunction
+
+  // Data bit at a codeword position, or -1
+  function automatic int position_data_bit(input int position);
+    if (position == 3)
+      return 0;
+    if (position >= 5 && position <= 7)
+      return position - 4;
+    if (position >= 9 && position <= 15)
+      return position - 5;
+    if (position >= 17 && position <= 31)
+      return position - 6;
+    if (position >= 33 && position <= 63)
+      return position - 7;
+    if (position >= 65 && position <= 71)
+      return position - 8;
+    return -1;
+  endfunction
+
+  function automatic logic [447:0] check_masks();
+    logic [447:0] masks;
+    int position;
+    masks = '0;
+    for (int k = 0; k < 64; k++) begin
+      position = data_position(k);
+      for (int b = 0; b < 7; b++)
+        if (((position >> b) & 1) == 1)
+          masks[64 * b + k] = 1'b1;
+    end
+    return masks;
+  endfunction
+
+  localparam logic [447:0] CHECK_MASKS = check_masks();
+
+  function automatic logic [6:0] hamming_syndrome(input logic [63:0] d);
+    logic [6:0] s;
+    for (int b = 0; b < 7; b++)
+      s[b] = ^(d & CHECK_MASKS[64 * b +: 64]);
+    return s;
+  endfunction
+
+  function automatic logic [7:0] secded_encode(input logic [63:0] d);
+    logic [7:0] c;
+    c[6:0] = hamming_syndrome(d);
+    c[7] = (^d) ^ (^c[6:0]);
+    return c;
+  endfunction
+
+  // Returns 0 when clean, 1 when corrected and 2 when not correctable, with
+  // the corrected word in fixed
+  function automatic int secded_decode(input logic [63:0] d, input logic [7:0] c,
+                                       output logic [63:0] fixed);
+    logic [6:0] s;
+    logic p;
+    int bit_index;
+    fixed = d;
+    s = hamming_syndrome(d) ^ c[6:0];
+    p = (^d) ^ (^c);
+    if (s == 7'd0 && !p)
+      return ERR_CLEAN;
+    if (!p)
+      return ERR_BAD;
+    if (int'(s) > 72)
+      return ERR_BAD;
+    bit_index = position_data_bit(int'(s));
+    if (bit_index >= 0)
+      fixed[bit_index] = ~fixed[bit_index];
+    return ERR_CORRECTED;
+  endfunction
+
+  function automatic logic [63:0] beat_check(input logic [511:0] data);
+    logic [63:0] c;
+    for (int j = 0; j < 8; j++)
+      c[8 * j +: 8] = secded_encode(data[64 * j +: 64]);
+    return c;
+  endfunction
+
+  // Worst status over the eight words of a beat
+  function automatic int beat_decode(input logic [511:0] data, input logic [63:0] check,
+                                     output logic [511:0] fixed);
+    int status;
+    int word_status;
+    logic [63:0] word_fixed;
+    status = ERR_CLEAN;
+    for (int j = 0; j < 8; j++) begin
+      word_status = secded_decode(data[64 * j +: 64], check[8 * j +: 8], word_fixed);
+      fixed[64 * j +: 64] = word_fixed;
+      if (word_status > status)
+        status = word_status;
+    end
+    return status;
+  endfunction
+
+  // Memory contents
+
+  function automatic logic [63:0] mix64(input logic [63:0] z);
+    logic [63:0] m;
+    m = z + 64'h9E37_79B9_7F4A_7C15;
+    m = (m ^ (m >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    m = (m ^ (m >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return m ^ (m >> 31);
+  endfunction
+
+  // Beat of the 128-byte line at address bits 47:7. Every byte is a function
+  // of the line and its byte number.
+  function automatic logic [511:0] line_beat(input logic [40:0] line, input int beat);
+    logic [511:0] data;
+    for (int w = 0; w < 8; w++)
+      data[64 * w +: 64] = mix64({19'd0, line, beat[0], w[2:0]});
+    return data;
+  endfunction
+
+  function automatic logic [47:0] row_address(input logic [47:0] base, input logic [31:0] row);
+    logic [47:0] offset;
+    offset = {9'd0, row, 7'd0};
+    return {base[47:7], 7'd0} + offset;
+  endfunction
+
+  // Configuration state and the lookups that a stream beat creates
+
+  class esp_ref_model;
+    esp_settings_t settings;
+    int generation;
+
+    function new();
+      generation = 0;
+      reset();
+    endfunction
+
+    // A core reset returns the settings to their reset values and empties
+    // the directory
+    function void reset();
+      generation++;
+      settings.base = '0;
+      settings.cache = 4'h3;
+      settings.prot = 3'h0;
+      settings.qos = 4'h0;
+      settings.generation = generation;
+    endfunction
+
+    function esp_lookup_t make_lookup(input logic [31:0] row, input longint edge_number,
+                                      input int word);
+      esp_lookup_t lookup;
+      lookup.row = row;
+      lookup.partition = index_partition(row);
+      lookup.address = row_address(settings.base, row);
+      lookup.cache = settings.cache;
+      lookup.prot = settings.prot;
+      lookup.qos = settings.qos;
+      lookup.generation = settings.generation;
+      lookup.accept_edge = edge_number;
+      lookup.word = word;
+      return lookup;
+    endfunction
+
+    // Applies one accepted stream beat. A data beat returns its lookups in
+    // word order.
+    function void take_beat(input logic [255:0] data, input logic [31:0] keep, input bit user,
+                            input longint edge_number, ref esp_lookup_t lookups[$]);
+      lookups.delete();
+      if (!user) begin
+        for (int i = 0; i < WORDS_PER_BEAT; i++)
+          if (keep[4 * i])
+            lookups.push_back(make_lookup(data[32 * i +: 32], edge_number, i));
+        return;
+      end
+      case (data[3:0])
+        OP_SET_BASE: begin
+          settings.base = {data[111:71], 7'd0};
+          generation++;
+          settings.generation = generation;
+        end
+        OP_SET_ATTRIBUTES: begin
+          settings.cache = data[35:32];
+          settings.prot = data[38:36];
+          settings.qos = data[43:40];
+        end
+        OP_INVALIDATE: begin
+          generation++;
+          settings.generation = generation;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Expected status and data of one delivered beat. poisoned is set when the
+    // slot was poisoned before this delivery.
+    function int expected_beat(input logic [511:0] raw_data, input logic [63:0] raw_check,
+                               input bit poisoned, output logic [511:0] data);
+      int status;
+      logic [511:0] fixed;
+      status = beat_decode(raw_data, raw_check, fixed);
+      if (poisoned || status == ERR_BAD) begin
+        data = raw_data;
+        return ERR_BAD;
+      end
+      data = fixed;
+      return status;
+    endfunction
+  endclass
+
+endpackage

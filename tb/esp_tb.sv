@@ -1,0 +1,2152 @@
+// Self-checking top-level testbench of esp_top
+`timescale 1ns / 1ps
+
+module esp_tb;
+  import esp_ref_pkg::*;
+
+  localparam int SLOTS = 128;
+  localparam int LANES = 4;
+  localparam real TCK_PERIOD_NS = 20.0;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int UNRETIRED_LIMIT = 16;
+  localparam logic [31:0] IDCODE = 32'h1E5A_0001;
+  localparam int MACROS = 30;
+
+  // Bounds from the specification
+  localparam int PREFETCH_LATENCY_BOUND = 11;
+  localparam int DELIVERY_LATENCY_BOUND = 8;
+  localparam real ROWS_PER_CYCLE_BOUND = 0.24;
+  localparam real LOOKUPS_PER_CYCLE_BOUND = 0.95;
+  localparam int BIST_CYCLES_BOUND = 50000;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_COUNTERS = 4'b1010;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic tck;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  wire tdo;
+
+  logic [255:0] s_axis_tdata;
+  logic [31:0] s_axis_tkeep;
+  logic [0:0] s_axis_tuser;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  wire s_axis_tready;
+
+  wire [8:0] m_axi_arid;
+  wire [47:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  wire [3:0] m_axi_arcache;
+  wire [2:0] m_axi_arprot;
+  wire [3:0] m_axi_arqos;
+  wire m_axi_arvalid;
+  logic m_axi_arready;
+
+  logic [8:0] m_axi_rid;
+  logic [511:0] m_axi_rdata;
+  logic [63:0] m_axi_rcheck;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  wire m_axi_rready;
+
+  logic pool_req_valid [LANES];
+  wire pool_req_ready [LANES];
+  wire [511:0] pool_data [LANES];
+  wire [6:0] pool_data_slot [LANES];
+  wire pool_data_last [LANES];
+  wire [1:0] pool_data_err [LANES];
+  wire pool_data_valid [LANES];
+  logic pool_data_ready [LANES];
+  logic pool_retire_valid [LANES];
+  wire pool_retire_ready [LANES];
+  logic [6:0] pool_retire_slot [LANES];
+
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+  logic scan_en;
+  logic test_mode;
+
+  esp_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_arqos(m_axi_arqos),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rcheck(m_axi_rcheck),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .pool0_req_valid(pool_req_valid[0]),
+    .pool0_req_ready(pool_req_ready[0]),
+    .pool0_data(pool_data[0]),
+    .pool0_data_slot(pool_data_slot[0]),
+    .pool0_data_last(pool_data_last[0]),
+    .pool0_data_err(pool_data_err[0]),
+    .pool0_data_valid(pool_data_valid[0]),
+    .pool0_data_ready(pool_data_ready[0]),
+    .pool0_retire_valid(pool_retire_valid[0]),
+    .pool0_retire_ready(pool_retire_ready[0]),
+    .pool0_retire_slot(pool_retire_slot[0]),
+    .pool1_req_valid(pool_req_valid[1]),
+    .pool1_req_ready(pool_req_ready[1]),
+    .pool1_data(pool_data[1]),
+    .pool1_data_slot(pool_data_slot[1]),
+    .pool1_data_last(pool_data_last[1]),
+    .pool1_data_err(pool_data_err[1]),
+    .pool1_data_valid(pool_data_valid[1]),
+    .pool1_data_ready(pool_data_ready[1]),
+    .pool1_retire_valid(pool_retire_valid[1]),
+    .pool1_retire_ready(pool_retire_ready[1]),
+    .pool1_retire_slot(pool_retire_slot[1]),
+    .pool2_req_valid(pool_req_valid[2]),
+    .pool2_req_ready(pool_req_ready[2]),
+    .pool2_data(pool_data[2]),
+    .pool2_data_slot(pool_data_slot[2]),
+    .pool2_data_last(pool_data_last[2]),
+    .pool2_data_err(pool_data_err[2]),
+    .pool2_data_valid(pool_data_valid[2]),
+    .pool2_data_ready(pool_data_ready[2]),
+    .pool2_retire_valid(pool_retire_valid[2]),
+    .pool2_retire_ready(pool_retire_ready[2]),
+    .pool2_retire_slot(pool_retire_slot[2]),
+    .pool3_req_valid(pool_req_valid[3]),
+    .pool3_req_ready(pool_req_ready[3]),
+    .pool3_data(pool_data[3]),
+    .pool3_data_slot(pool_data_slot[3]),
+    .pool3_data_last(pool_data_last[3]),
+    .pool3_data_err(pool_data_err[3]),
+    .pool3_data_valid(pool_data_valid[3]),
+    .pool3_data_ready(pool_data_ready[3]),
+    .pool3_retire_valid(pool_retire_valid[3]),
+    .pool3_retire_ready(pool_retire_ready[3]),
+    .pool3_retire_slot(pool_retire_slot[3]),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // Bench models
+  esp_stream_source source;
+  esp_fabric fabric;
+  esp_lane lanes [LANES];
+  esp_scoreboard scoreboard;
+
+  real period_ns;
+  string test_name;
+  int seed;
+  longint edge_number;
+  longint watchdog_edges;
+
+  // Reset and port state seen by the monitor
+  bit reset_armed;
+  bit in_reset;
+  longint release_edge;
+  bit stream_ready_seen;
+  longint stream_ready_edge;
+  bit retire_ready_seen;
+  bit ports_up;
+  bit retire_ready_strict;
+  bit bist_watch;
+  longint noisy_edges[$];
+  longint quiet_from;
+  longint tap_capture_edge;
+  longint req_blocked_until [LANES];
+
+  // Handshake holds seen by the monitor
+  bit ar_waiting;
+  logic [80:0] ar_payload;
+  bit ar_presented;
+  longint ar_present_edge;
+  bit data_waiting [LANES];
+  logic [521:0] data_payload [LANES];
+
+  // Read data channel use in the workload window
+  bit count_read_channel;
+  int read_beats;
+  int read_stalls;
+  int read_idle;
+
+  // Prefetch latency of each accepted read address
+  int prefetch_latencies[$];
+  logic [47:0] prefetch_addresses[$];
+  longint stream_accept_edges[$];
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    wait (period_ns > 0.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+  end
+
+  // Cycle loop: inputs change after the rising edge, outputs are sampled
+  // just before the next one
+  initial begin
+    edge_number = 0;
+    @(posedge clk);
+    void'($urandom(seed + 1));
+    forever begin
+      if (edge_number > 0)
+        @(posedge clk);
+      edge_number++;
+      esp_log::edge_number = edge_number;
+      #(period_ns * 0.2);
+      drive_inputs();
+      #(period_ns * 0.7);
+      sample_outputs();
+      if (edge_number > watchdog_edges) begin
+        esp_log::fail($sformatf("watchdog: test %s still running after %0d cycles (%s)",
+                                test_name, watchdog_edges, scoreboard.summary()));
+        finish_run();
+      end
+      if (esp_log::errors >= esp_log::error_limit)
+        finish_run();
+    end
+  end
+
+  task automatic drive_inputs();
+    if (!rst_n) begin
+      s_axis_tvalid = 1'b0;
+      m_axi_arready = 1'b0;
+      m_axi_rvalid = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        pool_req_valid[i] = 1'b0;
+        pool_data_ready[i] = 1'b0;
+        pool_retire_valid[i] = 1'b0;
+      end
+      return;
+    end
+
+    source.drive();
+    s_axis_tvalid = source.valid;
+    if (source.valid) begin
+      s_axis_tdata = source.current.data;
+      s_axis_tkeep = source.current.keep;
+      s_axis_tuser = source.current.user;
+      s_axis_tlast = source.current.last;
+    end
+
+    fabric.drive(edge_number);
+    m_axi_arready = fabric.ar_ready;
+    m_axi_rvalid = fabric.r_valid;
+    if (fabric.r_valid) begin
+      m_axi_rid = fabric.r_id;
+      m_axi_rdata = fabric.r_data;
+      m_axi_rcheck = fabric.r_check;
+      m_axi_rresp = fabric.r_resp;
+      m_axi_rlast = fabric.r_last;
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].drive(edge_number, scoreboard.rows_known[i]);
+      pool_req_valid[i] = lanes[i].req_valid;
+      pool_data_ready[i] = lanes[i].data_ready;
+      pool_retire_valid[i] = lanes[i].retire_valid;
+      if (lanes[i].retire_valid)
+        pool_retire_slot[i] = 7'(lanes[i].retire_current.slot);
+    end
+  endtask
+
+  function automatic logic [14:0] handshake_outputs();
+    logic [14:0] outputs;
+    outputs[0] = s_axis_tready;
+    outputs[1] = m_axi_arvalid;
+    outputs[2] = m_axi_rready;
+    for (int i = 0; i < LANES; i++) begin
+      outputs[3 + 3 * i] = pool_req_ready[i];
+      outputs[4 + 3 * i] = pool_data_valid[i];
+      outputs[5 + 3 * i] = pool_retire_ready[i];
+    end
+    return outputs;
+  endfunction
+
+  function automatic string output_names(input logic [14:0] outputs);
+    string names;
+    string port_names [15] = '{"s_axis_tready", "m_axi_arvalid", "m_axi_rready",
+                               "pool0_req_ready", "pool0_data_valid", "pool0_retire_ready",
+                               "pool1_req_ready", "pool1_data_valid", "pool1_retire_ready",
+                               "pool2_req_ready", "pool2_data_valid", "pool2_retire_ready",
+                               "pool3_req_ready", "pool3_data_valid", "pool3_retire_ready"};
+    names = "";
+    for (int i = 0; i < 15; i++)
+      if (outputs[i] !== 1'b0)
+        names = {names, " ", port_names[i], "=", $sformatf("%b", outputs[i])};
+    return names;
+  endfunction
+
+  function automatic void check_outputs_low(input string when);
+    logic [14:0] outputs;
+    outputs = handshake_outputs();
+    if (outputs !== '0)
+      esp_log::fail($sformatf("valid or ready output not 0 %s:%s", when, output_names(outputs)));
+  endfunction
+
+  function automatic void reset_models();
+    source.reset();
+    fabric.reset();
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].reset();
+      req_blocked_until[i] = -1;
+      data_waiting[i] = 0;
+    end
+    scoreboard.reset();
+    ar_waiting = 0;
+    ar_presented = 0;
+    stream_ready_seen = 0;
+    retire_ready_seen = 0;
+    ports_up = 0;
+  endfunction
+
+  // Directory clears other than a reset (BIST) start the port watch again
+  function automatic void restart_port_watch();
+    stream_ready_seen = 0;
+    retire_ready_seen = 0;
+    ports_up = 0;
+  endfunction
+
+  task automatic sample_outputs();
+    logic [14:0] outputs;
+    int number;
+    longint request_edge;
+    esp_lookup_t lookup;
+    esp_lookup_t found[$];
+    esp_read_t read;
+    logic [80:0] ar_now;
+    logic [521:0] data_now;
+    bit all_retire_ready;
+    bit earlier_clean;
+    bit clean;
+
+    outputs = handshake_outputs();
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        reset_models();
+        in_reset = 1;
+      end
+      if (reset_armed)
+        check_outputs_low("during reset");
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      release_edge = edge_number;
+    end
+    if (!reset_armed)
+      return;
+
+    // Four-state runs: control outputs are known once reset has acted
+    if ($isunknown(outputs))
+      esp_log::fail($sformatf("unknown valid or ready output after reset:%s", output_names(outputs)));
+
+    // While BIST may run, cycles with an active port are kept. A bracket of
+    // two status captures that both read running must contain none of them.
+    if (bist_watch && outputs !== '0 && noisy_edges.size() < 64)
+      noisy_edges.push_back(edge_number);
+
+    if (edge_number - release_edge < longint'(CLEAR_CYCLES)) begin
+      if (s_axis_tready !== 1'b0)
+        esp_log::fail($sformatf("s_axis_tready is 1 %0d cycles after reset release, within the directory clear",
+                                edge_number - release_edge));
+      for (int i = 0; i < LANES; i++)
+        if (pool_req_ready[i] !== 1'b0 || pool_retire_ready[i] !== 1'b0)
+          esp_log::fail($sformatf("pool%0d request or retire ready %0d cycles after reset release, within the directory clear",
+                                  i, edge_number - release_edge));
+    end
+
+    all_retire_ready = 1;
+    for (int i = 0; i < LANES; i++)
+      if (pool_retire_ready[i] !== 1'b1)
+        all_retire_ready = 0;
+    if (s_axis_tready === 1'b1 && !stream_ready_seen) begin
+      stream_ready_seen = 1;
+      stream_ready_edge = edge_number;
+    end
+    if (all_retire_ready)
+      retire_ready_seen = 1;
+    if (retire_ready_strict && ports_up && !all_retire_ready)
+      esp_log::fail("poolN_retire_ready fell while the block is out of reset, not clearing and not in BIST");
+    if (stream_ready_seen && retire_ready_seen)
+      ports_up = 1;
+
+    // Index stream
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      scoreboard.stream_beat(s_axis_tdata, s_axis_tkeep, s_axis_tuser[0], edge_number + 1, found);
+      source.take(edge_number + 1);
+      stream_accept_edges.push_back(edge_number + 1);
+      if (s_axis_tuser[0] && (s_axis_tdata[3:0] == OP_SET_BASE || s_axis_tdata[3:0] == OP_INVALIDATE))
+        retire_ready_strict = 0;
+    end
+
+    // Read address channel
+    ar_now = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache,
+              m_axi_arprot, m_axi_arqos};
+    if (ar_waiting && (m_axi_arvalid !== 1'b1 || ar_now !== ar_payload))
+      esp_log::fail("m_axi_arvalid fell or the read address changed before ARREADY");
+    if (m_axi_arvalid === 1'b1) begin
+      if (!ar_presented) begin
+        ar_presented = 1;
+        ar_present_edge = edge_number;
+      end
+      if (m_axi_arready) begin
+        read = fabric.take_ar(m_axi_arid, m_axi_araddr, edge_number + 1);
+        number = scoreboard.prefetch(m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                             m_axi_arcache, m_axi_arprot, m_axi_arqos, read, edge_number + 1, lookup);
+        if (lookup.generation >= 0) begin
+          prefetch_latencies.push_back(int'(ar_present_edge - lookup.accept_edge));
+          prefetch_addresses.push_back(m_axi_araddr);
+        end
+        ar_presented = 0;
+      end
+    end
+    ar_waiting = m_axi_arvalid === 1'b1 && !m_axi_arready;
+    ar_payload = ar_now;
+
+    // Read data channel
+    if (count_read_channel) begin
+      if (!m_axi_rvalid)
+        read_idle++;
+      else if (m_axi_rready !== 1'b1)
+        read_stalls++;
+      else
+        read_beats++;
+    end
+    if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+      if (fabric.take_r(edge_number + 1))
+        scoreboard.fill_beat(m_axi_rid, m_axi_rresp, edge_number + 1);
+    end
+
+    // Pooling lanes
+    for (int i = 0; i < LANES; i++) begin
+      if (edge_number <= req_blocked_until[i] && pool_req_ready[i] !== 1'b0)
+        esp_log::fail($sformatf("pool%0d_req_ready is 1 within three cycles of an accepted request", i));
+      if (pool_req_valid[i] && pool_req_ready[i] === 1'b1) begin
+        lanes[i].take_request(edge_number + 1);
+        req_blocked_until[i] = edge_number + 3;
+      end
+
+      data_now = {pool_data[i], pool_data_slot[i], pool_data_last[i], pool_data_err[i]};
+      if (data_waiting[i] && (pool_data_valid[i] !== 1'b1 || data_now !== data_payload[i]))
+        esp_log::fail($sformatf("pool%0d_data_valid fell or its beat changed before pool%0d_data_ready", i, i));
+      if (pool_data_valid[i] === 1'b1) begin
+        if (!lanes[i].beat_seen) begin
+          lanes[i].beat_seen = 1;
+          lanes[i].beat_appear_edge = edge_number;
+          if (lanes[i].beat == 0) begin
+            if (lanes[i].rows_delivered >= lanes[i].requests_accepted)
+              esp_log::fail($sformatf("pool%0d delivers a row that was not requested", i));
+            if (lanes[i].unretired >= UNRETIRED_LIMIT)
+              esp_log::fail($sformatf("pool%0d delivers a row while %0d rows are delivered and not retired",
+                                      i, lanes[i].unretired));
+          end
+        end
+        if (pool_data_ready[i]) begin
+          request_edge = lanes[i].request_edges.size() > 0 ? lanes[i].request_edges[0] : -1;
+          earlier_clean = lanes[i].request_pending.size() > 0 &&
+                          (lanes[i].request_pending[0] == 0 || lanes[i].last_row_clean);
+          number = scoreboard.data_beat(i, int'(pool_data_slot[i]), pool_data[i], pool_data_err[i],
+                                pool_data_last[i], edge_number + 1, lanes[i].beat_appear_edge,
+                                request_edge, earlier_clean, clean);
+          lanes[i].beat_seen = 0;
+          lanes[i].beat = lanes[i].beat == 0 ? 1 : 0;
+          if (number != -1) begin
+            lanes[i].last_row_clean = clean;
+            lanes[i].row_done(int'(pool_data_slot[i]), number, edge_number + 1);
+          end
+        end
+      end
+      data_waiting[i] = pool_data_valid[i] === 1'b1 && !pool_data_ready[i];
+      data_payload[i] = data_now;
+
+      if (pool_retire_valid[i] && pool_retire_ready[i] === 1'b1) begin
+        scoreboard.retire(i, lanes[i].retire_current.fill, edge_number + 1);
+        lanes[i].take_retire();
+      end
+    end
+  endtask
+
+  function automatic void finish_run();
+    if (esp_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $fatal(1, "BENCH FAIL: %0d errors in test %s", esp_log::errors, test_name);
+    $finish;
+  endfunction
+
+  // Rows
+
+  int row_counter;
+  bit used_rows [logic [31:0]];
+
+  function automatic logic [31:0] fresh_row_hash(input logic [15:0] target, input logic [15:0] mask);
+    logic [31:0] x;
+    logic [63:0] seed_word;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      seed_word = mix64(64'(row_counter) ^ (64'(seed) << 40));
+      row_counter++;
+      x = index_with_hash(target, mask, seed_word[31:0]);
+      if (((index_hash(x) ^ target) & mask) == 16'd0 && !used_rows.exists(x)) begin
+        used_rows[x] = 1;
+        return x;
+      end
+    end
+    esp_log::fail($sformatf("bench: no fresh row with hash %h under mask %h", target, mask));
+    return 32'd0;
+  endfunction
+
+  function automatic logic [31:0] fresh_row(input int partition);
+    return fresh_row_hash(16'(partition), 16'h0003);
+  endfunction
+
+  // Address of a row under the table base that the stream has accepted last
+  function automatic logic [47:0] address_of(input logic [31:0] row);
+    return row_address(scoreboard.model.settings.base, row);
+  endfunction
+
+  function automatic void shuffle_partitions(ref int order [4]);
+    int other;
+    int swap;
+    for (int i = 0; i < 4; i++)
+      order[i] = i;
+    for (int i = 3; i > 0; i--) begin
+      other = $urandom_range(i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
+  // Stream
+
+  function automatic void send_words(input logic [31:0] words [8], input logic [7:0] present,
+                                     input bit last);
+    logic [255:0] data;
+    logic [31:0] keep;
+    for (int i = 0; i < 8; i++) begin
+      data[32 * i +: 32] = present[i] ? words[i] : $urandom();
+      keep[4 * i +: 4] = present[i] ? 4'hF : 4'h0;
+    end
+    source.push(data, keep, 1'b0, last);
+  endfunction
+
+  // Rows in beats of eight, the last one partial
+  function automatic void send_rows(input logic [31:0] rows [$]);
+    logic [31:0] words [8];
+    logic [7:0] present;
+    int count;
+    count = 0;
+    present = '0;
+    foreach (rows[i]) begin
+      words[count] = rows[i];
+      present[count] = 1'b1;
+      count++;
+      if (count == 8) begin
+        send_words(words, present, 1'($urandom_range(1)));
+        count = 0;
+        present = '0;
+      end
+    end
+    if (count > 0)
+      send_words(words, present, 1'b1);
+  endfunction
+
+  function automatic void send_row(input logic [31:0] row);
+    logic [31:0] rows [$];
+    rows.push_back(row);
+    send_rows(rows);
+  endfunction
+
+  // Waits
+
+  task automatic wait_edges(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ports(input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (!ports_up) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("ports not ready %0d cycles %s", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit bench_idle();
+    if (!source.idle() || !fabric.idle() || scoreboard.outstanding() != 0)
+      return 0;
+    for (int i = 0; i < LANES; i++)
+      if (!lanes[i].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (!bench_idle()) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("%s not finished after %0d cycles: %s, %0d reads open, %0d beats queued",
+                                what, limit, scoreboard.summary(), fabric.reads.size(), source.queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fetched(input int partition, input logic [47:0] address, input int count,
+                              input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (scoreboard.fetches(partition, address) < count) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("%s: no prefetch of address %h within %0d cycles", what, address, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(input int lane, input int rows, input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (lanes[lane].rows_delivered < rows) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("%s: lane %0d delivered %0d of %0d rows within %0d cycles",
+                                what, lane, lanes[lane].rows_delivered, rows, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_source_empty(input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (!source.idle()) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("%s: stream beats not accepted within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Latency of the last prefetch of an address, or -1
+  function automatic int prefetch_latency_of(input logic [47:0] address);
+    for (int i = prefetch_addresses.size() - 1; i >= 0; i--)
+      if (prefetch_addresses[i] == address)
+        return prefetch_latencies[i];
+    return -1;
+  endfunction
+
+  // Resets
+
+  task automatic assert_reset_mid_cycle();
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b0;
+    #(period_ns * 0.05);
+    check_outputs_low("just after rst_n fell");
+  endtask
+
+  task automatic release_reset(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    retire_ready_strict = 1;
+  endtask
+
+  task automatic pulse_reset(input int cycles);
+    assert_reset_mid_cycle();
+    release_reset(cycles);
+  endtask
+
+  task automatic power_on();
+    repeat (2) @(posedge clk);
+    reset_armed = 1;
+    #(TCK_PERIOD_NS * 2.0);
+    trst_n = 1'b1;
+    release_reset(40);
+    tap_idle();
+    wait_ports(1000, "after the power-on reset");
+  endtask
+
+  // Test access port
+
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    #(TCK_PERIOD_NS * 0.1);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_PERIOD_NS * 0.35);
+    tdo_value = tdo;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_idle();
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_trst();
+    @(negedge tck);
+    trst_n = 1'b0;
+    #(TCK_PERIOD_NS * 1.5);
+    trst_n = 1'b1;
+    tap_idle();
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    logic bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== 4'b0001)
+      esp_log::fail($sformatf("TAP instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_capture_edge = edge_number;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Scans that rest in Pause-IR or Pause-DR after the first split bits
+  task automatic tap_ir_paused(input logic [3:0] code, input int split);
+    logic [3:0] captured;
+    logic bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == split - 1 || i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== 4'b0001)
+      esp_log::fail($sformatf("TAP instruction register captured %b across Pause-IR, expected 0001",
+                              captured));
+  endtask
+
+  task automatic tap_dr_paused(input int length, input int split, input logic [63:0] data_in,
+                               output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic bist_write_start(input logic value, output logic previous);
+    logic [63:0] out;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, {63'd0, value}, out);
+    previous = out[0];
+  endtask
+
+  // Every DR scan ends in Update-DR, so the expected value is written back
+  // to leave the start bit unchanged when it reads as expected
+  task automatic bist_read_start(input logic expected, output logic value);
+    logic [63:0] out;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, {63'd0, expected}, out);
+    value = out[0];
+  endtask
+
+  // Status scan with the instruction already loaded
+  task automatic bist_scan_status(output logic [33:0] status);
+    logic [63:0] out;
+    tap_dr(34, 64'd0, out);
+    status = out[33:0];
+    if (status[1] === 1'b1) begin
+      if (quiet_from >= 0)
+        foreach (noisy_edges[i])
+          if (noisy_edges[i] > quiet_from && noisy_edges[i] < tap_capture_edge)
+            esp_log::fail($sformatf("a valid or ready output was 1 at edge %0d while BIST ran",
+                                    noisy_edges[i]));
+      quiet_from = tap_capture_edge;
+    end else
+      quiet_from = -1;
+    noisy_edges.delete();
+  endtask
+
+  task automatic bist_read_status(output logic [33:0] status);
+    tap_ir(IR_BIST_STATUS);
+    bist_scan_status(status);
+  endtask
+
+  task automatic check_counters(input int retire_drops [4], input int fill_drops [4],
+                                input string when);
+    logic [63:0] counters;
+    tap_ir(IR_COUNTERS);
+    tap_dr(64, 64'd0, counters);
+    for (int k = 0; k < 4; k++) begin
+      if (counters[16 * k +: 8] !== 8'(retire_drops[k]))
+        esp_log::fail($sformatf("COUNTERS %s: partition %0d dropped retires %0d, expected %0d",
+                                when, k, counters[16 * k +: 8], retire_drops[k]));
+      if (counters[16 * k + 8 +: 8] !== 8'(fill_drops[k]))
+        esp_log::fail($sformatf("COUNTERS %s: partition %0d dropped fill beats %0d, expected %0d",
+                                when, k, counters[16 * k + 8 +: 8], fill_drops[k]));
+    end
+  endtask
+
+  // Starts BIST and waits until the status shows it running
+  task automatic bist_start_running(input string when);
+    logic previous;
+    logic [33:0] status;
+    retire_ready_strict = 0;
+    bist_watch = 1;
+    quiet_from = -1;
+    bist_write_start(1'b1, previous);
+    bist_read_status(status);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0)
+      esp_log::fail($sformatf("BIST %s: status %h after start, expected running and not refused",
+                              when, status));
+    ports_up = 0;
+  endtask
+
+  // Closes the quiet bracket before BIST is stopped
+  task automatic bist_confirm_running(input string when);
+    logic [33:0] status;
+    bist_scan_status(status);
+    if (status[1] !== 1'b1)
+      esp_log::fail($sformatf("BIST %s: status %b, expected running", when, status[3:0]));
+    bist_watch = 0;
+    quiet_from = -1;
+  endtask
+
+  // Mixed traffic: misses and repeats over all partitions
+
+  function automatic void send_mixed(input int count, input int repeat_percent,
+                                     ref logic [31:0] pool [$]);
+    logic [31:0] rows [$];
+    logic [31:0] row;
+    for (int i = 0; i < count; i++) begin
+      if (pool.size() > 0 && $urandom_range(99) < repeat_percent)
+        row = pool[$urandom_range(pool.size() - 1)];
+      else begin
+        row = fresh_row($urandom_range(3));
+        pool.push_back(row);
+        if (pool.size() > 64)
+          void'(pool.pop_front());
+      end
+      rows.push_back(row);
+    end
+    send_rows(rows);
+  endfunction
+
+  function automatic void set_requests(input bit enable);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].request_enable = enable;
+  endfunction
+
+  // Test: workload
+
+  task automatic test_workload();
+    localparam int LOOKAHEAD = 40;
+    localparam int WARMUP = 200;
+    localparam int WINDOW = 1600;
+    localparam int SHORT_BURST = 32;
+    localparam int FABRIC_BACKLOG = 28;
+    logic [31:0] previous [4];
+    bit fill_room;
+    int misses;
+    int lookups;
+    logic [31:0] words [8];
+    logic [31:0] resident [4][16];
+    int order [4];
+    int start_count [4];
+    int lowest;
+    longint window_start;
+    longint window_end;
+    longint burst_cycles [2];
+    bit have_previous;
+    bit window_open;
+    bit room;
+    bit used_set0 [int];
+    bit used_set1 [int];
+    int prefetches_before;
+    int latency;
+    int lone_worst;
+    int burst_worst;
+    int count;
+    int partition;
+    logic [31:0] row;
+    logic [31:0] burst_rows [8];
+    real rows_per_cycle;
+    real lookups_per_cycle;
+
+    power_on();
+    fabric.latency_min = 16;
+    fabric.latency_max = 16;
+    fabric.interleave = 4;
+    fabric.spread = 1;
+
+    // Sustained traffic. Each beat looks up one row of every partition twice.
+    // The rows are new, so the first lookup misses, while the fabric has
+    // fewer than FABRIC_BACKLOG reads open, and are the last new rows
+    // otherwise. The fabric is thus kept full and at most half the lookups
+    // miss. The lanes start once the first rows are resident, so that a
+    // backlog of resident rows stands in front of them.
+    set_requests(0);
+    have_previous = 0;
+    misses = 0;
+    lookups = 0;
+    window_open = 0;
+    window_start = -1;
+    window_end = edge_number + 4000;
+    while (edge_number < window_end) begin
+      room = 1;
+      for (int p = 0; p < 4; p++)
+        if (scoreboard.rows_known[p] < LOOKAHEAD)
+          room = 0;
+      if (window_start < 0 && room && fabric.idle()) begin
+        set_requests(1);
+        window_start = edge_number + longint'(WARMUP);
+        window_end = window_start + longint'(WINDOW);
+      end
+      if (!window_open && window_start >= 0 && edge_number >= window_start) begin
+        window_open = 1;
+        for (int p = 0; p < 4; p++)
+          start_count[p] = scoreboard.rows_delivered[p];
+        scoreboard.measure_delivery = 1;
+        count_read_channel = 1;
+        $display("FIGURE steady_start_ns %0d", longint'($realtime));
+      end
+      room = source.queue.size() < 2;
+      for (int p = 0; p < 4; p++)
+        if (scoreboard.rows_known[p] - scoreboard.rows_delivered[p] >= LOOKAHEAD)
+          room = 0;
+      if (room) begin
+        fill_room = !have_previous || fabric.reads.size() < FABRIC_BACKLOG;
+        for (int p = 0; p < 4; p++)
+          if (fill_room) begin
+            previous[p] = fresh_row(p);
+            misses++;
+          end
+        have_previous = 1;
+        shuffle_partitions(order);
+        for (int i = 0; i < 4; i++)
+          words[i] = previous[order[i]];
+        shuffle_partitions(order);
+        for (int i = 0; i < 4; i++)
+          words[4 + i] = previous[order[i]];
+        send_words(words, 8'hFF, 1'($urandom_range(1)));
+        lookups += 8;
+      end
+      @(posedge clk);
+    end
+    if (!window_open)
+      esp_log::fail("workload: the lanes never started");
+    scoreboard.measure_delivery = 0;
+    count_read_channel = 0;
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    $display("workload: read data channel in the window: %0d beats, %0d cycles held by m_axi_rready, %0d cycles without a beat",
+             read_beats, read_stalls, read_idle);
+    $display("workload: %0d of %0d lookups were misses", misses, lookups);
+    lowest = WINDOW;
+    for (int p = 0; p < 4; p++) begin
+      count = scoreboard.rows_delivered[p] - start_count[p];
+      $display("workload: partition %0d delivered %0d rows in %0d cycles", p, count, WINDOW);
+      if (count < lowest)
+        lowest = count;
+    end
+    rows_per_cycle = real'(lowest) / real'(WINDOW);
+    wait_idle(3000, "workload drain");
+
+    // Resident rows for the lookup bursts, with distinct sets in each partition
+    set_requests(0);
+    for (int p = 0; p < 4; p++) begin
+      used_set0.delete();
+      used_set1.delete();
+      for (int k = 0; k < 16; k++) begin
+        do
+          row = fresh_row(p);
+        while (used_set0.exists(index_set0(row)) || used_set1.exists(index_set1(row)));
+        used_set0[index_set0(row)] = 1;
+        used_set1[index_set1(row)] = 1;
+        resident[p][k] = row;
+      end
+    end
+    for (int k = 0; k < 16; k += 2) begin
+      shuffle_partitions(order);
+      for (int i = 0; i < 4; i++)
+        words[i] = resident[order[i]][k];
+      shuffle_partitions(order);
+      for (int i = 0; i < 4; i++)
+        words[4 + i] = resident[order[i]][k + 1];
+      send_words(words, 8'hFF, 1'b0);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 16; k++)
+        wait_fetched(p, address_of(resident[p][k]), 1, 2000, "resident rows");
+    set_requests(1);
+    wait_idle(2000, "resident rows");
+
+    // Each lookup burst is timed on the stream, from its first beat to the
+    // first beat after the barrier that closes it. The difference of a short
+    // and a full burst removes the fixed pipeline and barrier delay.
+    for (int b = 0; b < 2; b++) begin
+      count = b == 0 ? SHORT_BURST : SLOTS;
+      prefetches_before = prefetch_addresses.size();
+      stream_accept_edges.delete();
+      for (int g = 0; g < count; g += 2) begin
+        shuffle_partitions(order);
+        for (int i = 0; i < 4; i++)
+          words[i] = resident[order[i]][$urandom_range(15)];
+        shuffle_partitions(order);
+        for (int i = 0; i < 4; i++)
+          words[4 + i] = resident[order[i]][$urandom_range(15)];
+        send_words(words, 8'hFF, 1'b0);
+      end
+      source.push_config(4'h0, '0);
+      source.push('0, '0, 1'b0, 1'b1);
+      wait_source_empty(4 * count + 2000, "lookup burst");
+      burst_cycles[b] = stream_accept_edges[stream_accept_edges.size() - 1] - stream_accept_edges[0];
+      $display("workload: burst of %0d lookups a partition took %0d cycles on the stream", count,
+               burst_cycles[b]);
+      for (int i = prefetches_before; i < prefetch_addresses.size(); i++)
+        esp_log::fail($sformatf("a lookup of resident row address %h in the burst missed",
+                                prefetch_addresses[i]));
+      wait_idle(6 * count + 2000, "lookup burst drain");
+    end
+    if (burst_cycles[1] > burst_cycles[0])
+      lookups_per_cycle = real'(SLOTS - SHORT_BURST) / real'(burst_cycles[1] - burst_cycles[0]);
+    else
+      lookups_per_cycle = 0.0;
+
+    // Lone misses among words 0 to 3 and 4 to 7 of a beat
+    lone_worst = 0;
+    for (int w = 0; w < 8; w++) begin
+      partition = (3 * w + 1) % 4;
+      row = fresh_row(partition);
+      words[w] = row;
+      send_words(words, 8'(1 << w), 1'b1);
+      wait_fetched(partition, address_of(row), 1, 500, "lone miss");
+      latency = prefetch_latency_of(address_of(row));
+      $display("workload: lone miss in word %0d, prefetch latency %0d", w, latency);
+      if (latency > lone_worst)
+        lone_worst = latency;
+      wait_edges(4);
+    end
+
+    // Beats of eight misses, spread and in one partition
+    burst_worst = 0;
+    for (int b = 0; b < 2; b++) begin
+      wait_idle(2000, "before a beat of misses");
+      for (int i = 0; i < 8; i++)
+        burst_rows[i] = fresh_row(b == 0 ? i % 4 : 2);
+      send_words(burst_rows, 8'hFF, 1'b1);
+      for (int i = 0; i < 8; i++) begin
+        wait_fetched(index_partition(burst_rows[i]), address_of(burst_rows[i]), 1, 500,
+                     "beat of misses");
+        latency = prefetch_latency_of(address_of(burst_rows[i]));
+        if (latency > burst_worst)
+          burst_worst = latency;
+      end
+    end
+    wait_idle(2000, "workload end");
+
+    $display("FIGURE rows_per_cycle %.3f", rows_per_cycle);
+    $display("FIGURE lookups_per_cycle %.3f", lookups_per_cycle);
+    $display("FIGURE prefetch_latency %0d", lone_worst);
+    $display("FIGURE delivery_latency %0d", scoreboard.delivery_worst);
+    $display("FIGURE prefetch_latency_burst %0d", burst_worst);
+    $display("FIGURE cycles %0d", edge_number);
+    if (rows_per_cycle < ROWS_PER_CYCLE_BOUND)
+      esp_log::fail($sformatf("rows_per_cycle %.3f below %.2f", rows_per_cycle, ROWS_PER_CYCLE_BOUND));
+    if (lookups_per_cycle < LOOKUPS_PER_CYCLE_BOUND)
+      esp_log::fail($sformatf("lookups_per_cycle %.3f below %.2f", lookups_per_cycle,
+                              LOOKUPS_PER_CYCLE_BOUND));
+    if (lone_worst > PREFETCH_LATENCY_BOUND)
+      esp_log::fail($sformatf("prefetch_latency %0d above %0d", lone_worst, PREFETCH_LATENCY_BOUND));
+    if (scoreboard.delivery_samples == 0)
+      esp_log::fail("no delivery of a resident row was measured");
+    if (scoreboard.delivery_worst > DELIVERY_LATENCY_BOUND)
+      esp_log::fail($sformatf("delivery_latency %0d above %0d", scoreboard.delivery_worst,
+                              DELIVERY_LATENCY_BOUND));
+  endtask
+
+  // Test: BIST, IDCODE and BYPASS
+
+  task automatic test_bist();
+    logic [63:0] out;
+    logic [33:0] status;
+    logic previous;
+    longint first_edge;
+    longint last_edge;
+    int bist_cycles;
+    int zeros [4];
+    logic [3:0] codes [4];
+    logic [31:0] pool [$];
+
+    power_on();
+
+    // IDCODE is selected by the TAP reset
+    tap_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE)
+      esp_log::fail($sformatf("IDCODE after TAP reset is %h, expected %h", out[31:0], IDCODE));
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE)
+      esp_log::fail($sformatf("IDCODE instruction reads %h, expected %h", out[31:0], IDCODE));
+
+    // BYPASS is one stage that captures 0, for its own code and unused ones
+    codes = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b1110};
+    for (int i = 0; i < 4; i++) begin
+      tap_ir(codes[i]);
+      tap_dr(9, 64'h0B5, out);
+      if (out[8:0] !== 9'h16A)
+        esp_log::fail($sformatf("instruction %b: bypass scan returned %h, expected 16a", codes[i],
+                                out[8:0]));
+    end
+
+    // Scans that pause halfway
+    tap_ir_paused(IR_IDCODE, 2);
+    tap_dr_paused(32, 13, 64'd0, out);
+    if (out[31:0] !== IDCODE)
+      esp_log::fail($sformatf("IDCODE read across Pause-DR is %h", out[31:0]));
+    tap_ir_paused(IR_BYPASS, 3);
+    tap_dr(9, 64'h0B5, out);
+    if (out[8:0] !== 9'h16A)
+      esp_log::fail($sformatf("bypass loaded across Pause-IR returned %h, expected 16a", out[8:0]));
+
+    tap_reset_by_tms();
+    tap_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE)
+      esp_log::fail($sformatf("IDCODE after a TMS reset is %h", out[31:0]));
+
+    // BIST on the idle block
+    zeros = '{0, 0, 0, 0};
+    retire_ready_strict = 0;
+    first_edge = edge_number;
+    bist_write_start(1'b1, previous);
+    if (previous !== 1'b0)
+      esp_log::fail("BIST_CTRL start did not capture 0 before the first start");
+    tap_ir(IR_BIST_STATUS);
+    status = '0;
+    bist_watch = 1;
+    quiet_from = -1;
+    while (status[0] !== 1'b1) begin
+      bist_scan_status(status);
+      last_edge = edge_number;
+      if (status[1] === 1'b1)
+        ports_up = 0;
+      if (edge_number - first_edge > longint'(BIST_CYCLES_BOUND) + 5000) begin
+        esp_log::fail($sformatf("BIST not done after %0d cycles, status %h", edge_number - first_edge,
+                                status));
+        break;
+      end
+    end
+    bist_watch = 0;
+    bist_cycles = int'(last_edge - first_edge);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (status[3:0] !== 4'b0001)
+      esp_log::fail($sformatf("BIST status bits 3:0 are %b, expected done only", status[3:0]));
+    if (status[33:4] !== {MACROS{1'b1}})
+      esp_log::fail($sformatf("BIST pass bits are %b, expected all 30 set", status[33:4]));
+    if (bist_cycles > BIST_CYCLES_BOUND)
+      esp_log::fail($sformatf("bist_cycles %0d above %0d", bist_cycles, BIST_CYCLES_BOUND));
+    bist_read_start(1'b1, previous);
+    if (previous !== 1'b1)
+      esp_log::fail("BIST_CTRL does not capture the start bit that was written");
+
+    // The directory clear follows, then traffic
+    restart_port_watch();
+    wait_ports(2000, "after BIST");
+    retire_ready_strict = 1;
+    check_counters(zeros, zeros, "after BIST");
+    send_mixed(96, 30, pool);
+    wait_idle(3000, "traffic after BIST");
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  task automatic test_bist_resets();
+    logic [63:0] out;
+    logic [33:0] status;
+    logic previous;
+    logic [31:0] pool [$];
+    longint start;
+
+    power_on();
+    fabric.latency_min = 6;
+    fabric.latency_max = 30;
+    fabric.interleave = 3;
+
+    // Start in mid-traffic is refused and the block keeps working
+    send_mixed(160, 30, pool);
+    wait_edges(30);
+    bist_write_start(1'b1, previous);
+    send_mixed(32, 30, pool);
+    bist_read_status(status);
+    if (status[2] !== 1'b1 || status[1] !== 1'b0 || status[0] !== 1'b0)
+      esp_log::fail($sformatf("BIST start in mid-traffic: status %b, expected refused only", status[3:0]));
+    send_mixed(32, 30, pool);
+    wait_idle(6000, "traffic across a refused BIST start");
+    bist_write_start(1'b0, previous);
+
+    // A lone stray retire since reset also refuses the start
+    pulse_reset(4);
+    wait_ports(1000, "after rst_n");
+    lanes[2].push_stray_retire(17, edge_number);
+    wait_edges(10);
+    bist_write_start(1'b1, previous);
+    bist_read_status(status);
+    if (status[2] !== 1'b1 || status[1] !== 1'b0)
+      esp_log::fail($sformatf("BIST start after a retire: status %b, expected refused", status[3:0]));
+    bist_write_start(1'b0, previous);
+
+    // Clearing start while BIST runs aborts it
+    pulse_reset(4);
+    wait_ports(1000, "after rst_n");
+    bist_start_running("before start is cleared");
+    wait_edges(200);
+    bist_confirm_running("before start is cleared");
+    bist_write_start(1'b0, previous);
+    restart_port_watch();
+    bist_read_status(status);
+    if (status[3] !== 1'b1 || status[1] !== 1'b0 || status[0] !== 1'b0)
+      esp_log::fail($sformatf("BIST after start was cleared: status %b, expected aborted and not running",
+                              status[3:0]));
+    wait_ports(2000, "after BIST was aborted by its start bit");
+    retire_ready_strict = 1;
+    send_mixed(32, 30, pool);
+    wait_idle(3000, "traffic after BIST was aborted by its start bit");
+
+    // trst_n alone during BIST aborts it; requests held meanwhile are taken
+    // once the directory clear has ended
+    pulse_reset(4);
+    wait_ports(1000, "after rst_n");
+    bist_start_running("before trst_n");
+    wait_edges(300);
+    send_mixed(16, 0, pool);
+    lanes[1].extra_requests = 1;
+    wait_edges(100);
+    if (source.accepted != 0 || lanes[1].requests_accepted != 0)
+      esp_log::fail("a port took a transfer while BIST runs");
+    bist_confirm_running("before trst_n");
+    tap_reset_by_trst();
+    restart_port_watch();
+    bist_read_status(status);
+    if (status[3] !== 1'b1 || status[1] !== 1'b0 || status[0] !== 1'b0)
+      esp_log::fail($sformatf("BIST after trst_n: status %b, expected aborted and not running",
+                              status[3:0]));
+    bist_read_start(1'b0, previous);
+    if (previous !== 1'b0)
+      esp_log::fail("trst_n did not clear the BIST start bit");
+    wait_ports(2000, "after BIST was aborted");
+    retire_ready_strict = 1;
+    lanes[1].extra_requests = 0;
+    send_mixed(64, 30, pool);
+    wait_idle(4000, "traffic after trst_n during BIST");
+
+    // rst_n alone during BIST ends it, and the start bit left at 1 does not
+    // start it again
+    pulse_reset(4);
+    wait_ports(1000, "after rst_n");
+    bist_start_running("before rst_n");
+    wait_edges(300);
+    bist_confirm_running("before rst_n");
+    pulse_reset(4);
+    start = edge_number;
+    wait_ports(CLEAR_CYCLES + 400, "after rst_n during BIST (BIST started again?)");
+    bist_read_status(status);
+    if (status[1] !== 1'b0)
+      esp_log::fail($sformatf("BIST still running after rst_n: status %b", status[3:0]));
+    bist_read_start(1'b1, previous);
+    if (previous !== 1'b1)
+      esp_log::fail("BIST start bit was not left at 1 across rst_n");
+    bist_read_status(status);
+    if (status[1] !== 1'b0)
+      esp_log::fail($sformatf("BIST started again from a start bit left at 1: status %b", status[3:0]));
+    send_mixed(64, 30, pool);
+    wait_idle(4000, "traffic after rst_n during BIST");
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: core reset
+
+  typedef enum int {
+    PORT_STREAM,
+    PORT_AR,
+    PORT_R,
+    PORT_REQUEST,
+    PORT_DATA,
+    PORT_RETIRE
+  } port_t;
+
+  function automatic bit handshake_now(input port_t port, input int lane);
+    case (port)
+      PORT_STREAM: return s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+      PORT_AR: return m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1;
+      PORT_R: return m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1;
+      PORT_REQUEST: return pool_req_valid[lane] === 1'b1 && pool_req_ready[lane] === 1'b1;
+      PORT_DATA: return pool_data_valid[lane] === 1'b1 && pool_data_ready[lane] === 1'b1;
+      default: return pool_retire_valid[lane] === 1'b1 && pool_retire_ready[lane] === 1'b1;
+    endcase
+  endfunction
+
+  // Asserts rst_n between the drive and the edge of a cycle in which the
+  // port would complete a transfer
+  task automatic reset_at_handshake(input port_t port, input int lane, input int limit);
+    longint start;
+    start = edge_number;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (handshake_now(port, lane)) begin
+        rst_n = 1'b0;
+        #(period_ns * 0.05);
+        check_outputs_low($sformatf("just after rst_n fell in a transfer cycle of %s lane %0d",
+                                    port.name(), lane));
+        break;
+      end
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("no transfer on %s lane %0d to reset in", port.name(), lane));
+        rst_n = 1'b0;
+        break;
+      end
+    end
+    release_reset(4);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] pool [$];
+    logic [31:0] old_rows [$];
+    logic [31:0] words [8];
+    logic [7:0] present;
+    int retire_drops [4];
+    int fill_drops [4];
+
+    power_on();
+    fabric.ar_ready_percent = 70;
+    fabric.latency_min = 8;
+    fabric.latency_max = 30;
+    fabric.interleave = 3;
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].retire_delay_min = 2;
+      lanes[i].retire_delay_max = 10;
+    end
+
+    // Strays before a reset, which the reset must clear from COUNTERS
+    send_mixed(96, 30, pool);
+    wait_edges(40);
+    lanes[2].push_stray_retire(120, edge_number);
+    fabric.push_stray({2'd3, 7'd121}, 1'b1, edge_number);
+    wait_idle(4000, "traffic with strays");
+    retire_drops = '{0, 0, 1, 0};
+    fill_drops = '{0, 0, 0, 1};
+    check_counters(retire_drops, fill_drops, "after a stray retire and a stray fill beat");
+
+    // rst_n alone in mid-traffic, after which resident rows are fetched again
+    foreach (pool[i])
+      if (index_partition(pool[i]) != 1 && old_rows.size() < 8)
+        old_rows.push_back(pool[i]);
+    send_mixed(128, 40, pool);
+    wait_edges(120);
+    if (scoreboard.outstanding() == 0)
+      esp_log::fail("bench: traffic ended before the mid-traffic reset");
+    assert_reset_mid_cycle();
+    release_reset(3);
+
+    // First accesses after the clear are a beat of old rows (none in
+    // partition 1), a request, a stray retire and a stray fill beat, all
+    // held from the release of rst_n
+    for (int i = 0; i < 8; i++)
+      words[i] = old_rows[i % old_rows.size()];
+    present = old_rows.size() >= 8 ? 8'hFF : 8'((1 << old_rows.size()) - 1);
+    send_words(words, present, 1'b1);
+    lanes[0].extra_requests = 1;
+    lanes[1].push_stray_retire(0, edge_number);
+    fabric.push_stray({2'd1, 7'd0}, 1'b1, edge_number);
+    wait_ports(1000, "after rst_n in mid-traffic");
+    wait_source_empty(100, "first beat after the clear");
+    if (stream_accept_edges[stream_accept_edges.size() - 1] != stream_ready_edge + 1)
+      esp_log::fail($sformatf("the beat held across the clear was taken at edge %0d, not in the first ready cycle (edge %0d)",
+                              stream_accept_edges[stream_accept_edges.size() - 1], stream_ready_edge + 1));
+    lanes[0].extra_requests = 0;
+    wait_idle(3000, "old rows after rst_n");
+    retire_drops = '{0, 1, 0, 0};
+    fill_drops = '{0, 1, 0, 0};
+    check_counters(retire_drops, fill_drops, "after rst_n and strays in the first cycles");
+
+    // rst_n in the cycle of a transfer, at every port
+    for (int port = PORT_STREAM; port <= PORT_RETIRE; port++) begin
+      send_mixed(96, 30, pool);
+      reset_at_handshake(port_t'(port), port % 4, 3000);
+      wait_ports(1000, "after a reset in a transfer cycle");
+    end
+    send_mixed(64, 30, pool);
+    wait_idle(4000, "traffic after the transfer-cycle resets");
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: pipeline hazards
+
+  task automatic test_hazards();
+    logic [31:0] words [8];
+    logic [31:0] rows [$];
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] m;
+    logic [31:0] r;
+    int slot_a;
+    int slot_r;
+    int accepted;
+    int delivered;
+    longint accept_edge;
+
+    power_on();
+    fabric.latency_min = 10;
+    fabric.latency_max = 14;
+
+    // Same row twice in a row, and with other rows between (R3)
+    for (int p = 0; p < 4; p++) begin
+      r = fresh_row(p);
+      x = fresh_row(p);
+      y = fresh_row(p);
+      words = '{r, r, x, r, y, x, y, r};
+      send_words(words, 8'hFF, 1'b0);
+      words = '{y, x, x, r, y, x, y, r};
+      send_words(words, 8'b1000_0000, 1'b0);
+      words = '{r, y, x, r, y, x, y, r};
+      send_words(words, 8'b0000_0001, 1'b1);
+      wait_idle(2000, "repeated rows");
+      if (scoreboard.fetches(p, address_of(r)) != 1 || scoreboard.fetches(p, address_of(x)) != 1 ||
+          scoreboard.fetches(p, address_of(y)) != 1)
+        esp_log::fail($sformatf("partition %0d: rows looked up again in flight were fetched %0d, %0d and %0d times, expected once",
+                                p, scoreboard.fetches(p, address_of(r)), scoreboard.fetches(p, address_of(x)),
+                                scoreboard.fetches(p, address_of(y))));
+    end
+
+    // B, A and B, X, A with A's slot taken by B in the cycle A is looked up (R15)
+    for (int variant = 0; variant < 3; variant++) begin
+      int p;
+      p = variant + 1;
+      wait_idle(2000, "before the reused-slot case");
+      a = fresh_row(p);
+      send_row(a);
+      wait_idle(2000, "first fetch of A");
+      slot_a = scoreboard.slot_of(p, address_of(a));
+      if (slot_a != 0)
+        esp_log::fail($sformatf("partition %0d: first miss on an empty partition took slot %0d, not the lowest free slot 0",
+                                p, slot_a));
+      b = fresh_row_hash(index_hash(a), 16'h01FF);
+      x = fresh_row_hash(16'(p), 16'h0003);
+      y = fresh_row_hash(16'(p), 16'h0003);
+      rows.delete();
+      rows.push_back(b);
+      if (variant >= 1)
+        rows.push_back(x);
+      if (variant >= 2)
+        rows.push_back(y);
+      rows.push_back(a);
+      send_rows(rows);
+      wait_idle(2000, "reused-slot case");
+      if (scoreboard.slot_of(p, address_of(b)) != slot_a)
+        esp_log::fail($sformatf("partition %0d: B took slot %0d, not A's free slot %0d",
+                                p, scoreboard.slot_of(p, address_of(b)), slot_a));
+      if (scoreboard.fetches(p, address_of(a)) != 2)
+        esp_log::fail($sformatf("partition %0d: A was fetched %0d times, expected again after B took its slot",
+                                p, scoreboard.fetches(p, address_of(a))));
+    end
+
+    // A request waits on its slot, which held an older row, while both fill
+    // beats arrive back to back into idle banks (R2)
+    for (int p = 0; p < 4; p++) begin
+      wait_idle(2000, "before the waiting request");
+      r = fresh_row(p);
+      send_row(r);
+      wait_idle(2000, "older row");
+      m = fresh_row(p);
+      fabric.hold = 1;
+      send_row(m);
+      wait_fetched(p, address_of(m), 1, 200, "waiting request");
+      wait_edges(12);
+      if (lanes[p].requests_accepted <= lanes[p].rows_delivered)
+        esp_log::fail($sformatf("bench: lane %0d request is not waiting", p));
+      fabric.hold = 0;
+      wait_idle(2000, "waiting request");
+      if (scoreboard.slot_of(p, address_of(m)) != scoreboard.slot_of(p, address_of(r)))
+        esp_log::fail($sformatf("partition %0d: the new row took slot %0d, not the freed slot %0d",
+                                p, scoreboard.slot_of(p, address_of(m)), scoreboard.slot_of(p, address_of(r))));
+    end
+
+    // A retire and a hit on one slot near the same cycle, over a range of
+    // offsets. A miss that follows must not take the pinned slot.
+    for (int p = 0; p < 4; p += 2) begin
+      wait_idle(2000, "before hit and retire");
+      r = fresh_row(p);
+      lanes[p].retire_hold = 1;
+      send_row(r);
+      wait_delivered(p, lanes[p].rows_delivered + 1, 2000, "row for hit and retire");
+      slot_r = scoreboard.slot_of(p, address_of(r));
+      for (int offset = 0; offset < 12; offset++) begin
+        delivered = lanes[p].rows_delivered;
+        accepted = source.accepted;
+        send_row(r);
+        while (source.accepted == accepted)
+          @(posedge clk);
+        accept_edge = source.last_accept_edge;
+        while (edge_number < accept_edge + longint'(offset) - 1)
+          @(posedge clk);
+        lanes[p].release_oldest(edge_number);
+        m = fresh_row(p);
+        wait_edges(2);
+        send_row(m);
+        wait_fetched(p, address_of(m), 1, 500, "miss after hit and retire");
+        if (scoreboard.fetches(p, address_of(r)) != 1)
+          esp_log::fail($sformatf("partition %0d offset %0d: a lookup of row %h missed while its slot %0d was pinned",
+                                  p, offset, r, slot_r));
+        else if (scoreboard.slot_of(p, address_of(m)) == slot_r)
+          esp_log::fail($sformatf("partition %0d offset %0d: a miss took slot %0d while a hit pinned it",
+                                  p, offset, slot_r));
+        wait_delivered(p, delivered + 2, 2000, "hit and retire");
+        while (lanes[p].retire_queue.size() > 0 || lanes[p].retire_valid)
+          @(posedge clk);
+        // Keep R's new delivery held and let the miss go
+        for (int i = 0; i < lanes[p].held.size(); i++)
+          if (lanes[p].held[i].slot != slot_r) begin
+            lanes[p].held[i].due_edge = edge_number;
+            lanes[p].retire_queue.push_back(lanes[p].held[i]);
+            lanes[p].held.delete(i);
+            i--;
+          end
+      end
+      lanes[p].retire_hold = 0;
+      lanes[p].release_held(edge_number);
+      wait_idle(2000, "hit and retire");
+    end
+
+    // Lookups wait while both ways of the row's sets are pinned
+    begin
+      int p;
+      p = 3;
+      wait_idle(2000, "before both ways pinned");
+      a = fresh_row(p);
+      b = fresh_row_hash(index_hash(a), 16'h01FF);
+      c = fresh_row_hash({index_hash(b)[15:9], index_hash(a)[8:0]}, 16'hFFFF);
+      lanes[p].request_enable = 0;
+      rows.delete();
+      rows.push_back(a);
+      rows.push_back(b);
+      send_rows(rows);
+      wait_fetched(p, address_of(b), 1, 500, "both ways pinned");
+      send_row(c);
+      wait_edges(40);
+      if (scoreboard.fetches(p, address_of(c)) != 0)
+        esp_log::fail("a miss whose two ways are both pinned was fetched instead of waiting");
+      lanes[p].request_enable = 1;
+      wait_idle(2000, "both ways pinned");
+    end
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: fabric errors
+
+  function automatic logic [575:0] flip_bits(input int b0, input int b1 = -1, input int b2 = -1);
+    logic [575:0] flip;
+    flip = '0;
+    flip[b0] = 1'b1;
+    if (b1 >= 0)
+      flip[b1] = 1'b1;
+    if (b2 >= 0)
+      flip[b2] = 1'b1;
+    return flip;
+  endfunction
+
+  task automatic test_errors();
+    logic [31:0] rows [$];
+    logic [31:0] single_data;
+    logic [31:0] single_check;
+    logic [31:0] double_row;
+    logic [31:0] hot;
+    logic [31:0] mixed;
+    logic [31:0] triple;
+    logic [31:0] decode_error;
+    logic [31:0] check_double;
+    int p;
+
+    power_on();
+    fabric.latency_min = 10;
+    fabric.latency_max = 20;
+    fabric.exokay_percent = 30;
+
+    // Single errors in data and check bits are corrected on every delivery
+    single_data = fresh_row(0);
+    single_check = fresh_row(1);
+    fabric.inject(address_of(single_data), 1, flip_bits(64 + 13), flip_bits(7 * 64 + 63),
+                  RESP_OKAY, RESP_OKAY);
+    fabric.inject(address_of(single_check), 1, flip_bits(512 + 2), flip_bits(512 + 3 * 8 + 7),
+                  RESP_OKAY, RESP_OKAY);
+    rows = {single_data, single_check, single_data, single_check};
+    send_rows(rows);
+    wait_idle(2000, "single errors");
+
+    // A double error is flagged, the readers already queued get err 2, and
+    // the next lookup misses and fetches the row again (R10)
+    double_row = fresh_row(2);
+    fabric.inject(address_of(double_row), 1, '0, flip_bits(6 * 64 + 5, 6 * 64 + 9), RESP_OKAY,
+                  RESP_OKAY);
+    lanes[2].request_enable = 0;
+    rows = {double_row, double_row, double_row};
+    send_rows(rows);
+    wait_fetched(2, address_of(double_row), 1, 500, "double error");
+    wait_edges(40);
+    lanes[2].request_enable = 1;
+    wait_idle(2000, "double error deliveries");
+    send_row(double_row);
+    wait_idle(2000, "row after a double error");
+    if (scoreboard.fetches(2, address_of(double_row)) != 2)
+      esp_log::fail($sformatf("row with a double error fetched %0d times, expected again after the error",
+                              scoreboard.fetches(2, address_of(double_row))));
+
+    // A hot row whose fill has an error response goes out with err 2 to the
+    // readers already queued, and lookups after the poison fetch it again
+    hot = fresh_row(3);
+    fabric.inject(address_of(hot), 1, '0, '0, RESP_SLVERR, RESP_OKAY);
+    lanes[3].request_enable = 0;
+    rows = {hot, hot};
+    send_rows(rows);
+    wait_fetched(3, address_of(hot), 1, 500, "error response");
+    while (!fabric.idle())
+      @(posedge clk);
+    wait_edges(20);
+    send_rows(rows);
+    wait_edges(40);
+    lanes[3].request_enable = 1;
+    wait_idle(2000, "hot row with an error response");
+    if (scoreboard.fetches(3, address_of(hot)) != 2)
+      esp_log::fail($sformatf("hot row with an error response fetched %0d times, expected 2",
+                              scoreboard.fetches(3, address_of(hot))));
+
+    // A poisoned row with a single error gives err 2 and the stored data
+    mixed = fresh_row(0);
+    fabric.inject(address_of(mixed), 1, flip_bits(200), '0, RESP_OKAY, RESP_SLVERR);
+    // Three errors whose syndrome points past position 72 count as a double
+    triple = fresh_row(1);
+    fabric.inject(address_of(triple), 1,
+                  flip_bits(2 * 64 + position_data_bit(71), 2 * 64 + position_data_bit(56),
+                            2 * 64 + position_data_bit(3)), '0, RESP_OKAY, RESP_OKAY);
+    decode_error = fresh_row(2);
+    fabric.inject(address_of(decode_error), 1, '0, '0, RESP_OKAY, RESP_DECERR);
+    check_double = fresh_row(3);
+    fabric.inject(address_of(check_double), 1, flip_bits(512 + 5 * 8 + 1, 512 + 5 * 8 + 4), '0,
+                  RESP_OKAY, RESP_OKAY);
+    rows = {mixed, triple, decode_error, check_double, mixed, triple, decode_error, check_double};
+    send_rows(rows);
+    wait_idle(2000, "poisoned rows");
+    rows = {mixed, triple, decode_error, check_double};
+    send_rows(rows);
+    wait_idle(2000, "poisoned rows fetched again");
+    foreach (rows[i])
+      if (scoreboard.fetches(index_partition(rows[i]), address_of(rows[i])) != 2)
+        esp_log::fail($sformatf("poisoned row %h fetched %0d times, expected 2", rows[i],
+                                scoreboard.fetches(index_partition(rows[i]), address_of(rows[i]))));
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: configuration beats
+
+  task automatic test_config();
+    logic [31:0] words [8];
+    logic [31:0] rows [$];
+    logic [31:0] pinned [$];
+    logic [255:0] fields;
+    logic [7:0] patterns [5];
+    logic [3:0] noop_codes [3];
+
+    power_on();
+    fabric.ar_ready_percent = 60;
+    fabric.latency_min = 6;
+    fabric.latency_max = 30;
+    fabric.interleave = 3;
+
+    // Partial beats followed by configuration beats add no rows
+    patterns = '{8'b0000_0111, 8'b1010_0101, 8'b1000_0000, 8'b0000_0000, 8'b0111_1110};
+    noop_codes = '{4'h0, 4'h7, 4'hF};
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 8; i++)
+        words[i] = fresh_row($urandom_range(3));
+      send_words(words, patterns[k], 1'($urandom_range(1)));
+      source.push_config(noop_codes[k % 3], '0);
+    end
+    wait_idle(3000, "partial beats");
+    for (int i = 0; i < LANES; i++)
+      lanes[i].extra_requests = 1;
+    wait_edges(60);
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i].rows_delivered != scoreboard.rows_delivered[i] || lanes[i].beat_seen)
+        esp_log::fail($sformatf("lane %0d received a row that no index asked for", i));
+
+    // After set attributes, earlier rows keep the old fields and later ones
+    // take the new, and rows pinned across the barrier still hit
+    set_requests(0);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].extra_requests = 0;
+    fabric.ar_ready_percent = 25;
+    rows.delete();
+    for (int i = 0; i < 24; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    pinned = rows;
+    fields = '0;
+    fields[35:32] = 4'hA;
+    fields[38:36] = 3'h5;
+    fields[43:40] = 4'hC;
+    source.push_config(OP_SET_ATTRIBUTES, fields);
+    rows.delete();
+    for (int i = 0; i < 24; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    send_rows(pinned);
+    wait_edges(200);
+    set_requests(1);
+    fabric.ar_ready_percent = 60;
+    wait_idle(4000, "set attributes");
+
+    // A barrier with an unused code changes nothing, so pinned rows still hit
+    set_requests(0);
+    rows.delete();
+    for (int i = 0; i < 16; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    source.push_config(4'h9, '0);
+    send_rows(rows);
+    wait_edges(150);
+    set_requests(1);
+    wait_idle(3000, "barrier without change");
+
+    // Set table base with pinned slots: lanes must keep retiring for the
+    // clear to start, and later lookups fetch from the new base. Bits 6:0
+    // of the field are ignored.
+    set_requests(0);
+    rows.delete();
+    for (int i = 0; i < 16; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    fields = '0;
+    fields[111:64] = 48'h0000_4000_0055;
+    source.push_config(OP_SET_BASE, fields);
+    send_rows(rows);
+    wait_edges(60);
+    set_requests(1);
+    wait_idle(4000, "set table base");
+
+    // Invalidate with pinned slots delivers the earlier rows, and later
+    // lookups of the same rows miss
+    set_requests(0);
+    rows.delete();
+    for (int i = 0; i < 16; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    source.push_config(OP_INVALIDATE, '0);
+    send_rows(rows);
+    wait_edges(60);
+    set_requests(1);
+    wait_idle(4000, "invalidate");
+    foreach (rows[i])
+      if (scoreboard.fetches(index_partition(rows[i]), address_of(rows[i])) != 2)
+        esp_log::fail($sformatf("row %h fetched %0d times across an invalidate, expected 2", rows[i],
+                                scoreboard.fetches(index_partition(rows[i]), address_of(rows[i]))));
+
+    // Table base near the top of the address space, where addresses wrap
+    fields = '0;
+    fields[111:64] = 48'hFFFF_FFFF_FF80;
+    source.push_config(OP_SET_BASE, fields);
+    rows.delete();
+    for (int i = 0; i < 16; i++)
+      rows.push_back(fresh_row(i % 4));
+    send_rows(rows);
+    send_rows(rows);
+    wait_idle(4000, "table base near the top");
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: latency bounds
+
+  task automatic test_latency();
+    logic [31:0] words [8];
+    logic [31:0] row;
+    logic [31:0] resident;
+    logic [31:0] filler;
+    int latency;
+    int worst_first;
+    int worst_second;
+    int burst_worst;
+    int delivery_idle;
+    int delivery_fill;
+    int hits;
+    int delivered;
+
+    power_on();
+    fabric.latency_min = 8;
+    fabric.latency_max = 8;
+
+    // Lone misses in every word of a beat, in every partition
+    worst_first = 0;
+    worst_second = 0;
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 8; w++) begin
+        row = fresh_row(p);
+        words[w] = row;
+        send_words(words, 8'(1 << w), 1'b1);
+        wait_fetched(p, address_of(row), 1, 500, "lone miss");
+        latency = prefetch_latency_of(address_of(row));
+        if (latency != (w < 4 ? 8 : 9))
+          esp_log::fail($sformatf("lone miss in word %0d of partition %0d: m_axi_arvalid at edge %0d, expected %0d",
+                                  w, p, latency, w < 4 ? 8 : 9));
+        if (w < 4 && latency > worst_first)
+          worst_first = latency;
+        if (w >= 4 && latency > worst_second)
+          worst_second = latency;
+        wait_edges(3);
+      end
+    wait_idle(2000, "lone misses");
+
+    // A lone miss among hits of the other partitions
+    for (int w = 0; w < 8; w += 7) begin
+      logic [31:0] others [4];
+      int p;
+      p = w == 0 ? 2 : 1;
+      for (int q = 0; q < 4; q++)
+        others[q] = fresh_row(q);
+      for (int i = 0; i < 8; i++)
+        words[i] = others[(p + 1 + i % 3) % 4];
+      send_words(words, 8'hFF, 1'b1);
+      wait_idle(2000, "rows for hits");
+      row = fresh_row(p);
+      for (int i = 0; i < 8; i++)
+        words[i] = others[(p + 1 + i % 3) % 4];
+      words[w] = row;
+      send_words(words, 8'hFF, 1'b1);
+      wait_fetched(p, address_of(row), 1, 500, "miss among hits");
+      latency = prefetch_latency_of(address_of(row));
+      if (w < 4 && latency > worst_first)
+        worst_first = latency;
+      if (w >= 4 && latency > worst_second)
+        worst_second = latency;
+      wait_idle(2000, "miss among hits");
+    end
+    $display("latency: lone miss to m_axi_arvalid, words 0 to 3: %0d cycles, words 4 to 7: %0d cycles",
+             worst_first, worst_second);
+    if (worst_first > PREFETCH_LATENCY_BOUND || worst_second > PREFETCH_LATENCY_BOUND)
+      esp_log::fail($sformatf("lone miss prefetch latency %0d and %0d, bound %0d", worst_first,
+                              worst_second, PREFETCH_LATENCY_BOUND));
+
+    // Beat of eight misses, whose last prefetch leaves at edge 15
+    burst_worst = 0;
+    for (int i = 0; i < 8; i++)
+      words[i] = fresh_row(i % 4);
+    send_words(words, 8'hFF, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      wait_fetched(i % 4, address_of(words[i]), 1, 500, "beat of misses");
+      latency = prefetch_latency_of(address_of(words[i]));
+      if (latency > burst_worst)
+        burst_worst = latency;
+    end
+    wait_idle(2000, "beat of misses");
+    $display("latency: beat of eight misses, worst prefetch latency %0d cycles", burst_worst);
+    if (burst_worst != 15)
+      esp_log::fail($sformatf("eighth miss of a beat of misses left at edge %0d, expected 15", burst_worst));
+
+    // Row request to last beat for a resident row on an idle lane
+    delivery_idle = 0;
+    for (int p = 0; p < 4; p++) begin
+      resident = fresh_row(p);
+      lanes[p].request_enable = 0;
+      send_row(resident);
+      wait_fetched(p, address_of(resident), 1, 500, "resident row");
+      while (!fabric.idle())
+        @(posedge clk);
+      wait_edges(20);
+      scoreboard.delivery_worst = 0;
+      scoreboard.delivery_samples = 0;
+      scoreboard.measure_delivery = 1;
+      lanes[p].request_enable = 1;
+      wait_idle(500, "resident row delivery");
+      scoreboard.measure_delivery = 0;
+      if (scoreboard.delivery_samples != 1)
+        esp_log::fail("bench: resident row delivery not measured");
+      if (scoreboard.first_beat_latency != 5 || scoreboard.last_beat_latency != 6)
+        esp_log::fail($sformatf("resident row on idle lane %0d: beats at edges %0d and %0d, expected 5 and 6",
+                                p, scoreboard.first_beat_latency, scoreboard.last_beat_latency));
+      if (scoreboard.delivery_worst > delivery_idle)
+        delivery_idle = scoreboard.delivery_worst;
+    end
+
+    // The same with a fill beat of another row of the partition arriving
+    // near the bank read, over a range of offsets
+    delivery_fill = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      int p;
+      p = offset % 4;
+      resident = fresh_row(p);
+      filler = fresh_row(p);
+      lanes[p].request_enable = 0;
+      send_row(resident);
+      wait_fetched(p, address_of(resident), 1, 500, "resident row");
+      while (!fabric.idle())
+        @(posedge clk);
+      wait_edges(20);
+      fabric.hold = 1;
+      send_row(filler);
+      wait_fetched(p, address_of(filler), 1, 500, "filling row");
+      wait_edges(12);
+      scoreboard.delivery_worst = 0;
+      scoreboard.delivery_samples = 0;
+      scoreboard.measure_delivery = 1;
+      hits = lanes[p].requests_accepted;
+      delivered = lanes[p].rows_delivered;
+      lanes[p].request_enable = 1;
+      while (lanes[p].requests_accepted == hits)
+        @(posedge clk);
+      lanes[p].request_enable = 0;
+      wait_edges(offset);
+      fabric.hold = 0;
+      wait_delivered(p, delivered + 1, 200, "resident row with a fill");
+      scoreboard.measure_delivery = 0;
+      if (scoreboard.first_beat_latency < 5 || scoreboard.first_beat_latency > 6 || scoreboard.last_beat_latency < 6 ||
+          scoreboard.last_beat_latency > 7)
+        esp_log::fail($sformatf("resident row with a fill beat %0d cycles after the request: beats at edges %0d and %0d, expected 5 and 6, one later at most",
+                                offset, scoreboard.first_beat_latency, scoreboard.last_beat_latency));
+      lanes[p].request_enable = 1;
+      wait_idle(1000, "row with a fill");
+      if (scoreboard.delivery_worst > delivery_fill)
+        delivery_fill = scoreboard.delivery_worst;
+    end
+    $display("latency: row request to last beat, idle: %0d cycles, with a fill beat: %0d cycles",
+             delivery_idle, delivery_fill);
+    if (delivery_idle > DELIVERY_LATENCY_BOUND || delivery_fill > DELIVERY_LATENCY_BOUND)
+      esp_log::fail($sformatf("delivery latency %0d and %0d, bound %0d", delivery_idle, delivery_fill,
+                              DELIVERY_LATENCY_BOUND));
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: back-pressure and random timing
+
+  task automatic test_backpressure();
+    logic [31:0] pool [$];
+    logic [31:0] held_rows [$];
+    int zeros [4];
+    int held_lane;
+    int available;
+    longint hold_start;
+
+    power_on();
+    fabric.ar_ready_percent = 50;
+    fabric.latency_min = 4;
+    fabric.latency_max = 60;
+    fabric.interleave = 4;
+    fabric.gap_percent = 25;
+    fabric.exokay_percent = 20;
+    source.gap_percent = 30;
+    lanes[0].data_ready_percent = 40;
+    lanes[1].data_ready_percent = 70;
+    lanes[2].data_ready_percent = 100;
+    lanes[3].data_ready_percent = 20;
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].request_percent = 60;
+      lanes[i].retire_delay_min = 0;
+      lanes[i].retire_delay_max = 30;
+    end
+
+    for (int round = 0; round < 24; round++) begin
+      while (scoreboard.outstanding() > 160)
+        @(posedge clk);
+      send_mixed(32 + $urandom_range(16), 45, pool);
+      if (round % 6 == 5)
+        source.push_config(4'h0, '0);
+      if (round == 8) begin
+        held_lane = 2;
+        lanes[held_lane].retire_hold = 1;
+        hold_start = edge_number;
+        for (int i = 0; i < UNRETIRED_LIMIT + 8; i++)
+          held_rows.push_back(fresh_row(held_lane));
+        send_rows(held_rows);
+      end
+      if (round == 14) begin
+        available = scoreboard.rows_known[held_lane] - lanes[held_lane].rows_delivered +
+                    lanes[held_lane].unretired;
+        if (available > UNRETIRED_LIMIT)
+          available = UNRETIRED_LIMIT;
+        if (lanes[held_lane].unretired != available)
+          esp_log::fail($sformatf("lane %0d holds %0d delivered rows after %0d cycles of no retires, expected %0d",
+                                  held_lane, lanes[held_lane].unretired, edge_number - hold_start,
+                                  available));
+        lanes[held_lane].retire_hold = 0;
+        lanes[held_lane].release_held(edge_number);
+      end
+      wait_edges(60);
+    end
+    wait_idle(8000, "back-pressure traffic");
+    zeros = '{0, 0, 0, 0};
+    check_counters(zeros, zeros, "after traffic without strays");
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Run
+
+  initial begin
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tuser = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axi_arready = 1'b0;
+    m_axi_rid = '0;
+    m_axi_rdata = '0;
+    m_axi_rcheck = '0;
+    m_axi_rresp = '0;
+    m_axi_rlast = 1'b0;
+    m_axi_rvalid = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      pool_req_valid[i] = 1'b0;
+      pool_data_ready[i] = 1'b0;
+      pool_retire_valid[i] = 1'b0;
+      pool_retire_slot[i] = '0;
+      req_blocked_until[i] = -1;
+      data_waiting[i] = 0;
+    end
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    reset_armed = 0;
+    in_reset = 0;
+    release_edge = 0;
+    bist_watch = 0;
+    quiet_from = -1;
+    count_read_channel = 0;
+    read_beats = 0;
+    read_stalls = 0;
+    read_idle = 0;
+    retire_ready_strict = 0;
+    ar_waiting = 0;
+    ar_presented = 0;
+    row_counter = 0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    source = new();
+    fabric = new();
+    for (int i = 0; i < LANES; i++)
+      lanes[i] = new();
+    scoreboard = new(SLOTS);
+
+    watchdog_edges = 40000;
+    $display("test %s, clk period %.3f ns, seed %0d", test_name, period_ns, seed);
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist();
+      "bist_resets": test_bist_resets();
+      "reset_core": test_reset_core();
+      "hazards": test_hazards();
+      "errors": test_errors();
+      "config": test_config();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      default: esp_log::fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
