@@ -145,3 +145,19 @@ doc/esp_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl | $(BUILD)/flow
 
 $(BUILD)/flow:
 	mkdir -p $@
+
+# Sign-off's own checks, each run in a folder of its own; an early run on each placed level
+SIGNOFF := signoff
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci signoff-function signoff-early
+signoff-function:
+	$(SIGNOFF) run signoff/esp_stage.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_stage
+	$(SIGNOFF) run signoff/esp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_top
+
+signoff-early: $(STAGE)/4_place.odb $(TOP)/4_place.odb
+	$(SIGNOFF) run signoff/esp_stage.toml --early $(STAGE)/4_place.def
+	$(SIGNOFF) run signoff/esp_top.toml --early $(TOP)/4_place.def
+
+# What every landing must pass
+ci: signoff-function ci-flow check-top signoff-early

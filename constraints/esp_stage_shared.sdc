@@ -104,6 +104,10 @@ leave $outside [expr {$bist_arrival + $feedthrough}] [get_ports {bist_out_run bi
 
 # Pooling lane, to and from the top's lane registers in the south band
 arrive $outside 300 [get_ports -filter "direction == input" pool_*]
+
+# The top forms pool_data_ready from its port through one gate, so it arrives with the port budget
+# (470 ps) plus the south band, 299 ps in the placed top (run P5)
+arrive $outside 770 [get_ports pool_data_ready]
 set_output_delay {*}$outside -max 300 [get_ports -filter "direction == output" pool_*]
 
 # Reset along the south band from the synchronizer in the west region; strap and test controls

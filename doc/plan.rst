@@ -489,8 +489,9 @@ ports                      in     out    derivation
                                          skew)
 ``pool_req_valid``,        300           top lane register in the south band under
 ``pool_retire_valid``,                   the pin (estimate 157 ps)
-``pool_retire_slot``,
-``pool_data_ready``
+``pool_retire_slot``
+``pool_data_ready``        770           ``poolN_data_ready`` port (470 ps) through
+                                         the top's lane stage (299 ps in run P5)
 ``pool_req_ready``,               300    to the top lane register (estimate 107 ps)
 ``pool_retire_ready``,
 ``pool_data*``
@@ -504,8 +505,12 @@ ports                      in     out    derivation
 The fill budgets split one cycle as 500 + 20 + 621 = 1,141 ps between the
 launching partition, the channel and the capturing partition. The fill router
 reaches partition 0 in about 160 ps, well inside 520 ps. ``pool_data_ready``
-must come from a register of the top's lane stage, never straight from the
-``poolN_data_ready`` port, or the 300 ps would not hold.
+is the one pool input that does not start at a register: the top's lane stage
+takes a beat whenever it is empty or the lane is ready, so the partition's
+ready is formed from the ``poolN_data_ready`` port through one gate and
+arrives at about 770 ps (run P5 in runs/ measured 769 ps at partition 3's
+pin). The partition uses it only to move its output registers, which leaves
+371 ps for that, the same as any other pin to an own register.
 
 Scan ports carry data only in ``shift``. There, ``scan_in`` and
 ``scan_ret_in`` have 4,000 ps of input delay and ``scan_out`` and

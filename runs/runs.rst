@@ -1,0 +1,31 @@
+Runs
+====
+
+Every layout run that decided something, in the order it was made. Figures are
+at SS (0.63 V, 100 C) with 5% OCV (10% on the memories, whose Liberty is
+typical only, so they are estimates), 35 ps setup and 8 ps hold uncertainty,
+ideal clocks and wires estimated from placement. Overflow is the global
+placer's final density overflow, since nothing has been routed yet, and no DRC
+count exists before routing. Hold with ideal clocks says little and is given
+for completeness. Cells exclude taps, fill and macros.
+
+=====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
+run    level      stage       WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)   cells   record
+=====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
+P1     esp_stage  synthesis   -42 est.  n/a        n/a        n/a       n/a    11,592       36,741  `first_synthesis`_
+P1     esp_top    synthesis   n/a       n/a        n/a        n/a       n/a    3,582        19,175  `first_synthesis`_
+P2     esp_stage  placement   +10.9     0          n/a        0.098     n/a    5,948 cells  44,721  `stage_placement`_
+P3     esp_top    placement   failed    n/a        n/a        n/a       n/a    n/a          n/a     `top_placement`_
+P4     esp_top    placement   0         0          n/a        0.099     n/a    n/a          n/a     `top_placement`_
+P5     esp_stage  placement   -23.5     -520       +47.5      0.098     n/a    5,948 cells  41,824  `stage_placement`_
+P5     esp_top    placement   +51.8     0          +27.8      0.099     n/a    n/a          29,872  `stage_placement`_
+P6     esp_stage  placement   -16.8     -387       +17.2      0.100     n/a    11,935       35,594  `slots`_
+=====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
+
+P2 counts taps among its instances; later rows do not. P6 is the partition with
+``SLOTS`` = 96, the value the design now uses.
+
+.. _first_synthesis: first_synthesis.rst
+.. _stage_placement: stage_placement.rst
+.. _top_placement: top_placement.rst
+.. _slots: slots.rst
