@@ -6,8 +6,9 @@ counts against the floorplan, timing budgets across the hierarchy and the
 corners, the clock and power plans, and the design's own hazards. Each row is
 a case that broke the plan, with the fix that "Chasmophyte-ESP plan" and
 "Chasmophyte-ESP interface" now carry and the test or run that covers it.
-Rows R1 to R17 come from the first review. Rows S1 to S3 come from a second
-review of the fixed plan.
+Rows R1 to R17 come from the first review and rows S1 to S3 from a second
+review of the fixed plan. Rows S4 and S5 were found later, by the testbench's
+reference model and by the protocol models.
 
 Testbench runs are named as in the top-level testbench. The slot protocol and
 directory pipeline models are run by ``make model``.
@@ -195,3 +196,23 @@ directory pipeline models are run by ``make model``.
        misses and fetches the row again. Readers already queued drain the old
        slot with the flag.
      - run errors
+   * - S4
+     - Every block of the hash matrix was the sum of two cyclic shifts, so
+       every output byte of the hash had even parity and the matrix had rank
+       14. Bit 8 of the hash followed from bits 2 to 7, so each partition
+       reached only 64 of its 128 way-0 sets, halving way 0 and doubling its
+       conflicts.
+     - medium
+     - Blocks (0, 0) and (1, 1) carry a third shift. The matrix then has
+       rank 16 and all 512 pairs of partition and way-0 set are reached.
+     - the reference model's rank check in run hazards
+   * - S5
+     - The collisions that the pipeline model found: R, R into a slot last
+       owned by another set; a miss one cycle behind a miss in the same set;
+       a stalled lookup behind an insert that reuses a slot. Each fetched a
+       row twice or delivered the wrong row under the stated bypasses alone.
+     - high
+     - The owner bypass for the slot being allocated, replacement judged in
+       the write stage, and the last insert held across a stall, as settled
+       in "Protocol models".
+     - ``make model``, run hazards

@@ -97,22 +97,26 @@ Hash and placement
 Each 32-bit index x is hashed to 16 bits h = H x over GF(2). H is built from
 circulant 8 x 8 blocks, as in the QC-LDPC encoders of "A Hardwired QC-LDPC Encoder
 Generator" (Section III, multiplication by constant matrices in GF(2)). Block
-(r, c), for output bits 8r+7:8r and input bits 8c+7:8c, is the sum of two
-cyclic shifts a and b: output bit 8r+i takes input bits 8c+((i+a) mod 8) and
-8c+((i+b) mod 8). Output bit 8r+i is the XOR over c of all such inputs.
+(r, c), for output bits 8r+7:8r and input bits 8c+7:8c, is the sum of the
+cyclic shifts listed for it: for each shift a, output bit 8r+i takes input bit
+8c+((i+a) mod 8). Output bit 8r+i is the XOR over c of all such inputs.
+Blocks (0, 0) and (1, 1) have three shifts, the others two. A block with two
+shifts alone gives every output byte even parity, which would leave half the
+way-0 sets unused; with the odd blocks on the diagonal H has full rank 16, and
+every combination of partition and set is reached.
 
 =====  ========  ========  ========  ========
 r      c = 0     c = 1     c = 2     c = 3
 =====  ========  ========  ========  ========
-0      0, 3      1, 5      2, 7      4, 6
-1      1, 6      0, 2      3, 5      4, 7
+0      0, 3, 6   1, 5      2, 7      4, 6
+1      1, 6      0, 2, 5   3, 5      4, 7
 =====  ========  ========  ========  ========
 
 ``h[1:0]`` picks the partition, ``h[8:2]`` the way-0 set and ``h[15:9]`` the way-1
 set. Example: x = 1 sets only input bit 0. For r = 0, output bit i takes input 0
-from block c = 0 when (i+0) mod 8 = 0 or (i+3) mod 8 = 0, that is i = 0 or 5.
-For r = 1, i = 7 or 2. So h = 0x8421 (bits 0, 5, 10, 15): partition 1, way-0 set
-0x08, way-1 set 0x42.
+from block c = 0 when (i+a) mod 8 = 0 for a = 0, 3 or 6, that is i = 0, 5 or 2.
+For r = 1, i = 7 or 2. So h = 0x8425 (bits 0, 2, 5, 10, 15): partition 1, way-0
+set 0x09, way-1 set 0x42.
 
 Memory fabric port
 ------------------
@@ -331,61 +335,112 @@ lane 0 of the lanes leaving its west edge and shifts the lanes arriving from
 the east up by one. At the top, lane k of every westward group therefore
 belongs to partition k.
 
-================================  ====  ======================================
-port                              dir   function
-================================  ====  ======================================
-``clk``, ``rst_n``                in    clock; synchronized core reset, low
-                                        asynchronously, released synchronously
-``stage_id[1:0]``                 in    tied at the top, matched against ARID
-``idx_in_valid[3:0]``             in    index lane valid, lane 0 is this
-                                        partition's
-``idx_in_row[127:0]``             in    row index, 32 bits a lane
-``idx_in_set0[27:0]``             in    way-0 set, 7 bits a lane
-``idx_in_set1[27:0]``             in    way-1 set, 7 bits a lane
-``idx_in_clear[3:0]``             in    directory clear marker (no index)
-``idx_in_credit[3:0]``            out   one-cycle credit return, lane 0 own
-``idx_out_valid[2:0]`` etc.       out   lanes 1 to 3 passed on as 0 to 2
-``idx_out_credit[2:0]``           in    credits from the east, passed to
-                                        ``idx_in_credit[3:1]``
-``pf_out_valid[3:0]``             out   prefetch lane valid, lane 0 own
-``pf_out_row[127:0]``             out   row index of the miss
-``pf_out_slot[27:0]``             out   slot, 7 bits a lane
-``pf_out_credit[3:0]``            in    credit return from the arbiter
-``pf_in_valid[2:0]`` etc.         in    lanes from the east, passed to lanes 1
-                                        to 3
-``pf_in_credit[2:0]``             out   ``pf_out_credit[3:1]`` passed on
-``fill_in_valid``, ``_id[8:0]``,  in    fill chain from the west
-``_data[511:0]``,
-``_check[63:0]``, ``_resp[1:0]``,
-``_last``
-``fill_out_*``                    out   the same fields, registered
-``pool_req_valid``                in    one-cycle request pulse
-``pool_req_ready``                out   the partition can take a request
-``pool_data*``, ``pool_data_      out   as the top's ``poolN_data*``
-valid``
-``pool_data_ready``               in    the top's register can take the beat
-``pool_retire_valid``,            in    one-cycle retire pulse
-``pool_retire_slot[6:0]``
-``pool_retire_ready``             out   the partition takes retires
-``bist_in_run``, ``bist_in_step``,in    BIST command from the west
-``bist_in_elem[2:0]``
-``bist_out_run`` etc.             out   the command passed on to the east
-``bist_in_done[2:0]``,            in    BIST status lanes from the east
-``bist_in_pass[20:0]``
-``bist_out_done[3:0]``,           out   lane 0 own: all seven collars done;
-``bist_out_pass[27:0]``                 pass bits in macro order
-``stat_in_idle[2:0]``,            in    status lanes from the east
-``stat_in_drop_fill[23:0]``,
-``stat_in_drop_retire[23:0]``
-``stat_out_idle[3:0]``,           out   lane 0 own: idle, dropped fill beats,
-``stat_out_drop_fill[31:0]``,           dropped retires
-``stat_out_drop_retire[31:0]``
-``scan_in[7:0]``, ``scan_out``    in/   chain k of the partition
-                                  out
-``scan_ret_in[7:0]``,             in/   return lanes, east to west
-``scan_ret_out[7:0]``             out
-``scan_en``, ``test_mode``        in    scan controls
-================================  ====  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 8 47
+
+   * - port
+     - dir
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock; synchronized core reset, low asynchronously, released synchronously
+   * - ``stage_id[1:0]``
+     - in
+     - tied at the top, matched against ARID
+   * - ``idx_in_valid[3:0]``
+     - in
+     - index lane valid, lane 0 is this partition's
+   * - ``idx_in_row[127:0]``
+     - in
+     - row index, 32 bits a lane
+   * - ``idx_in_set0[27:0]``
+     - in
+     - way-0 set, 7 bits a lane
+   * - ``idx_in_set1[27:0]``
+     - in
+     - way-1 set, 7 bits a lane
+   * - ``idx_in_clear[3:0]``
+     - in
+     - directory clear marker (no index)
+   * - ``idx_in_credit[3:0]``
+     - out
+     - one-cycle credit return, lane 0 own
+   * - ``idx_out_valid[2:0]`` etc.
+     - out
+     - lanes 1 to 3 passed on as 0 to 2
+   * - ``idx_out_credit[2:0]``
+     - in
+     - credits from the east, passed to ``idx_in_credit[3:1]``
+   * - ``pf_out_valid[3:0]``
+     - out
+     - prefetch lane valid, lane 0 own
+   * - ``pf_out_row[127:0]``
+     - out
+     - row index of the miss
+   * - ``pf_out_slot[27:0]``
+     - out
+     - slot, 7 bits a lane
+   * - ``pf_out_credit[3:0]``
+     - in
+     - credit return from the arbiter
+   * - ``pf_in_valid[2:0]`` etc.
+     - in
+     - lanes from the east, passed to lanes 1 to 3
+   * - ``pf_in_credit[2:0]``
+     - out
+     - ``pf_out_credit[3:1]`` passed on
+   * - ``fill_in_valid``, ``_id[8:0]``, ``_data[511:0]``, ``_check[63:0]``, ``_resp[1:0]``, ``_last``
+     - in
+     - fill chain from the west
+   * - ``fill_out_*``
+     - out
+     - the same fields, registered
+   * - ``pool_req_valid``
+     - in
+     - one-cycle request pulse
+   * - ``pool_req_ready``
+     - out
+     - the partition can take a request
+   * - ``pool_data*``, ``pool_data_valid``
+     - out
+     - as the top's ``poolN_data*``
+   * - ``pool_data_ready``
+     - in
+     - the top's register can take the beat
+   * - ``pool_retire_valid``, ``pool_retire_slot[6:0]``
+     - in
+     - one-cycle retire pulse
+   * - ``pool_retire_ready``
+     - out
+     - the partition takes retires
+   * - ``bist_in_run``, ``bist_in_step``, ``bist_in_elem[2:0]``
+     - in
+     - BIST command from the west
+   * - ``bist_out_run`` etc.
+     - out
+     - the command passed on to the east
+   * - ``bist_in_done[2:0]``, ``bist_in_pass[20:0]``
+     - in
+     - BIST status lanes from the east
+   * - ``bist_out_done[3:0]``, ``bist_out_pass[27:0]``
+     - out
+     - lane 0 own: all seven collars done; pass bits in macro order
+   * - ``stat_in_idle[2:0]``, ``stat_in_drop_fill[23:0]``, ``stat_in_drop_retire[23:0]``
+     - in
+     - status lanes from the east
+   * - ``stat_out_idle[3:0]``, ``stat_out_drop_fill[31:0]``, ``stat_out_drop_retire[31:0]``
+     - out
+     - lane 0 own: idle, dropped fill beats, dropped retires
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - chain k of the partition
+   * - ``scan_ret_in[7:0]``, ``scan_ret_out[7:0]``
+     - in, out
+     - return lanes, east to west
+   * - ``scan_en``, ``test_mode``
+     - in
+     - scan controls
 
 ``stat_out_idle[0]`` is 1 when the partition is out of reset, not clearing, and
 has no index in its input queue or lookup pipeline and no prefetch in its lane.

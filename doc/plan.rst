@@ -26,8 +26,8 @@ order queue, corrects them and sends them out. The lane retires the slot when
 it has used the row, and the slot is free again once its last reader has
 retired.
 
-As an example, take index 1 with the table base at 0. It hashes to 0x8421, so
-it belongs to partition 1, with way-0 set 0x08 and way-1 set 0x42. On an empty
+As an example, take index 1 with the table base at 0. It hashes to 0x8425, so
+it belongs to partition 1, with way-0 set 0x09 and way-1 set 0x42. On an empty
 directory it misses, takes slot 0 and leaves as a read of address 128 with
 ``m_axi_arid`` = 0x080. The beats that return with ARID 0x080 pass partition 0's
 fill register, are taken by partition 1 and written to bank rows 0 and 1. A
