@@ -85,3 +85,9 @@ cd $(1) && $(EQUIVALENCE) --config swapped.yaml > swapped.log 2>&1; status=$$?; 
     if [ $$status -eq 1 ]; then echo "the layout proof refused the swapped gate, as it must"; \
     else echo "the layout proof gave $$status on a swapped gate"; exit 1; fi
 endef
+
+# A netlist testbench in the simulator: $(1) file list, $(2) top, $(3) log; $error ends it with 1
+define simulate
+poppy sim -f $(1) --top $(2) -nospecify > $(3) 2>&1; status=$$?; grep -E "^(chain|PASS)|rror" $(3) | tail -12; \
+    exit $$status
+endef
