@@ -41,6 +41,18 @@ $(STAGE)/3_grid.odb: $(STAGE)/2_scan.odb flow/stage_grid.tcl
 $(STAGE)/4_place.odb: $(STAGE)/3_grid.odb flow/place.tcl
 	$(call lay_out,flow/place.tcl,4_place)
 
+$(STAGE)/5_scan_chains.odb: $(STAGE)/4_place.odb flow/scan_stitch.tcl
+	$(call lay_out,flow/scan_stitch.tcl,5_scan_chains)
+
+$(STAGE)/6_clock_tree.odb: $(STAGE)/5_scan_chains.odb flow/clock_tree.tcl
+	$(call lay_out,flow/clock_tree.tcl,6_clock_tree)
+
+$(STAGE)/7_global_route.odb: $(STAGE)/6_clock_tree.odb flow/global_route.tcl
+	$(call lay_out,flow/global_route.tcl,7_global_route)
+
+$(STAGE)/8_route.odb: $(STAGE)/7_global_route.odb flow/detail_route.tcl
+	$(call lay_out,flow/detail_route.tcl,8_route)
+
 # Views of the placed partition for the top
 STAGE_VIEWS := $(STAGE)/esp_stage_SS.lib $(STAGE)/esp_stage_FF.lib $(STAGE)/esp_stage_TT.lib
 views-stage: $(STAGE_VIEWS)
@@ -48,6 +60,17 @@ $(STAGE)/esp_stage.lef $(STAGE)/esp_stage.area: $(STAGE)/esp_stage_SS.lib
 
 $(STAGE)/esp_stage_%.lib: $(STAGE)/4_place.odb flow/stage_views.tcl
 	$(call lay_out,flow/stage_views.tcl,views_$*)
+
+# The partition's last stage so far, whose views the top's clock tree and timing take
+STAGE_FINAL ?= 8_route
+TOP_FINAL ?= 8_route
+# Parasitics of the routed levels, CORNER standing for the corner; empty until an extraction stage
+# writes them, and the checks then estimate wires from placement
+STAGE_SPEF ?=
+TOP_SPEF ?=
+STAGE_FINAL_VIEWS := $(STAGE)/esp_stage_final_SS.lib $(STAGE)/esp_stage_final_FF.lib $(STAGE)/esp_stage_final_TT.lib
+$(STAGE)/esp_stage_final_%.lib: $(STAGE)/$(STAGE_FINAL).odb flow/stage_final_views.tcl
+	$(call lay_out,flow/stage_final_views.tcl,final_views_$*)
 
 # Top level, with the partition as a black box until its views exist
 synth-top: $(TOP)/synth.v
@@ -70,8 +93,22 @@ $(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/top_grid.tcl
 $(TOP)/4_place.odb: $(TOP)/3_grid.odb flow/place.tcl
 	$(call lay_out,flow/place.tcl,4_place)
 
+$(TOP)/5_scan_chains.odb: $(TOP)/4_place.odb flow/scan_stitch.tcl
+	$(call lay_out,flow/scan_stitch.tcl,5_scan_chains)
+
+$(TOP)/6_clock_tree.odb: $(TOP)/5_scan_chains.odb $(STAGE_FINAL_VIEWS) flow/clock_tree.tcl
+	$(call lay_out,flow/clock_tree.tcl,6_clock_tree)
+
+$(TOP)/7_global_route.odb: $(TOP)/6_clock_tree.odb flow/global_route.tcl
+	$(call lay_out,flow/global_route.tcl,7_global_route)
+
+$(TOP)/8_route.odb: $(TOP)/7_global_route.odb flow/detail_route.tcl
+	$(call lay_out,flow/detail_route.tcl,8_route)
+
 # Floorplan and scan targets of the plan: partitions route to M6, the top to M7, eight chains a level
 SCAN_CHAINS := 8
+LOCKUP_CELL := DLLx1_ASAP7_75t_$(VT_FIRST)
+export SCAN_CHAINS LOCKUP_CELL
 check_stage_env = CHECK_LEVEL=esp_stage TOP_LAYER=M6 ROUTING_LAYERS=$(STAGE_ROUTING_LAYERS) \
     CORE_UTILIZATION=$(STAGE_UTILIZATION) MACRO_HALO=$(STAGE_MACRO_HALO) CORRIDOR=$(STAGE_CORRIDOR) \
     SCAN_CHAINS=$(SCAN_CHAINS) BLOCK_LEFS=
@@ -161,3 +198,126 @@ signoff-early: $(STAGE)/4_place.odb $(TOP)/4_place.odb
 
 # What every landing must pass
 ci: signoff-function ci-flow check-top signoff-early
+
+# Insertion delay and skew at every corner: 595 ps from the top's clock port to any sink and 100 ps
+# across all sinks, SRAM clock pins included. The partition alone is held to the limits too, and
+# hands the spread of its own sinks to the top's check.
+MAX_INSERTION := 595
+MAX_SKEW := 100
+export LIBS_SS LIBS_FF LIBS_TT
+
+.PHONY: clock-insertion-stage clock-insertion-top clock-insertion-bad
+clock-insertion-stage: $(STAGE)/clock_sinks.txt
+$(STAGE)/clock_sinks.txt: $(STAGE)/$(STAGE_FINAL).odb scripts/clock_insertion.tcl
+	rm -f $@.part
+	for corner in SS FF TT; do \
+	    CHECK_DEF=$(STAGE)/$(STAGE_FINAL).def CHECK_SDC=constraints/esp_stage_func.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(STAGE_SPEF) BLOCK_LEFS= CHECK_OUT=$@.part MAX_INSERTION=$(MAX_INSERTION) MAX_SKEW=$(MAX_SKEW) \
+	    $(VIEWER) -no_init -no_splash -exit scripts/clock_insertion.tcl > $(STAGE)/clock_insertion_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^(corner|FAIL|PASS)" $(STAGE)/clock_insertion_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	mv $@.part $@
+
+# Scan chain definitions for hand-off, traced from each level's layout, and their balance
+.PHONY: scan-chains-stage scan-chains-top scan-balance scan-balance-bad
+SCAN_BALANCE_PCT := 5
+scan-chains-stage: $(STAGE)/esp_stage.chains
+scan-chains-top: $(TOP)/esp_top.chains
+
+$(STAGE)/esp_stage.chains: $(STAGE)/$(STAGE_FINAL).odb scripts/scan_chains.tcl
+	CHECK_DEF=$(STAGE)/$(STAGE_FINAL).def CHAINS_OUT=$@ SCANDEF_OUT=$(STAGE)/esp_stage.scandef BLOCK_LEFS= \
+	    $(call open_check,scripts/scan_chains.tcl,$(STAGE)/scan_chains.log)
+
+$(TOP)/esp_top.chains: $(TOP)/$(TOP_FINAL).odb $(STAGE)/esp_stage.chains scripts/scan_chains.tcl
+	CHECK_DEF=$(TOP)/$(TOP_FINAL).def CHAINS_OUT=$@ SCANDEF_OUT=$(TOP)/esp_top.scandef \
+	    BLOCK_LEFS=$(STAGE)/esp_stage.lef PARTITION_CHAINS=$(STAGE)/esp_stage.chains \
+	    $(call open_check,scripts/scan_chains.tcl,$(TOP)/scan_chains.log)
+
+scan-balance: $(STAGE)/esp_stage.chains $(TOP)/esp_top.chains
+	tclsh scripts/scan_balance.tcl $(STAGE)/esp_stage.chains $(SCAN_CHAINS) $(SCAN_BALANCE_PCT)
+	tclsh scripts/scan_balance.tcl $(TOP)/esp_top.chains $(SCAN_CHAINS) $(SCAN_BALANCE_PCT)
+
+# The balance check must fail on a level whose chain 3 is a tenth short
+scan-balance-bad:
+	if tclsh scripts/scan_balance.tcl tests/cases/unbalanced.chains $(SCAN_CHAINS) $(SCAN_BALANCE_PCT); then \
+	    echo "the balance check passed tests/cases/unbalanced.chains"; exit 1; \
+	else echo "the balance check failed on tests/cases/unbalanced.chains, as it must"; fi
+
+# Scan shift simulation through every chain of both levels, on the last netlist of each, with cell
+# models written from the kit's Liberty
+.PHONY: scan-shift-stage scan-shift-top scan-shift-bad
+SHIFT := $(BUILD)/scan_shift
+MEMORY_MODELS := $(wildcard rtl/models/*.v)
+scan-shift-stage: $(SHIFT)/stage/pass
+scan-shift-top: $(SHIFT)/top/pass
+
+$(SHIFT)/cells.v: scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py $@ $(LIBS_SS) --lef $(CELL_LEFS)
+
+$(SHIFT)/stage/pass: $(STAGE)/esp_stage.chains $(STAGE)/$(STAGE_FINAL).odb $(SHIFT)/cells.v scripts/scan_shift_tb.sv
+	mkdir -p $(@D)
+	tclsh scripts/chains_svh.tcl $(STAGE)/esp_stage.chains $(@D)/scan_chains.svh
+	printf '%s\n' +incdir+$(@D) $(SHIFT)/cells.v $(MEMORY_MODELS) $(STAGE)/$(STAGE_FINAL).v \
+	    scripts/scan_shift_tb.sv > $(@D)/files.f
+	$(call simulate,$(@D)/files.f,scan_shift_tb,$(@D)/sim.log)
+	touch $@
+
+$(SHIFT)/top/pass: $(TOP)/esp_top.chains $(TOP)/$(TOP_FINAL).odb $(STAGE)/$(STAGE_FINAL).odb $(SHIFT)/cells.v \
+    scripts/scan_shift_tb.sv
+	mkdir -p $(@D)
+	tclsh scripts/chains_svh.tcl $(TOP)/esp_top.chains $(@D)/scan_chains.svh
+	printf '%s\n' +incdir+$(@D) +define+LEVEL_TOP $(SHIFT)/cells.v $(MEMORY_MODELS) $(STAGE)/$(STAGE_FINAL).v \
+	    $(TOP)/$(TOP_FINAL).v scripts/scan_shift_tb.sv > $(@D)/files.f
+	$(call simulate,$(@D)/files.f,scan_shift_tb,$(@D)/sim.log)
+	touch $@
+
+# The simulation must fail when the partition's table claims one flop more in chain 5 than it holds
+scan-shift-bad: $(SHIFT)/stage/pass
+	mkdir -p $(SHIFT)/bad
+	tclsh tests/cases/longer_chain.tcl $(STAGE)/esp_stage.chains $(SHIFT)/bad/esp_stage.chains 5
+	tclsh scripts/chains_svh.tcl $(SHIFT)/bad/esp_stage.chains $(SHIFT)/bad/scan_chains.svh
+	sed -e 's|^+incdir+.*|+incdir+$(SHIFT)/bad|' $(SHIFT)/stage/files.f > $(SHIFT)/bad/files.f
+	if ($(call simulate,$(SHIFT)/bad/files.f,scan_shift_tb,$(SHIFT)/bad/sim.log)); then \
+	    echo "the shift simulation passed a chain one flop too long"; exit 1; \
+	else echo "the shift simulation failed on the longer chain, as it must"; fi
+
+clock-insertion-top: $(TOP)/$(TOP_FINAL).odb $(STAGE)/clock_sinks.txt $(STAGE_FINAL_VIEWS) scripts/clock_insertion.tcl
+	for corner in SS FF TT; do \
+	    CHECK_DEF=$(TOP)/$(TOP_FINAL).def CHECK_SDC=constraints/esp_top_func.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(TOP_SPEF) BLOCK_LEFS=$(STAGE)/esp_stage.lef BLOCK_LIBS_$$corner=$(STAGE)/esp_stage_final_$$corner.lib \
+	    BLOCK_SINKS=$(STAGE)/clock_sinks.txt MAX_INSERTION=$(MAX_INSERTION) MAX_SKEW=$(MAX_SKEW) \
+	    $(VIEWER) -no_init -no_splash -exit scripts/clock_insertion.tcl > $(TOP)/clock_insertion_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^(corner|FAIL|PASS)" $(TOP)/clock_insertion_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# The check must fail where the partition's own sinks spread wider than the whole limit
+clock-insertion-bad: $(STAGE)/$(STAGE_FINAL).odb scripts/clock_insertion.tcl
+	if CHECK_DEF=$(STAGE)/$(STAGE_FINAL).def CHECK_SDC=constraints/esp_stage_func.sdc CHECK_CORNER=SS \
+	    CHECK_SPEF=$(STAGE_SPEF) BLOCK_LEFS= MAX_INSERTION=$(MAX_INSERTION) MAX_SKEW=10 \
+	    $(VIEWER) -no_init -no_splash -exit scripts/clock_insertion.tcl > $(STAGE)/clock_insertion_bad.log 2>&1; then \
+	    echo "the insertion check passed a skew limit of 10 ps"; exit 1; \
+	else grep FAIL $(STAGE)/clock_insertion_bad.log; echo "the insertion check failed on the tight limit, as it must"; fi
+
+# GDS of each level: the kit's cells, the memories left as empty cells (they have no layout in the kit),
+# and at the top the partition's own GDS
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+.PHONY: gds-stage gds-top
+gds-stage: $(STAGE)/esp_stage.gds
+gds-top: $(TOP)/esp_top.gds
+
+$(STAGE)/esp_stage.gds: $(STAGE)/$(STAGE_FINAL).odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(STAGE)/$(STAGE_FINAL).def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
+	    > $(STAGE)/gds.log 2>&1 || { tail -5 $(STAGE)/gds.log; exit 1; }
+
+$(TOP)/esp_top.gds: $(TOP)/$(TOP_FINAL).odb $(STAGE)/esp_stage.gds flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(TOP)/$(TOP_FINAL).def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(STAGE)/esp_stage.lef" \
+	    -rd gds="$(CELL_GDS) $(STAGE)/esp_stage.gds" \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
+	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }

@@ -4,6 +4,7 @@ STAGE_UTILIZATION := 54
 STAGE_CORRIDOR := 20
 STAGE_MACRO_HALO := 1.08
 STAGE_ROUTING_LAYERS := M2-M6
+STAGE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15
 
 $(STAGE)/%: export DESIGN := esp_stage
 $(STAGE)/%: export RESULTS := $(STAGE)
@@ -46,3 +47,41 @@ $(STAGE)/esp_stage_FF.lib: private export CORNER := FF
 $(STAGE)/esp_stage_TT.lib: private export CORNER := TT
 $(STAGE)/esp_stage_FF.lib: private export LIBS := $(LIBS_FF)
 $(STAGE)/esp_stage_TT.lib: private export LIBS := $(LIBS_TT)
+
+# Scan chains, stitched on the placed partition
+$(STAGE)/5_scan_chains.odb: private export START := $(STAGE)/4_place.odb
+$(STAGE)/5_scan_chains.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
+$(STAGE)/5_scan_chains.odb: private export CLOCK_LAYERS := M4-M6
+$(STAGE)/5_scan_chains.odb: private export SCAN_COLUMN := 10
+
+# Clock tree, then setup and hold repair at both corners
+$(STAGE)/6_clock_tree.odb: private export START := $(STAGE)/5_scan_chains.odb
+$(STAGE)/6_clock_tree.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
+$(STAGE)/6_clock_tree.odb: private export CLOCK_LAYERS := M4-M6
+$(STAGE)/6_clock_tree.odb: private export HOLD_CORNER := FF
+$(STAGE)/6_clock_tree.odb: private export CLOCK_MAX_SKEW := 30
+$(STAGE)/6_clock_tree.odb: private export CLOCK_CLUSTER_SIZE := 24
+$(STAGE)/6_clock_tree.odb: private export CLOCK_CLUSTER_DIAMETER := 20
+$(STAGE)/6_clock_tree.odb: private export SETUP_MARGIN := 0
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+$(STAGE)/6_clock_tree.odb: private export HOLD_MARGIN := 6
+
+# Global route, judged before any detailed route
+$(STAGE)/7_global_route.odb: private export START := $(STAGE)/6_clock_tree.odb
+$(STAGE)/7_global_route.odb $(STAGE)/8_route.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
+$(STAGE)/7_global_route.odb $(STAGE)/8_route.odb: private export CLOCK_LAYERS := M4-M6
+$(STAGE)/7_global_route.odb $(STAGE)/8_route.odb: private export LAYER_ADJUSTMENTS := $(STAGE_LAYER_ADJUSTMENTS)
+$(STAGE)/7_global_route.odb: private export HOLD_CORNER := FF
+$(STAGE)/7_global_route.odb: private export SETUP_MARGIN := 0
+$(STAGE)/7_global_route.odb: private export HOLD_MARGIN := 6
+
+# Detailed route and fill
+$(STAGE)/8_route.odb: private export START := $(STAGE)/7_global_route.odb
+
+# Views with the clock tree, for the top's tree and timing, one corner a session
+$(STAGE)/esp_stage_final_%.lib: export START := $(STAGE)/$(STAGE_FINAL).odb
+$(STAGE)/esp_stage_final_FF.lib: private export CORNER := FF
+$(STAGE)/esp_stage_final_SS.lib: private export CORNER := SS
+$(STAGE)/esp_stage_final_TT.lib: private export CORNER := TT
+$(STAGE)/esp_stage_final_FF.lib: private export LIBS := $(LIBS_FF)
+$(STAGE)/esp_stage_final_TT.lib: private export LIBS := $(LIBS_TT)

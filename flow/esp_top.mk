@@ -3,6 +3,7 @@
 TOP_UTILIZATION := 52
 TOP_MACRO_HALO := 1.08
 TOP_ROUTING_LAYERS := M2-M7
+TOP_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 
 $(TOP)/%: export DESIGN := esp_top
 $(TOP)/%: export RESULTS := $(TOP)
@@ -48,3 +49,29 @@ $(TOP)/4_place.odb: private export PLACE_DENSITY := 0.60
 $(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/4_place.odb: private export SETUP_MARGIN := 0
+
+# Scan chains: each top segment ends in a latch at the first partition's scan input
+$(TOP)/5_scan_chains.odb: private export START := $(TOP)/4_place.odb
+$(TOP)/5_scan_chains.odb: private export FIRST_STAGE := u_stage0
+$(TOP)/5_scan_chains.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
+$(TOP)/5_scan_chains.odb: private export CLOCK_LAYERS := M4-M7
+$(TOP)/5_scan_chains.odb: private export SCAN_COLUMN := 10
+
+# From the clock tree on, the partition is timed by its views with its own tree
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb $(TOP)/8_route.odb: private export BLOCK_LIBS := $(STAGE)/esp_stage_final_SS.lib
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb: private export BLOCK_LIBS_FF := $(STAGE)/esp_stage_final_FF.lib
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb $(TOP)/8_route.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb $(TOP)/8_route.odb: private export CLOCK_LAYERS := M4-M7
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb: private export HOLD_CORNER := FF
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb: private export SETUP_MARGIN := 0
+$(TOP)/6_clock_tree.odb $(TOP)/7_global_route.odb: private export HOLD_MARGIN := 0
+$(TOP)/6_clock_tree.odb: private export START := $(TOP)/5_scan_chains.odb
+$(TOP)/6_clock_tree.odb: private export BLOCK_NAMES := esp_stage
+$(TOP)/6_clock_tree.odb: private export CLOCK_MAX_SKEW := 30
+$(TOP)/6_clock_tree.odb: private export CLOCK_CLUSTER_SIZE := 24
+$(TOP)/6_clock_tree.odb: private export CLOCK_CLUSTER_DIAMETER := 20
+
+# Global and detailed route
+$(TOP)/7_global_route.odb: private export START := $(TOP)/6_clock_tree.odb
+$(TOP)/7_global_route.odb $(TOP)/8_route.odb: private export LAYER_ADJUSTMENTS := $(TOP_LAYER_ADJUSTMENTS)
+$(TOP)/8_route.odb: private export START := $(TOP)/7_global_route.odb

@@ -46,5 +46,16 @@ ROW_MIN_WIDTH := 2
 # Layout stages time the slow corner unless a target names another
 LIBS := $(LIBS_SS)
 
+# Clock trees in SLVT, whose buffers are about a seventh faster than LVT's, so that the tree fits the
+# insertion limit; they are a few hundred cells, well inside the SLVT share
+CLOCK_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+SRAM_CLOCK_PINS := clk rclk wclk
+SRAM_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
+export CLOCK_BUFFERS CLOCK_ROOT_BUFFER SRAM_CLOCK_PINS SRAM_CLOCK_BUFFER LIBS_FF
+
+FILL_CELLS := FILLER_ASAP7_75t_$(VT_FIRST) FILLERxp5_ASAP7_75t_$(VT_FIRST)
+export FILL_CELLS
+
 export TECH_LEF CELL_LEFS MACRO_LEFS LIBS MACRO_LIBS RC_FILE DONT_USE
 export PLACE_SITE TRACKS_FILE TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH

@@ -12,8 +12,19 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS) [env_list BLOCK_LIBS]] {
-    read_liberty $lib
+# Stages from the clock tree on repair hold at the fast corner too, so they load both corners
+if {[info exists ::env(HOLD_CORNER)]} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS) [env_list BLOCK_LIBS]] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS) [env_list BLOCK_LIBS_FF]] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS) [env_list BLOCK_LIBS]] {
+        read_liberty $lib
+    }
 }
 
 # Design: the netlist for the first stage, the last stage's database after that

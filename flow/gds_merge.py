@@ -1,0 +1,47 @@
+# GDS of one level: the routed DEF streamed through the kit's layer map, with every cell's layout
+# taken from the kit's GDS (and at the top the partition's own GDS).
+#
+# Run as: klayout -zz -r flow/gds_merge.py -rd def=... -rd lefs="..." -rd gds="..." -rd tech=...
+#         -rd allow_empty=REGEX -rd out=...
+
+import re
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+# Paths in the kit's technology file count from the DEF's folder, so the LEFs are given in full here.
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.read(def, options)
+top = layout.top_cell()
+
+# Layouts of the cells, copied over the abstracts that the LEF gave
+library = pya.Layout()
+for path in gds.split():
+    library.read(path)
+names = {cell.name: cell for cell in library.each_cell()}
+
+missing = []
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index():
+        continue
+    source = names.get(cell.name)
+    if source is None:
+        if not re.fullmatch(allow_empty, cell.name):
+            missing.append(cell.name)
+        cell.clear()
+        continue
+    cell.clear()
+    cell.copy_tree(source)
+
+if missing:
+    raise RuntimeError("no layout for cells: " + ", ".join(sorted(missing)[:20]))
+
+layout.write(out)
+print(f"wrote {out}: {sum(1 for _ in layout.each_cell())} cells")

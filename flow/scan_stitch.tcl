@@ -1,0 +1,207 @@
+# Scan chains stitched by placement, with lockup latches between clock branches and at chain ends
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+set lockup [$db findMaster $::env(LOCKUP_CELL)]
+if {$lockup eq "NULL"} {
+    error "no lockup latch cell $::env(LOCKUP_CELL)"
+}
+
+# The TAP's flops and the reset synchronizer's were never swapped, so only scan flops are collected
+# here. The TAP runs on tck and the synchronizer's clear is the raw reset port, so neither could
+# shift with the core's flops.
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        error "scan flop [$inst getName] has no clock"
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [dbu [$box xCenter]] [dbu [$box yCenter]] [$clock getName]]
+}
+set count [llength $flops]
+if {$count < $chains} {
+    error "$count scan flops for $chains chains"
+}
+
+proc port_net {name} {
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL"} { error "no port $name" }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# Each chain's head and tail. The partition's tails drive scan_out through the tie that synthesis
+# left on it; the top's segments end at the first partition's scan input.
+set heads {}
+set tails {}
+set first_stage [expr {[info exists ::env(FIRST_STAGE)] ? $::env(FIRST_STAGE) : ""}]
+for {set k 0} {$k < $chains} {incr k} {
+    set head [port_net "scan_in\[$k\]"]
+    if {$first_stage eq ""} {
+        set net [port_net "scan_out\[$k\]"]
+        set tail {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set input [$driver findITerm A]
+                if {$input ne "NULL"} {
+                    set tail $input
+                } else {
+                    $iterm disconnect
+                    set tail [list net $net]
+                }
+            }
+        }
+        if {$tail eq {}} { error "nothing drives scan_out\[$k\]" }
+    } else {
+        set stage [$block findInst $first_stage]
+        if {$stage eq "NULL"} { error "no partition $first_stage" }
+        set tail [$stage findITerm "scan_in\[$k\]"]
+        set head [$tail getNet]
+        $tail disconnect
+    }
+    lappend heads $head
+    lappend tails $tail
+}
+
+# Bands of equal flop count from south to north, given to the chains in the order of their scan_in
+# pins, so that no chain reaches across another to its ports.
+set pin_order {}
+for {set k 0} {$k < $chains} {incr k} {
+    set term [$block findBTerm "scan_in\[$k\]"]
+    lappend pin_order [list $k [dbu [[$term getBBox] yCenter]]]
+}
+set pin_order [lsort -real -index 1 $pin_order]
+set flops [lsort -real -index 2 $flops]
+
+# Inside a band the chain runs west to east in columns, up one and down the next. Each clock branch
+# is kept together, so that a chain changes branch as seldom as it can.
+set column $::env(SCAN_COLUMN)
+proc chain_order {flops column} {
+    set branches {}
+    foreach flop $flops {
+        dict lappend branches [lindex $flop 3] $flop
+    }
+    set ranked {}
+    dict for {branch members} $branches {
+        set sum 0.0
+        foreach flop $members { set sum [expr {$sum + [lindex $flop 1]}] }
+        lappend ranked [list $branch [expr {$sum / [llength $members]}]]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 1 $ranked] {
+        set keyed {}
+        foreach flop [dict get $branches [lindex $entry 0]] {
+            lassign $flop inst x y
+            set lane [expr {int(floor($x / $column))}]
+            set rise [expr {$lane % 2 == 0 ? $y : -$y}]
+            lappend keyed [list $lane $rise $flop]
+        }
+        foreach item [lsort -real -index 1 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] {
+            lappend ordered [lindex $item 2]
+        }
+    }
+    return $ordered
+}
+
+proc add_lockup {name clock data site} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block $::lockup $name]
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm CLK] connect $clock
+    [$latch findITerm D] connect $data
+    [$latch findITerm Q] connect $out
+    $latch setLocation {*}$site
+    $latch setPlacementStatus PLACED
+    return $out
+}
+
+# The latch takes the clock of the flop before it, so that it holds that flop's bit through the high
+# phase and the next branch may clock up to half a period late.
+set latches 0
+set start 0
+for {set index 0} {$index < $chains} {incr index} {
+    set k [lindex $pin_order $index 0]
+    set stop [expr {($index + 1) * $count / $chains}]
+    set members [chain_order [lrange $flops $start [expr {$stop - 1}]] $column]
+    set start $stop
+
+    set net [lindex $heads $k]
+    set branch ""
+    set crossing 0
+    foreach flop $members {
+        lassign $flop inst x y clock
+        if {$branch ne "" && $clock ne $branch} {
+            set net [add_lockup scan_lockup_${k}_$crossing [[$previous findITerm CLK] getNet] $net \
+                [$previous getLocation]]
+            incr crossing
+        }
+        set previous $inst
+        set branch $clock
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_unused_[$inst getName]]
+            [$inst findITerm QN] connect $net
+        }
+    }
+
+    # Every chain leaves through a latch, whether to a port or into the first partition
+    set net [add_lockup scan_lockup_${k}_end [[$previous findITerm CLK] getNet] $net [$previous getLocation]]
+    set tail [lindex $tails $k]
+    if {[lindex $tail 0] eq "net"} {
+        set out [[$block findInst scan_lockup_${k}_end] findITerm Q]
+        $out disconnect
+        $out connect [lindex $tail 1]
+        odb::dbNet_destroy $net
+    } else {
+        $tail disconnect
+        $tail connect $net
+    }
+    set latches [expr {$latches + $crossing + 1}]
+    puts "scan chain $k: [llength $members] flops, $crossing branch crossings"
+}
+puts "scan stitch: $count flops in $chains chains, $latches lockup latches"
+
+# Ties that fed scan_out before the chains
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set loads 0
+    foreach net $nets {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "scan stitch: $removed unused ties removed"
+
+# Latches into rows, then slew and load on the new scan nets
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+save_stage 5_scan_chains
+write_verilog $::env(RESULTS)/5_scan_chains.v

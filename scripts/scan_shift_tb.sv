@@ -1,0 +1,100 @@
+// Scan shift through every chain of one level: a random stream enters each scan_in and must leave
+// its scan_out after exactly the chain's length in clk cycles, inverted where the chain inverts.
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  `include "scan_chains.svh"
+
+  localparam int MARGIN = 64;
+
+  logic       clk = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic [7:0] scan_ret_out;
+
+  always #5 clk = ~clk;
+
+`ifdef LEVEL_TOP
+  esp_top dut (
+    .clk       (clk),
+    .rst_n     (1'b1),
+    .tck       (1'b0),
+    .trst_n    (1'b0),
+    .scan_en   (1'b1),
+    .test_mode (1'b1),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+  assign scan_ret_out = '0;
+`else
+  // The return lane is driven with the chain's input too and checked as a plain feedthrough.
+  esp_stage dut (
+    .clk          (clk),
+    .rst_n        (1'b1),
+    .scan_en      (1'b1),
+    .test_mode    (1'b1),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_ret_in  (scan_in),
+    .scan_ret_out (scan_ret_out)
+  );
+`endif
+
+  int unsigned seed;
+  int longest;
+  bit stream [8][$];
+  int errors = 0;
+  int compared [8];
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    longest = 0;
+    foreach (LENGTH[k]) if (LENGTH[k] > longest) longest = LENGTH[k];
+
+    // Inputs change on the falling edge; each rising edge shifts
+    for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
+      @(negedge clk);
+      #1;
+      for (int k = 0; k < 8; k++) begin
+        // The chain's output one length after each bit went in, read in the low phase, where the
+        // last lockup latch is open
+        if (stream[k].size() >= LENGTH[k]) begin
+          bit expected;
+          expected = stream[k][stream[k].size() - LENGTH[k]] ^ INVERTED[k];
+          if (scan_out[k] !== expected) begin
+            if (errors < 20)
+              $display("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k], expected);
+            errors++;
+          end
+          compared[k]++;
+        end
+`ifndef LEVEL_TOP
+        if (scan_ret_out[k] !== (scan_in[k] ^ RETURN_INVERTED[k])) begin
+          if (errors < 20) $display("return lane %0d cycle %0d: %b for %b", k, cycle, scan_ret_out[k], scan_in[k]);
+          errors++;
+        end
+`endif
+      end
+      for (int k = 0; k < 8; k++) begin
+        bit value;
+        value = $urandom(seed + 8 * cycle + k) & 1;
+        scan_in[k] = value;
+        stream[k].push_back(value);
+      end
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      if (compared[k] < MARGIN / 2) begin
+        $display("chain %0d: only %0d bits compared", k, compared[k]);
+        errors++;
+      end
+      $display("chain %0d: %0d flops, %0d bits compared", k, LENGTH[k], compared[k]);
+    end
+    if (errors) $error("scan shift: %0d mismatches", errors);
+    else $display("PASS: every chain shifts its stream through");
+    $finish;
+  end
+
+endmodule
