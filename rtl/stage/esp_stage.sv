@@ -4,7 +4,7 @@
 // are written from the fill chain register into the staging banks. Rows go to
 // the pooling lane in arrival order, corrected, and the lane retires them.
 module esp_stage #(
-  parameter int SLOTS = 128
+  parameter int SLOTS = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -114,8 +114,11 @@ module esp_stage #(
   assign stat_out_drop_retire[31:8] = stat_in_drop_retire;
 
   // Scan stitching replaces these ties after synthesis.
+  logic unused_scan;
+
   assign scan_out     = 8'd0;
   assign scan_ret_out = scan_ret_in;
+  assign unused_scan  = &{1'b0, scan_in, test_mode};
 
   // BIST command and local reset
   logic       bist_run_q;

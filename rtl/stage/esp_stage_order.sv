@@ -36,7 +36,15 @@ module esp_stage_order #(
     end
   end
 
-  // Pointers and count
+  // Pointers and count. Push arrives late from the lookup's decision, so the
+  // count plus and minus one are formed from the register alone and push only
+  // selects between them.
+  logic [PW-1:0] count_up;
+  logic [PW-1:0] count_down;
+
+  assign count_up   = count_q + PW'(1);
+  assign count_down = count_q - PW'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= 7'd0;
@@ -49,7 +57,11 @@ module esp_stage_order #(
       if (pop) begin
         read_next_q <= advance(read_next_q);
       end
-      count_q <= count_q + PW'(push) - PW'(pop);
+      if (push && !pop) begin
+        count_q <= count_up;
+      end else if (pop && !push) begin
+        count_q <= count_down;
+      end
     end
   end
 

@@ -125,11 +125,16 @@ module esp_stage_slots #(
   logic [SLOTS-1:0] write_select;
   logic [SLOTS-1:0] poison_select;
 
-  assign hit_select0   = SLOTS'(128'(hit_valid[0]) << hit_slot0);
-  assign hit_select1   = SLOTS'(128'(hit_valid[1]) << hit_slot1);
-  assign retire_select = SLOTS'(128'(retire_taken) << retire_slot_q);
-  assign write_select  = SLOTS'(128'(bank_write_valid) << bank_write_slot);
-  assign poison_select = SLOTS'((128'(fill_poison_valid) << fill_poison_slot) | (128'(read_poison_valid) << read_poison_slot));
+  // Each slot number is compared under its own valid. A shift of the valid by
+  // the slot number would spread an unknown slot number, held in a payload
+  // register without reset, over every slot in four-state simulation.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_decode
+    assign hit_select0[slot]   = hit_valid[0] & (hit_slot0 == 7'(slot));
+    assign hit_select1[slot]   = hit_valid[1] & (hit_slot1 == 7'(slot));
+    assign retire_select[slot] = retire_taken & (retire_slot_q == 7'(slot));
+    assign write_select[slot]  = bank_write_valid & (bank_write_slot == 7'(slot));
+    assign poison_select[slot] = (fill_poison_valid & (fill_poison_slot == 7'(slot))) | (read_poison_valid & (read_poison_slot == 7'(slot)));
+  end
 
   // Per-slot update
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

@@ -1,15 +1,19 @@
 // Memory BIST controller on the core clock. A rising edge of the synchronized
 // start bit runs the six March C- elements on every collar at once, waiting
 // for all collars to report done before the next element, unless a port has
-// been active since reset. While it runs the core is held in reset, and a fall
-// of the start bit aborts it.
+// been active since reset. The pooling lanes report their activity through
+// registered flags, so the start is decided a cycle after the edge, when the
+// flags include the cycle of the edge. While BIST runs the core is held in
+// reset, and a fall of the start bit aborts it.
 module esp_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Start from the TAP, and port activity since reset
+  // Start from the TAP, and port activity: the stream and fabric ports in
+  // this cycle, the pooling lanes registered since reset
   input  logic        start_request,
   input  logic        activity,
+  input  logic [3:0]  lane_moved,
 
   // Collar command
   output logic        run,
@@ -43,6 +47,7 @@ module esp_bist_ctrl (
   logic start_sync;
   logic start_history_q;
   logic start_rise;
+  logic start_rise_q;
 
   esp_sync #(
     .WIDTH       (1),
@@ -74,6 +79,7 @@ module esp_bist_ctrl (
   bist_state_t state_q;
   logic        activity_q;
   logic        busy;
+  logic        refuse;
   logic        run_q;
   logic        step_q;
   logic [2:0]  elem_q;
@@ -83,11 +89,13 @@ module esp_bist_ctrl (
   logic        aborted_q;
   logic [29:0] result_q;
 
-  assign busy = activity_q | activity;
+  assign busy   = activity_q | activity;
+  assign refuse = activity_q | (|lane_moved);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_history_q <= 1'b1;
+      start_rise_q    <= 1'b0;
       activity_q      <= 1'b0;
       state_q         <= IDLE;
       run_q           <= 1'b0;
@@ -100,13 +108,14 @@ module esp_bist_ctrl (
       result_q        <= 30'd0;
     end else begin
       start_history_q <= start_sync;
+      start_rise_q    <= start_rise;
       activity_q      <= busy;
       step_q          <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (start_rise) begin
-            refused_q <= busy;
-            if (!busy) begin
+          if (start_rise_q) begin
+            refused_q <= refuse;
+            if (!refuse) begin
               state_q     <= SETTLE;
               run_q       <= 1'b1;
               step_q      <= 1'b1;

@@ -1,7 +1,8 @@
 // Index hash h = H x over GF(2), as XOR trees of constant circulant blocks.
 // H is two rows of four 8x8 circulant blocks, each the sum of two cyclic
-// shifts, so every hash bit is the XOR of eight index bits. The construction
-// follows "A Hardwired QC-LDPC Encoder Generator", Section III
+// shifts, except blocks (0, 0) and (1, 1), which take a third shift so that H
+// has full rank. Every hash bit is the XOR of nine index bits. The
+// construction follows "A Hardwired QC-LDPC Encoder Generator", Section III
 // (multiplication by constant matrices in GF(2)).
 module esp_hash (
   input  logic [31:0] index,
@@ -31,7 +32,7 @@ module esp_hash (
   logic [7:0] block_02;
   logic [7:0] block_03;
 
-  assign block_00 = shift_byte(byte0, 3'd0) ^ shift_byte(byte0, 3'd3);
+  assign block_00 = shift_byte(byte0, 3'd0) ^ shift_byte(byte0, 3'd3) ^ shift_byte(byte0, 3'd6);
   assign block_01 = shift_byte(byte1, 3'd1) ^ shift_byte(byte1, 3'd5);
   assign block_02 = shift_byte(byte2, 3'd2) ^ shift_byte(byte2, 3'd7);
   assign block_03 = shift_byte(byte3, 3'd4) ^ shift_byte(byte3, 3'd6);
@@ -43,7 +44,7 @@ module esp_hash (
   logic [7:0] block_13;
 
   assign block_10 = shift_byte(byte0, 3'd1) ^ shift_byte(byte0, 3'd6);
-  assign block_11 = shift_byte(byte1, 3'd0) ^ shift_byte(byte1, 3'd2);
+  assign block_11 = shift_byte(byte1, 3'd0) ^ shift_byte(byte1, 3'd2) ^ shift_byte(byte1, 3'd5);
   assign block_12 = shift_byte(byte2, 3'd3) ^ shift_byte(byte2, 3'd5);
   assign block_13 = shift_byte(byte3, 3'd4) ^ shift_byte(byte3, 3'd7);
 

@@ -7,6 +7,7 @@ module esp_pool_lane (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         ready_up,
+  input  logic         port_rst_n,
 
   // Lane side
   input  logic         req_valid,
@@ -32,7 +33,10 @@ module esp_pool_lane (
   output logic         part_data_ready,
   output logic         part_retire_valid,
   output logic [6:0]   part_retire_slot,
-  input  logic         part_retire_ready
+  input  logic         part_retire_ready,
+
+  // Port activity since reset, for the BIST refusal
+  output logic         moved
 );
 
   // Requests
@@ -122,5 +126,21 @@ module esp_pool_lane (
   end
 
   assign data_valid = data_valid_q;
+
+  // The BIST controller sits far from the lanes, so each lane keeps its own
+  // flag and the controller reads a flop. The flag clears only with the
+  // synchronized rst_n, because a valid raised while BIST holds the lane in
+  // reset still counts.
+  logic moved_q;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      moved_q <= 1'b0;
+    end else if (req_valid || retire_valid || data_valid_q) begin
+      moved_q <= 1'b1;
+    end
+  end
+
+  assign moved = moved_q;
 
 endmodule

@@ -108,6 +108,7 @@ module esp_top (
   logic rst_sync_n;
   logic port_enable;
   logic core_rst_n_q;
+  logic core_rst_n;
   logic bist_run;
 
   esp_reset_sync u_reset_sync (
@@ -127,6 +128,11 @@ module esp_top (
     core_rst_n_q <= port_enable;
   end
 
+  // The flop holds no known value before the first clk edge, so the
+  // synchronizer output is also taken in. The logic and its assertions then
+  // see reset from the moment rst_n falls, and release still follows the flop.
+  assign core_rst_n = core_rst_n_q & rst_sync_n;
+
   // Partition status lanes
   logic [3:0]  stage_idle;
   logic [31:0] stage_drop_fill;
@@ -134,7 +140,7 @@ module esp_top (
   logic [3:0]  idle_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
+    if (!core_rst_n) begin
       idle_q <= 4'b0000;
     end else begin
       idle_q <= stage_idle;
@@ -148,7 +154,7 @@ module esp_top (
   logic       ready_up_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
+    if (!core_rst_n) begin
       settle_q   <= 2'd0;
       ready_up_q <= 1'b0;
     end else if (settle_q != 2'd3) begin
@@ -173,7 +179,7 @@ module esp_top (
 
   esp_stream_in u_stream_in (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tuser  (s_axis_tuser[0]),
@@ -211,7 +217,7 @@ module esp_top (
 
   esp_scanner u_scanner (
     .clk         (clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n),
     .macro_rst_n (rst_sync_n),
     .half_valid  (half_valid),
     .half_words  (half_words),
@@ -244,7 +250,7 @@ module esp_top (
 
   esp_crossbar u_crossbar (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n),
     .hash_valid    (hash_valid),
     .hash_row      (hash_row),
     .hash_stage    (hash_stage),
@@ -273,7 +279,7 @@ module esp_top (
 
   esp_pf_arbiter u_pf_arbiter (
     .clk        (clk),
-    .rst_n      (core_rst_n_q),
+    .rst_n      (core_rst_n),
     .pf_valid   (prefetch_valid),
     .pf_row     (prefetch_row),
     .pf_slot    (prefetch_slot),
@@ -306,7 +312,7 @@ module esp_top (
 
   esp_fill_router u_fill_router (
     .clk        (clk),
-    .rst_n      (core_rst_n_q),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .r_valid    (m_axi_rvalid),
     .r_ready    (r_ready),
@@ -340,12 +346,14 @@ module esp_top (
   logic [3:0]   lane_req_ready;
   logic [3:0]   lane_data_valid;
   logic [3:0]   lane_retire_ready;
+  logic [3:0]   lane_moved;
 
   esp_pool_lane u_pool0 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .ready_up          (ready_up_q),
+    .port_rst_n        (rst_sync_n),
     .req_valid         (pool0_req_valid),
     .req_ready         (lane_req_ready[0]),
     .data              (pool0_data),
@@ -367,14 +375,16 @@ module esp_top (
     .part_data_ready   (part_data_ready[0]),
     .part_retire_valid (part_retire_valid[0]),
     .part_retire_slot  (part_retire_slot[0]),
-    .part_retire_ready (part_retire_ready[0])
+    .part_retire_ready (part_retire_ready[0]),
+    .moved             (lane_moved[0])
   );
 
   esp_pool_lane u_pool1 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .ready_up          (ready_up_q),
+    .port_rst_n        (rst_sync_n),
     .req_valid         (pool1_req_valid),
     .req_ready         (lane_req_ready[1]),
     .data              (pool1_data),
@@ -396,14 +406,16 @@ module esp_top (
     .part_data_ready   (part_data_ready[1]),
     .part_retire_valid (part_retire_valid[1]),
     .part_retire_slot  (part_retire_slot[1]),
-    .part_retire_ready (part_retire_ready[1])
+    .part_retire_ready (part_retire_ready[1]),
+    .moved             (lane_moved[1])
   );
 
   esp_pool_lane u_pool2 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .ready_up          (ready_up_q),
+    .port_rst_n        (rst_sync_n),
     .req_valid         (pool2_req_valid),
     .req_ready         (lane_req_ready[2]),
     .data              (pool2_data),
@@ -425,14 +437,16 @@ module esp_top (
     .part_data_ready   (part_data_ready[2]),
     .part_retire_valid (part_retire_valid[2]),
     .part_retire_slot  (part_retire_slot[2]),
-    .part_retire_ready (part_retire_ready[2])
+    .part_retire_ready (part_retire_ready[2]),
+    .moved             (lane_moved[2])
   );
 
   esp_pool_lane u_pool3 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .ready_up          (ready_up_q),
+    .port_rst_n        (rst_sync_n),
     .req_valid         (pool3_req_valid),
     .req_ready         (lane_req_ready[3]),
     .data              (pool3_data),
@@ -454,7 +468,8 @@ module esp_top (
     .part_data_ready   (part_data_ready[3]),
     .part_retire_valid (part_retire_valid[3]),
     .part_retire_slot  (part_retire_slot[3]),
-    .part_retire_ready (part_retire_ready[3])
+    .part_retire_ready (part_retire_ready[3]),
+    .moved             (lane_moved[3])
   );
 
   assign pool0_req_ready    = lane_req_ready[0] & port_enable;
@@ -481,17 +496,16 @@ module esp_top (
   logic [63:0] counters;
   logic        port_activity;
 
-  // Any valid seen since reset refuses a BIST start
-  assign port_activity = s_axis_tvalid | m_axi_rvalid | ar_valid
-                       | pool0_req_valid | pool1_req_valid | pool2_req_valid | pool3_req_valid
-                       | pool0_retire_valid | pool1_retire_valid | pool2_retire_valid | pool3_retire_valid
-                       | (|lane_data_valid);
+  // Any valid seen since reset refuses a BIST start. The pooling lanes keep
+  // their own registered flags beside the ports.
+  assign port_activity = s_axis_tvalid | m_axi_rvalid | ar_valid;
 
   esp_bist_ctrl u_bist_ctrl (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .start_request (bist_start),
     .activity      (port_activity),
+    .lane_moved    (lane_moved),
     .run           (bist_run),
     .step          (bist_step),
     .elem          (bist_elem),
