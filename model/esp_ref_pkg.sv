@@ -84,42 +84,28 @@ package esp_ref_pkg;
 
   // Index hash
 
-  // Shifts {a, b} of the circulant block (r, c) of the hash matrix
-  function automatic int hash_shift(input int r, input int c, input int which);
-    int shift;
-    case ({r[0], c[1:0], which[0]})
-      4'b0000: shift = 0;
-      4'b0001: shift = 3;
-      4'b0010: shift = 1;
-      4'b0011: shift = 5;
-      4'b0100: shift = 2;
-      4'b0101: shift = 7;
-      4'b0110: shift = 4;
-      4'b0111: shift = 6;
-      4'b1000: shift = 1;
-      4'b1001: shift = 6;
-      4'b1010: shift = 0;
-      4'b1011: shift = 2;
-      4'b1100: shift = 3;
-      4'b1101: shift = 5;
-      4'b1110: shift = 4;
-      default: shift = 7;
-    endcase
-    return shift;
-  endfunction
+  // Cyclic shifts of circulant block (r, c) of the hash matrix. Blocks (0, 0)
+  // and (1, 1) carry a third shift; -1 marks the others' unused third.
+  localparam int HASH_SHIFTS [2][4][3] = '{
+    '{'{0, 3, 6}, '{1, 5, -1}, '{2, 7, -1}, '{4, 6, -1}},
+    '{'{1, 6, -1}, '{0, 2, 5}, '{3, 5, -1}, '{4, 7, -1}}
+  };
 
   // Input bits that feed hash bit 8r+i
   function automatic logic [31:0] hash_mask(input int out_bit);
     logic [31:0] mask;
     int r;
     int i;
+    int shift;
     mask = '0;
     r = out_bit / 8;
     i = out_bit % 8;
-    for (int c = 0; c < 4; c++) begin
-      mask[8 * c + ((i + hash_shift(r, c, 0)) % 8)] = ~mask[8 * c + ((i + hash_shift(r, c, 0)) % 8)];
-      mask[8 * c + ((i + hash_shift(r, c, 1)) % 8)] = ~mask[8 * c + ((i + hash_shift(r, c, 1)) % 8)];
-    end
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 3; k++) begin
+        shift = HASH_SHIFTS[r][c][k];
+        if (shift >= 0)
+          mask[8 * c + ((i + shift) % 8)] = ~mask[8 * c + ((i + shift) % 8)];
+      end
     return mask;
   endfunction
 
@@ -157,31 +143,33 @@ package esp_ref_pkg;
     return int'(h[15:9]);
   endfunction
 
-  // Every circulant block has two ones in each row and each column, so each
-  // output byte of the hash has even parity. h[0] is the XOR of h[7:1], h[8]
-  // is the XOR of h[15:9], and the matrix has rank 14. For each free bit b
-  // (1 to 7 and 9 to 15) we keep an index whose hash is b and the parity bit
-  // of its byte, found by Gaussian elimination over the matrix columns.
-  function automatic logic [511:0] hash_preimages();
+  // Gaussian elimination over the columns of H. For each hash bit b that
+  // the columns reach, reached[b] is set and preimages holds an index whose
+  // hash is bit b alone, so the count of reached bits is the rank.
+  typedef struct packed {
+    logic [15:0] reached;
+    logic [511:0] preimages;
+  } hash_solution_t;
+
+  function automatic hash_solution_t hash_solve();
     logic [255:0] basis_hash;
     logic [511:0] basis_index;
-    logic [15:0] present;
     logic [15:0] v;
     logic [31:0] combo;
-    logic [511:0] preimages;
     logic [15:0] want;
     logic [31:0] x;
     int leading_bit;
-    present = '0;
+    hash_solution_t solution;
+    solution.reached = '0;
+    solution.preimages = '0;
     basis_hash = '0;
     basis_index = '0;
-    preimages = '0;
     for (int j = 0; j < 32; j++) begin
       for (int b = 0; b < 16; b++)
         v[b] = HASH_MASKS[32 * b + j];
       combo = 32'd1 << j;
       for (int b = 15; b >= 0; b--)
-        if (v[b] && present[b]) begin
+        if (v[b] && solution.reached[b]) begin
           v = v ^ basis_hash[16 * b +: 16];
           combo = combo ^ basis_index[32 * b +: 32];
         end
@@ -192,59 +180,61 @@ package esp_ref_pkg;
       if (leading_bit >= 0) begin
         basis_hash[16 * leading_bit +: 16] = v;
         basis_index[32 * leading_bit +: 32] = combo;
-        present[leading_bit] = 1'b1;
+        solution.reached[leading_bit] = 1'b1;
       end
     end
-    for (int t = 1; t < 16; t++) begin
-      want = (16'd1 << t) | ((t < 8) ? 16'h0001 : 16'h0100);
+    for (int t = 0; t < 16; t++) begin
+      want = 16'd1 << t;
       x = '0;
       for (int b = 15; b >= 0; b--)
-        if (want[b] && present[b]) begin
+        if (want[b] && solution.reached[b]) begin
           want = want ^ basis_hash[16 * b +: 16];
           x = x ^ basis_index[32 * b +: 32];
         end
-      if (t != 8)
-        preimages[32 * t +: 32] = x;
+      if (want == 16'd0)
+        solution.preimages[32 * t +: 32] = x;
     end
-    return preimages;
+    return solution;
   endfunction
 
-  localparam logic [511:0] HASH_PREIMAGES = hash_preimages();
+  localparam hash_solution_t HASH_SOLUTION = hash_solve();
 
   // An index derived from seed whose hash has the bits of target selected by
-  // mask. Bits 0 and 8 are reached through a free bit of their byte. The
-  // caller checks the result, since a mask without a free bit can fail.
+  // mask. The hash is linear, so adding the preimage of every wrong bit
+  // corrects all of them at once.
   function automatic logic [31:0] index_with_hash(input logic [15:0] target,
                                                   input logic [15:0] mask,
                                                   input logic [31:0] seed);
     logic [31:0] x;
-    logic [15:0] h;
-    bit done;
+    logic [15:0] wrong;
     x = seed;
-    for (int b = 1; b < 16; b++) begin
-      h = index_hash(x);
-      if (b != 8 && mask[b] && h[b] != target[b])
-        x = x ^ HASH_PREIMAGES[32 * b +: 32];
-    end
-    h = index_hash(x);
-    if (mask[0] && h[0] != target[0]) begin
-      done = 0;
-      for (int b = 2; b < 8; b++)
-        if (!done && !mask[b]) begin
-          x = x ^ HASH_PREIMAGES[32 * b +: 32];
-          done = 1;
-        end
-    end
-    h = index_hash(x);
-    if (mask[8] && h[8] != target[8]) begin
-      done = 0;
-      for (int b = 9; b < 16; b++)
-        if (!done && !mask[b]) begin
-          x = x ^ HASH_PREIMAGES[32 * b +: 32];
-          done = 1;
-        end
-    end
+    wrong = (index_hash(seed) ^ target) & mask;
+    for (int b = 0; b < 16; b++)
+      if (wrong[b])
+        x = x ^ HASH_SOLUTION.preimages[32 * b +: 32];
     return x;
+  endfunction
+
+  // Full rank, the solver's preimages, and the example x = 1 of the
+  // interface specification (Hash and placement). Returns the first fault.
+  function automatic string hash_check();
+    int rank;
+    logic [31:0] x;
+    rank = $countones(HASH_SOLUTION.reached);
+    if (rank != 16)
+      return $sformatf("hash matrix has rank %0d, expected 16 (hash bits reached %b)", rank,
+                       HASH_SOLUTION.reached);
+    for (int b = 0; b < 16; b++) begin
+      x = HASH_SOLUTION.preimages[32 * b +: 32];
+      if (index_hash(x) !== 16'd1 << b)
+        return $sformatf("hash of the preimage %h of bit %0d is %h", x, b, index_hash(x));
+    end
+    if (index_hash(32'd1) !== 16'h8425)
+      return $sformatf("index 1 hashes to %h, expected 8425", index_hash(32'd1));
+    if (index_partition(32'd1) != 1 || index_set0(32'd1) != 'h09 || index_set1(32'd1) != 'h42)
+      return $sformatf("index 1 goes to partition %0d, way-0 set %h, way-1 set %h, expected 1, 09, 42",
+                       index_partition(32'd1), index_set0(32'd1), index_set1(32'd1));
+    return "";
   endfunction
 
   // SEC-DED (72,64)
@@ -325,7 +315,7 @@ package esp_ref_pkg;
       return ERR_CLEAN;
     if (!p)
       return ERR_BAD;
-    if (int'(s) > 72)
+    if (int'(s) > 71)
       return ERR_BAD;
     bit_index = position_data_bit(int'(s));
     if (bit_index >= 0)

@@ -17,6 +17,7 @@ class esp_fabric;
   int gap_percent;
   int exokay_percent;
   bit hold;
+  int pass_beats;
   bit spread;
 
   // State
@@ -40,6 +41,7 @@ class esp_fabric;
     gap_percent = 0;
     exokay_percent = 0;
     hold = 0;
+    pass_beats = 0;
     spread = 0;
     reset();
   endfunction
@@ -96,15 +98,18 @@ class esp_fabric;
     read.check1 = esp_ref_pkg::beat_check(read.data1);
     read.resp0 = good_resp();
     read.resp1 = good_resp();
-    if (faults.exists(address) && faults[address].uses > 0) begin
-      {read.check0, read.data0} = {read.check0, read.data0} ^ faults[address].flip0;
-      {read.check1, read.data1} = {read.check1, read.data1} ^ faults[address].flip1;
-      if (faults[address].resp0 != esp_ref_pkg::RESP_OKAY)
-        read.resp0 = faults[address].resp0;
-      if (faults[address].resp1 != esp_ref_pkg::RESP_OKAY)
-        read.resp1 = faults[address].resp1;
-      faults[address].uses--;
-    end
+    // The simulator may read an absent key ahead of exists() and so insert
+    // it with its random initial value. Nested tests keep it out.
+    if (faults.exists(address))
+      if (faults[address].uses > 0) begin
+        {read.check0, read.data0} = {read.check0, read.data0} ^ faults[address].flip0;
+        {read.check1, read.data1} = {read.check1, read.data1} ^ faults[address].flip1;
+        if (faults[address].resp0 != esp_ref_pkg::RESP_OKAY)
+          read.resp0 = faults[address].resp0;
+        if (faults[address].resp1 != esp_ref_pkg::RESP_OKAY)
+          read.resp1 = faults[address].resp1;
+        faults[address].uses--;
+      end
     read.ready_edge = edge_number + longint'($urandom_range(latency_max, latency_min));
     read.beats_total = 2;
     read.beats_sent = 0;
@@ -160,7 +165,7 @@ class esp_fabric;
     int pick;
     ar_ready = (ar_ready_percent >= 100) ? 1'b1 :
                (ar_ready_percent <= 0) ? 1'b0 : ($urandom_range(99) < ar_ready_percent);
-    if (r_valid || hold)
+    if (r_valid || (hold && pass_beats == 0))
       return;
     if (gap_percent > 0 && $urandom_range(99) < gap_percent)
       return;
@@ -201,6 +206,8 @@ class esp_fabric;
     if (partition_beats[partition].size() > 2)
       void'(partition_beats[partition].pop_front());
     real_read = !reads[r_position].stray;
+    if (hold && pass_beats > 0)
+      pass_beats--;
     reads[r_position].beats_sent++;
     if (reads[r_position].stray || reads[r_position].beats_sent == 2)
       reads.delete(r_position);

@@ -140,7 +140,7 @@ class esp_scoreboard;
       fetch_pointer[partition] = found + 1;
     end
 
-    old = slot_fill.exists(slot_key(partition, slot)) ? slot_fill[slot_key(partition, slot)] : -1;
+    old = fill_in_slot(partition, slot);
     if (old >= 0) begin
       if (fills[old].beats_in < 2)
         esp_log::fail($sformatf("prefetch %h takes slot %0d of partition %0d while its fill is pending",
@@ -151,10 +151,11 @@ class esp_scoreboard;
     end
 
     key = row_key(partition, address);
-    fill.previous = latest_fill.exists(key) ? latest_fill[key] : -1;
-    if (fill.previous >= 0 && fills[fill.previous].poison_edge > edge_number &&
-        fills[fill.previous].superseded_edge == esp_ref_pkg::NEVER)
-      fills[fill.previous].superseded_edge = edge_number;
+    fill.previous = latest(partition, address);
+    if (fill.previous >= 0)
+      if (fills[fill.previous].poison_edge > edge_number &&
+          fills[fill.previous].superseded_edge == esp_ref_pkg::NEVER)
+        fills[fill.previous].superseded_edge = edge_number;
 
     fill.partition = partition;
     fill.slot = slot;
@@ -186,16 +187,35 @@ class esp_scoreboard;
     return number;
   endfunction
 
+  // Absent keys are tested before any read, as in esp_fabric
   function int fetches(input int partition, input logic [47:0] address);
     logic [49:0] key;
     key = row_key(partition, address);
-    return fetch_count.exists(key) ? fetch_count[key] : 0;
+    if (fetch_count.exists(key))
+      return fetch_count[key];
+    return 0;
+  endfunction
+
+  function int latest(input int partition, input logic [47:0] address);
+    logic [49:0] key;
+    key = row_key(partition, address);
+    if (latest_fill.exists(key))
+      return latest_fill[key];
+    return -1;
+  endfunction
+
+  function int fill_in_slot(input int partition, input int slot);
+    if (slot_fill.exists(slot_key(partition, slot)))
+      return slot_fill[slot_key(partition, slot)];
+    return -1;
   endfunction
 
   function int slot_of(input int partition, input logic [47:0] address);
-    logic [49:0] key;
-    key = row_key(partition, address);
-    return latest_fill.exists(key) ? fills[latest_fill[key]].slot : -1;
+    int number;
+    number = latest(partition, address);
+    if (number >= 0)
+      return fills[number].slot;
+    return -1;
   endfunction
 
   // Read data channel
@@ -255,7 +275,7 @@ class esp_scoreboard;
         return -2;
       end
       lookup = expected[partition][0];
-      number = slot_fill.exists(slot_key(partition, slot)) ? slot_fill[slot_key(partition, slot)] : -1;
+      number = fill_in_slot(partition, slot);
       current_fill[partition] = number;
       current_slot[partition] = slot;
       current_bad[partition] = 0;

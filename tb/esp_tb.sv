@@ -4,7 +4,7 @@
 module esp_tb;
   import esp_ref_pkg::*;
 
-  localparam int SLOTS = 128;
+  localparam int SLOTS = 96;
   localparam int LANES = 4;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int CLEAR_CYCLES = 128;
@@ -537,6 +537,27 @@ module esp_tb;
     return fresh_row_hash(16'(partition), 16'h0003);
   endfunction
 
+  // A set below 0 is left to chance
+  function automatic logic [31:0] fresh_row_sets(input int partition, input int set0, input int set1);
+    logic [15:0] target;
+    logic [15:0] mask;
+    target = 16'(partition);
+    mask = 16'h0003;
+    if (set0 >= 0) begin
+      target[8:2] = 7'(set0);
+      mask[8:2] = '1;
+    end
+    if (set1 >= 0) begin
+      target[15:9] = 7'(set1);
+      mask[15:9] = '1;
+    end
+    return fresh_row_hash(target, mask);
+  endfunction
+
+  function automatic int other_set(input int set);
+    return (set + 1 + $urandom_range(126)) % 128;
+  endfunction
+
   // Address of a row under the table base that the stream has accepted last
   function automatic logic [47:0] address_of(input logic [31:0] row);
     return row_address(scoreboard.model.settings.base, row);
@@ -672,6 +693,47 @@ module esp_tb;
       end
     end
   endtask
+
+  // Returns a tenth of a cycle after edge target, before that cycle's inputs
+  // are driven
+  task automatic at_edge(input longint target);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end while (edge_number < target);
+    if (edge_number != target)
+      esp_log::fail($sformatf("bench: edge %0d had passed when it was waited for", target));
+  endtask
+
+  // A beat taken at edge accept_edge puts word 0 in its partition's input
+  // register at accept_edge + 3. The stream must be ready then, or the case
+  // would run with other spacing.
+  task automatic send_words_at(input logic [31:0] words [8], input logic [7:0] present,
+                               input longint accept_edge);
+    if (!source.idle())
+      esp_log::fail("bench: stream busy before a timed beat");
+    at_edge(accept_edge - 1);
+    send_words(words, present, 1'b1);
+    at_edge(accept_edge);
+    if (source.last_accept_edge != accept_edge)
+      esp_log::fail($sformatf("s_axis_tready low at edge %0d, where a beat of a hazard case was due",
+                              accept_edge));
+  endtask
+
+  function automatic void expect_fetches(input logic [31:0] row, input int count, input string what);
+    int fetched;
+    fetched = scoreboard.fetches(index_partition(row), address_of(row));
+    if (fetched != count)
+      esp_log::fail($sformatf("%s: row %h fetched %0d times, expected %0d", what, row, fetched, count));
+  endfunction
+
+  function automatic void expect_slot(input logic [31:0] row, input int slot, input string what);
+    int taken;
+    taken = scoreboard.slot_of(index_partition(row), address_of(row));
+    if (taken != slot)
+      esp_log::fail($sformatf("%s: row %h took slot %0d, expected the lowest free slot %0d", what, row,
+                              taken, slot));
+  endfunction
 
   // Latency of the last prefetch of an address, or -1
   function automatic int prefetch_latency_of(input logic [47:0] address);
@@ -1417,8 +1479,8 @@ module esp_tb;
     // Strays before a reset, which the reset must clear from COUNTERS
     send_mixed(96, 30, pool);
     wait_edges(40);
-    lanes[2].push_stray_retire(120, edge_number);
-    fabric.push_stray({2'd3, 7'd121}, 1'b1, edge_number);
+    lanes[2].push_stray_retire(SLOTS - 8, edge_number);
+    fabric.push_stray({2'd3, 7'(SLOTS - 7)}, 1'b1, edge_number);
     wait_idle(4000, "traffic with strays");
     retire_drops = '{0, 0, 1, 0};
     fill_drops = '{0, 0, 0, 1};
@@ -1469,6 +1531,244 @@ module esp_tb;
 
   // Test: pipeline hazards
 
+  // Cases of "Protocol models" (Testbench cases). Cycle n of a case is edge
+  // accept_edge + 3 + n.
+
+  // R, R in every partition straight after reset, into slot 0, whose owner
+  // register has not been written since. Rows avoid set 0 of both ways, so
+  // that they differ from an owner reset to zero.
+  task automatic hazard_repeat_after_reset();
+    logic [31:0] words [8];
+    logic [31:0] rows [4];
+    for (int p = 0; p < 4; p++) begin
+      rows[p] = fresh_row_sets(p, 1 + $urandom_range(126), 1 + $urandom_range(126));
+      words[2 * p] = rows[p];
+      words[2 * p + 1] = rows[p];
+    end
+    send_words_at(words, 8'hFF, edge_number + 3);
+    wait_idle(2000, "R, R after reset");
+    for (int p = 0; p < 4; p++) begin
+      expect_fetches(rows[p], 1, "R, R after reset");
+      expect_slot(rows[p], 0, "R, R after reset");
+    end
+  endtask
+
+  // A at cycle 0 and B of the same way-0 set at cycle 1 both miss, B into
+  // way 1. A again at cycle 5 must hit. Words 4 to 7 come one cycle later,
+  // so the second beat's A of partitions 2 and 3 is in words 4 and 5.
+  task automatic hazard_miss_behind_miss();
+    logic [31:0] words [8];
+    logic [31:0] a [4];
+    logic [31:0] b [4];
+    longint start;
+    for (int p = 0; p < 4; p++) begin
+      a[p] = fresh_row(p);
+      b[p] = fresh_row_sets(p, index_set0(a[p]), other_set(index_set1(a[p])));
+      words[2 * p] = a[p];
+      words[2 * p + 1] = b[p];
+    end
+    start = edge_number + 3;
+    send_words_at(words, 8'hFF, start);
+    words[0] = a[0];
+    words[1] = a[1];
+    words[4] = a[2];
+    words[5] = a[3];
+    send_words_at(words, 8'b0011_0011, start + 5);
+    wait_idle(2000, "miss behind a miss");
+    for (int p = 0; p < 4; p++) begin
+      expect_fetches(a[p], 1, "miss behind a miss");
+      expect_fetches(b[p], 1, "miss behind a miss");
+      expect_slot(a[p], 0, "miss behind a miss");
+      expect_slot(b[p], 1, "miss behind a miss");
+    end
+  endtask
+
+  // R, R into slot 1, last owned by way 0 (first_way1 = 0) or by way 1 in
+  // another set (first_way1 = 1). B is pinned in way 0 at A's set, so A goes
+  // to way 1.
+  task automatic hazard_repeat_into_owned_slot(input int p, input bit first_way1);
+    logic [31:0] words [8];
+    logic [31:0] rows [$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] a;
+    logic [31:0] b;
+    wait_idle(2000, "before R, R into an owned slot");
+    first = fresh_row(p);
+    if (first_way1)
+      second = fresh_row_sets(p, index_set0(first), other_set(index_set1(first)));
+    else
+      second = fresh_row_sets(p, other_set(index_set0(first)), -1);
+    rows = {first, second};
+    send_rows(rows);
+    wait_idle(2000, "owners of slots 0 and 1");
+    expect_slot(second, 1, "R, R into an owned slot");
+
+    lanes[p].request_enable = 0;
+    b = fresh_row_sets(p, other_set(index_set0(first)), -1);
+    send_row(b);
+    wait_fetched(p, address_of(b), 1, 500, "pinned row of R, R into an owned slot");
+    a = fresh_row_sets(p, index_set0(b), first_way1 ? other_set(index_set1(second)) : -1);
+    words[0] = a;
+    words[1] = a;
+    send_words_at(words, 8'b0000_0011, edge_number + 3);
+    lanes[p].request_enable = 1;
+    wait_idle(2000, "R, R into an owned slot");
+    expect_slot(b, 0, "R, R into an owned slot");
+    expect_slot(a, 1, "R, R into an owned slot");
+    expect_fetches(a, 1, "R, R into an owned slot");
+  endtask
+
+  // A is resident and unpinned in slot 0. B of other sets takes slot 0 at
+  // cycle 0, and A at cycle 1 must see the new owner and miss.
+  task automatic hazard_slot_taken_next(input int p);
+    logic [31:0] words [8];
+    logic [31:0] a;
+    logic [31:0] b;
+    wait_idle(2000, "before a slot taken in the next cycle");
+    a = fresh_row(p);
+    send_row(a);
+    wait_idle(2000, "cached row");
+    expect_slot(a, 0, "slot taken in the next cycle");
+    b = fresh_row_sets(p, other_set(index_set0(a)), other_set(index_set1(a)));
+    words[0] = b;
+    words[1] = a;
+    send_words_at(words, 8'b0000_0011, edge_number + 3);
+    wait_idle(2000, "slot taken in the next cycle");
+    expect_slot(b, 0, "slot taken in the next cycle");
+    expect_fetches(a, 2, "slot taken in the next cycle");
+    expect_fetches(b, 1, "slot taken in the next cycle");
+  endtask
+
+  // B takes A's slot S and writes way 0 over A's entry while A follows at
+  // cycles 1 and 2 (R15), with m_axi_arready low until cycle 6. The depth of
+  // the prefetch lane is not seen at the ports, so the case is run with 0 to
+  // 15 earlier misses waiting in it. With one of these counts B's prefetch
+  // fills the lane and the first A stalls at the write stage.
+  task automatic hazard_stall_behind_reuse(input int p, input int fillers);
+    logic [31:0] words [8];
+    logic [31:0] rows [$];
+    logic [31:0] a;
+    logic [31:0] b;
+    int set;
+    longint start;
+    wait_idle(2000, "before a stall behind a reused slot");
+    set = $urandom_range(127);
+    a = fresh_row_sets(p, set, -1);
+    rows.delete();
+    for (int i = 0; i < fillers; i++)
+      rows.push_back(fresh_row_sets(p, (set + 1 + i) % 128, -1));
+    rows.push_back(a);
+    send_rows(rows);
+    wait_idle(2000, "cached row behind a reused slot");
+    expect_slot(a, fillers, "stall behind a reused slot");
+
+    fabric.ar_ready_percent = 0;
+    rows.delete();
+    for (int i = 0; i < fillers; i++)
+      rows.push_back(fresh_row_sets(p, (set + 1 + fillers + i) % 128, -1));
+    send_rows(rows);
+    wait_source_empty(100, "fillers of the prefetch lane");
+    wait_edges(fillers + 8);
+    b = fresh_row_sets(p, set, -1);
+    words[0] = b;
+    words[1] = a;
+    words[2] = a;
+    start = edge_number + 3;
+    send_words_at(words, 8'b0000_0111, start);
+    at_edge(start + 3 + 6);
+    fabric.ar_ready_percent = 100;
+    wait_idle(2000, "stall behind a reused slot");
+    expect_slot(b, fillers, "stall behind a reused slot");
+    expect_fetches(a, 2, $sformatf("stall behind a reused slot, %0d fillers", fillers));
+    expect_fetches(b, 1, "stall behind a reused slot");
+  endtask
+
+  // E is resident in slot 0 and A misses into slot 1, which holds another
+  // row. Beat 0 of A is written, then beat 1 is taken offset cycles after
+  // the request for E, so that it meets E's head read for some offset (R2).
+  task automatic hazard_head_read_waits(input int p, input int offset);
+    logic [31:0] rows [$];
+    logic [31:0] e;
+    logic [31:0] a;
+    longint request_edge;
+    longint beat_edge;
+    longint last_edge;
+    int requests;
+    int number;
+    wait_idle(2000, "before a head read waiting on the last beat");
+
+    // Another row's data in slot 1
+    rows = {fresh_row(p), fresh_row(p)};
+    send_rows(rows);
+    wait_idle(2000, "rows in slots 0 and 1");
+
+    lanes[p].request_enable = 0;
+    e = fresh_row(p);
+    send_row(e);
+    wait_fetched(p, address_of(e), 1, 500, "resident row ahead of a waiting one");
+    while (!fabric.idle())
+      @(posedge clk);
+    wait_edges(8);
+    fabric.hold = 1;
+    a = fresh_row(p);
+    send_row(a);
+    wait_fetched(p, address_of(a), 1, 500, "row behind a resident one");
+    expect_slot(e, 0, "head read waiting on the last beat");
+    expect_slot(a, 1, "head read waiting on the last beat");
+    wait_edges(16);
+    fabric.pass_beats = 1;
+    while (fabric.pass_beats > 0)
+      @(posedge clk);
+    wait_edges(6);
+
+    requests = lanes[p].requests_accepted;
+    request_edge = edge_number + 4;
+    if (offset < 0)
+      request_edge -= longint'(offset);
+    beat_edge = request_edge + longint'(offset);
+    last_edge = request_edge > beat_edge ? request_edge : beat_edge;
+    for (longint edge_now = edge_number + 2; edge_now <= last_edge; edge_now++) begin
+      at_edge(edge_now);
+      if (edge_now == request_edge - 1)
+        lanes[p].request_enable = 1;
+      if (edge_now == beat_edge - 1)
+        fabric.pass_beats = 1;
+      if (edge_now == request_edge && lanes[p].requests_accepted != requests + 1)
+        esp_log::fail($sformatf("pool%0d_req_ready low at edge %0d on an idle lane", p, request_edge));
+    end
+    fabric.hold = 0;
+    wait_idle(2000, "head read waiting on the last beat");
+    number = scoreboard.latest(p, address_of(a));
+    if (number >= 0)
+      if (scoreboard.fills[number].fill_done_edge != beat_edge)
+        esp_log::fail($sformatf("head read waiting on the last beat: beat 1 taken at edge %0d, due at %0d",
+                                scoreboard.fills[number].fill_done_edge, beat_edge));
+    expect_fetches(a, 1, "head read waiting on the last beat");
+  endtask
+
+  // With every slot pinned the next miss waits, then takes slot 0 once its
+  // row is retired. Distinct way-0 sets keep the wait for two pinned ways
+  // out of it.
+  task automatic hazard_no_free_slot(input int p);
+    logic [31:0] rows [$];
+    int set;
+    wait_idle(2000, "before every slot is pinned");
+    lanes[p].request_enable = 0;
+    set = $urandom_range(127);
+    rows.delete();
+    for (int i = 0; i <= SLOTS; i++)
+      rows.push_back(fresh_row_sets(p, (set + i) % 128, -1));
+    send_rows(rows);
+    wait_fetched(p, address_of(rows[SLOTS - 1]), 1, 1000, "every slot pinned");
+    wait_edges(60);
+    expect_fetches(rows[SLOTS], 0, $sformatf("miss with all %0d slots pinned", SLOTS));
+    lanes[p].request_enable = 1;
+    wait_idle(4000, "every slot pinned");
+    expect_fetches(rows[SLOTS], 1, "miss after all slots were pinned");
+    expect_slot(rows[SLOTS], 0, "miss after all slots were pinned");
+  endtask
+
   task automatic test_hazards();
     logic [31:0] words [8];
     logic [31:0] rows [$];
@@ -1484,10 +1784,21 @@ module esp_tb;
     int accepted;
     int delivered;
     longint accept_edge;
+    string hash_fault;
+
+    hash_fault = hash_check();
+    if (hash_fault != "")
+      esp_log::fail({"reference model: ", hash_fault});
 
     power_on();
     fabric.latency_min = 10;
     fabric.latency_max = 14;
+
+    // Owner bypass and replacement at the write stage, from reset
+    hazard_repeat_after_reset();
+    pulse_reset(4);
+    wait_ports(1000, "after rst_n");
+    hazard_miss_behind_miss();
 
     // Same row twice in a row, and with other rows between (R3)
     for (int p = 0; p < 4; p++) begin
@@ -1540,6 +1851,16 @@ module esp_tb;
                                 p, scoreboard.fetches(p, address_of(a))));
     end
 
+    // Owner bypass and stall hold
+    for (int p = 0; p < 4; p++)
+      hazard_slot_taken_next(p);
+    for (int p = 0; p < 4; p++) begin
+      hazard_repeat_into_owned_slot(p, 1'b0);
+      hazard_repeat_into_owned_slot(p, 1'b1);
+    end
+    for (int fillers = 0; fillers < 16; fillers++)
+      hazard_stall_behind_reuse(fillers % 4, fillers);
+
     // A request waits on its slot, which held an older row, while both fill
     // beats arrive back to back into idle banks (R2)
     for (int p = 0; p < 4; p++) begin
@@ -1560,6 +1881,13 @@ module esp_tb;
         esp_log::fail($sformatf("partition %0d: the new row took slot %0d, not the freed slot %0d",
                                 p, scoreboard.slot_of(p, address_of(m)), scoreboard.slot_of(p, address_of(r))));
     end
+
+    // A fill beat for partition p reaches its banks p + 2 edges after the
+    // port takes it, and E's head read uses them 2 and 3 edges after the
+    // request, so these offsets bracket the meeting
+    for (int p = 0; p < 4; p++)
+      for (int offset = -p - 2; offset <= 4 - p; offset++)
+        hazard_head_read_waits(p, offset);
 
     // A retire and a hit on one slot near the same cycle, over a range of
     // offsets. A miss that follows must not take the pinned slot.
@@ -1628,6 +1956,8 @@ module esp_tb;
       lanes[p].request_enable = 1;
       wait_idle(2000, "both ways pinned");
     end
+
+    hazard_no_free_slot(1);
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -1654,6 +1984,7 @@ module esp_tb;
     logic [31:0] triple;
     logic [31:0] decode_error;
     logic [31:0] check_double;
+    logic [31:0] boundary;
     int p;
 
     power_on();
@@ -1712,7 +2043,7 @@ module esp_tb;
     // A poisoned row with a single error gives err 2 and the stored data
     mixed = fresh_row(0);
     fabric.inject(address_of(mixed), 1, flip_bits(200), '0, RESP_OKAY, RESP_SLVERR);
-    // Three errors whose syndrome points past position 72 count as a double
+    // Three errors whose syndrome points past position 71 count as a double
     triple = fresh_row(1);
     fabric.inject(address_of(triple), 1,
                   flip_bits(2 * 64 + position_data_bit(71), 2 * 64 + position_data_bit(56),
@@ -1722,10 +2053,16 @@ module esp_tb;
     check_double = fresh_row(3);
     fabric.inject(address_of(check_double), 1, flip_bits(512 + 5 * 8 + 1, 512 + 5 * 8 + 4), '0,
                   RESP_OKAY, RESP_OKAY);
-    rows = {mixed, triple, decode_error, check_double, mixed, triple, decode_error, check_double};
+    // Syndrome 72 with odd parity, the first value past the last position
+    boundary = fresh_row(0);
+    fabric.inject(address_of(boundary), 1, '0,
+                  flip_bits(3 * 64 + position_data_bit(65), 3 * 64 + position_data_bit(10),
+                            3 * 64 + position_data_bit(3)), RESP_OKAY, RESP_OKAY);
+    rows = {mixed, triple, decode_error, check_double, boundary, mixed, triple, decode_error,
+            check_double, boundary};
     send_rows(rows);
     wait_idle(2000, "poisoned rows");
-    rows = {mixed, triple, decode_error, check_double};
+    rows = {mixed, triple, decode_error, check_double, boundary};
     send_rows(rows);
     wait_idle(2000, "poisoned rows fetched again");
     foreach (rows[i])
@@ -2040,14 +2377,16 @@ module esp_tb;
       lanes[i].retire_delay_max = 30;
     end
 
+    // While lane 2 holds its retires, its partition can fill up and stop the
+    // shared stream, so the throttle below would wait for the release
+    held_lane = 2;
     for (int round = 0; round < 24; round++) begin
-      while (scoreboard.outstanding() > 160)
+      while (scoreboard.outstanding() > 160 && !lanes[held_lane].retire_hold)
         @(posedge clk);
       send_mixed(32 + $urandom_range(16), 45, pool);
       if (round % 6 == 5)
         source.push_config(4'h0, '0);
       if (round == 8) begin
-        held_lane = 2;
         lanes[held_lane].retire_hold = 1;
         hold_start = edge_number;
         for (int i = 0; i < UNRETIRED_LIMIT + 8; i++)
