@@ -20,7 +20,16 @@ P4     esp_top    placement   0         0          n/a        0.099     n/a    n
 P5     esp_stage  placement   -23.5     -520       +47.5      0.098     n/a    5,948 cells  41,824  `stage_placement`_
 P5     esp_top    placement   +51.8     0          +27.8      0.099     n/a    n/a          29,872  `stage_placement`_
 P6     esp_stage  placement   -16.8     -387       +17.2      0.100     n/a    11,935       35,594  `slots`_
+P7     esp_stage  placement   -16.0     -234       +16.4      0.099     n/a    5,218 cells  37,006  `slots`_
+P7     esp_top    placement   +72.1     0          +26.1      0.099     n/a    n/a          28,913  `slots`_
+D4     esp_stage  clock tree  -17.1     -98        +7.1       n/a       n/a    13,117       n/a     `partition_route`_
+D5     esp_stage  global rt.  failed    n/a        n/a        68,312    n/a    n/a          n/a     `partition_route`_
+D8     esp_stage  global rt.  -261.9    -172,582   -7.7       0         n/a    13,051       n/a     `partition_route`_
+T3     esp_top    clock tree  -228.1    -444       +4.9       n/a       n/a    78,360       n/a     `partition_route`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
+
+D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
+D rows is the global router's, in tracks over capacity.
 
 P2 counts taps among its instances; later rows do not. P6 is the partition with
 ``SLOTS`` = 96, the value the design now uses.
@@ -29,3 +38,4 @@ P2 counts taps among its instances; later rows do not. P6 is the partition with
 .. _stage_placement: stage_placement.rst
 .. _top_placement: top_placement.rst
 .. _slots: slots.rst
+.. _partition_route: partition_route.rst
