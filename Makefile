@@ -187,17 +187,29 @@ $(BUILD)/flow:
 SIGNOFF := signoff
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci signoff-function signoff-early
-signoff-function:
+.PHONY: ci ci-layout signoff-function signoff-function-stage signoff-function-top \
+    signoff-early signoff-early-stage signoff-early-top
+signoff-function: signoff-function-stage signoff-function-top
+signoff-function-stage:
 	$(SIGNOFF) run signoff/esp_stage.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_stage
+signoff-function-top:
 	$(SIGNOFF) run signoff/esp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_top
 
-signoff-early: $(STAGE)/4_place.odb $(TOP)/4_place.odb
+signoff-early: signoff-early-stage signoff-early-top
+signoff-early-stage: $(STAGE)/4_place.odb
 	$(SIGNOFF) run signoff/esp_stage.toml --early $(STAGE)/4_place.def
+signoff-early-top: $(TOP)/4_place.odb
 	$(SIGNOFF) run signoff/esp_top.toml --early $(TOP)/4_place.def
 
-# What every landing must pass
-ci: signoff-function ci-flow check-top signoff-early
+# The layout part of CI, one stage after another
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-top
+
+# What every landing must pass: the function checks run beside the layout, then the early runs
+ci:
+	$(MAKE) -j3 signoff-function-stage signoff-function-top ci-layout
+	$(MAKE) -j2 signoff-early-stage signoff-early-top
 
 # Insertion delay and skew at every corner: 595 ps from the top's clock port to any sink and 100 ps
 # across all sinks, SRAM clock pins included. The partition alone is held to the limits too, and

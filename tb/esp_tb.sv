@@ -18,6 +18,7 @@ module esp_tb;
   localparam real ROWS_PER_CYCLE_BOUND = 0.24;
   localparam real LOOKUPS_PER_CYCLE_BOUND = 0.95;
   localparam int BIST_CYCLES_BOUND = 50000;
+  localparam int BIST_MIN_CYCLES = 2560;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0010;
@@ -451,6 +452,11 @@ module esp_tb;
         read_beats++;
     end
     if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+      number = int'(m_axi_rid[8:7]);
+      if (fabric.partition_beats[number].size() == 2)
+        if (fabric.partition_beats[number][0] >= edge_number + 1 - 3)
+          esp_log::fail($sformatf("m_axi_rready took a third beat for partition %0d within four cycles",
+                                  number));
       if (fabric.take_r(edge_number + 1))
         scoreboard.fill_beat(m_axi_rid, m_axi_rresp, edge_number + 1);
     end
@@ -1227,6 +1233,12 @@ module esp_tb;
     int zeros [4];
     logic [3:0] codes [4];
     logic [31:0] pool [$];
+    logic [29:0] fault_mask;
+    longint done_edge;
+
+    // Macros with an injected cell fault, bit m for macro m
+    if (!$value$plusargs("bist_fault_mask=%h", fault_mask))
+      fault_mask = '0;
 
     power_on();
 
@@ -1278,6 +1290,7 @@ module esp_tb;
     while (status[0] !== 1'b1) begin
       bist_scan_status(status);
       last_edge = edge_number;
+      done_edge = tap_capture_edge;
       if (status[1] === 1'b1)
         ports_up = 0;
       if (edge_number - first_edge > longint'(BIST_CYCLES_BOUND) + 5000) begin
@@ -1291,8 +1304,14 @@ module esp_tb;
     $display("FIGURE bist_cycles %0d", bist_cycles);
     if (status[3:0] !== 4'b0001)
       esp_log::fail($sformatf("BIST status bits 3:0 are %b, expected done only", status[3:0]));
-    if (status[33:4] !== {MACROS{1'b1}})
-      esp_log::fail($sformatf("BIST pass bits are %b, expected all 30 set", status[33:4]));
+    if (status[33:4] !== ~fault_mask)
+      esp_log::fail($sformatf("BIST pass bits are %b, expected %b", status[33:4], ~fault_mask));
+
+    // March C- takes ten passes over a 256-word macro, so done cannot be
+    // captured sooner after the start scan began
+    if (done_edge - first_edge < longint'(BIST_MIN_CYCLES))
+      esp_log::fail($sformatf("BIST reported done %0d cycles after start, March C- needs %0d",
+                              done_edge - first_edge, BIST_MIN_CYCLES));
     if (bist_cycles > BIST_CYCLES_BOUND)
       esp_log::fail($sformatf("bist_cycles %0d above %0d", bist_cycles, BIST_CYCLES_BOUND));
     bist_read_start(1'b1, previous);
@@ -1304,6 +1323,12 @@ module esp_tb;
     wait_ports(2000, "after BIST");
     retire_ready_strict = 1;
     check_counters(zeros, zeros, "after BIST");
+
+    // A faulty macro may corrupt rows, so traffic is left out
+    if (fault_mask != '0) begin
+      $display("FIGURE cycles %0d", edge_number);
+      return;
+    end
     send_mixed(96, 30, pool);
     wait_idle(3000, "traffic after BIST");
     $display("FIGURE cycles %0d", edge_number);
@@ -1526,6 +1551,20 @@ module esp_tb;
     end
     send_mixed(64, 30, pool);
     wait_idle(4000, "traffic after the transfer-cycle resets");
+
+    // Distinct stray counts in every counter, read back in all 64 bits
+    pulse_reset(4);
+    wait_ports(1000, "before the stray counts");
+    retire_drops = '{8'hA5, 8'h5A, 8'h3C, 8'hC3};
+    fill_drops = '{8'h69, 8'h1E, 8'h96, 8'h4B};
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < retire_drops[k]; i++)
+        lanes[k].push_stray_retire((7 * i + 11 * k) % SLOTS, edge_number);
+      for (int i = 0; i < fill_drops[k]; i++)
+        fabric.push_stray({2'(k), 7'((13 * i + 5 * k) % SLOTS)}, 1'(i % 2), edge_number);
+    end
+    wait_idle(4000, "stray retires and fill beats");
+    check_counters(retire_drops, fill_drops, "after distinct stray counts");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -1769,6 +1808,171 @@ module esp_tb;
     expect_slot(rows[SLOTS], 0, "miss after all slots were pinned");
   endtask
 
+  // Lets each lane take count more rows, held unretired, and waits for them
+  task automatic deliver_held(input int count);
+    int target [4];
+    bit waiting;
+    for (int p = 0; p < 4; p++)
+      target[p] = lanes[p].requests_accepted + count;
+    do begin
+      waiting = 0;
+      for (int p = 0; p < 4; p++) begin
+        lanes[p].request_enable = lanes[p].requests_accepted + int'(lanes[p].req_valid) < target[p];
+        if (lanes[p].rows_delivered < target[p])
+          waiting = 1;
+      end
+      if (waiting)
+        @(posedge clk);
+    end while (waiting && esp_log::errors == 0);
+  endtask
+
+  task automatic retire_held();
+    bit waiting;
+    for (int p = 0; p < 4; p++)
+      lanes[p].release_held(edge_number);
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int p = 0; p < 4; p++)
+        if (lanes[p].retire_queue.size() > 0 || lanes[p].retire_valid)
+          waiting = 1;
+    end while (waiting);
+    wait_edges(2);
+  endtask
+
+  // Every pinned row is looked up again while pinned, batch by batch in
+  // queue order, and must hit
+  task automatic hit_every_slot(ref logic [31:0] pinned [4][$]);
+    logic [31:0] rows [$];
+    logic [31:0] hits [4][$];
+    int fetched [4][$];
+    for (int p = 0; p < 4; p++)
+      foreach (pinned[p][i])
+        fetched[p].push_back(scoreboard.fetches(p, address_of(pinned[p][i])));
+    for (int batch = 0; batch < SLOTS / 16; batch++) begin
+      deliver_held(16);
+      rows.delete();
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 16; i++) begin
+          hits[p].push_back(pinned[p].pop_front());
+          rows.push_back(hits[p][$]);
+        end
+      send_rows(rows);
+      wait_source_empty(500, "hits on pinned slots");
+      wait_edges(30);
+      retire_held();
+    end
+    for (int p = 0; p < 4; p++) begin
+      pinned[p] = {pinned[p], hits[p]};
+      foreach (hits[p][i])
+        if (scoreboard.fetches(p, address_of(hits[p][i])) != fetched[p][i])
+          esp_log::fail($sformatf("partition %0d: pinned row %h missed on a second lookup", p,
+                                  hits[p][i]));
+    end
+  endtask
+
+  // With every slot pinned, rows at the head of each queue are retired and
+  // the misses that follow must take exactly the freed slots, lowest first.
+  // Half the new rows find way 0 pinned and go to way 1, and some misses are
+  // rows whose old slot another set has since taken.
+  task automatic slot_sweep();
+    logic [31:0] pinned [4][$];
+    logic [31:0] freed [4][$];
+    logic [31:0] rows [$];
+    logic [31:0] words [8];
+    logic [31:0] fresh [4][2];
+    int fetched [4][2];
+    int set1_use [4][int];
+    int slots [4][$];
+    int count;
+    int set0;
+    int set1;
+    logic [31:0] row;
+
+    pulse_reset(4);
+    wait_ports(1000, "before the slot sweep");
+    for (int p = 0; p < 4; p++) begin
+      lanes[p].request_enable = 0;
+      lanes[p].retire_hold = 1;
+    end
+
+    // Fill every slot in order
+    rows.delete();
+    for (int i = 0; i < SLOTS; i++)
+      for (int p = 0; p < 4; p++) begin
+        row = fresh_row_sets(p, (17 * i + 3 * p) % 128, (29 * i + 5 * p + 1) % 128);
+        pinned[p].push_back(row);
+        set1_use[p][index_set1(row)] = 1;
+        rows.push_back(row);
+      end
+    send_rows(rows);
+    for (int p = 0; p < 4; p++)
+      foreach (pinned[p][i]) begin
+        wait_fetched(p, address_of(pinned[p][i]), 1, 2000, "slot sweep fill");
+        expect_slot(pinned[p][i], i, "slot sweep fill");
+      end
+    hit_every_slot(pinned);
+
+    for (int round = 0; round < 2 * SLOTS / 3; round++) begin
+      count = 1 + round % 2;
+      deliver_held(count);
+      for (int p = 0; p < 4; p++) begin
+        slots[p].delete();
+        foreach (lanes[p].held[i])
+          slots[p].push_back(lanes[p].held[i].slot);
+        slots[p].sort();
+      end
+      retire_held();
+
+      // Misses: fresh rows with an unused way-1 set, and now and then a row
+      // freed earlier whose slot has been taken since
+      words = '{default: '0};
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < count; j++) begin
+          row = pinned[p].pop_front();
+          set1_use[p].delete(index_set1(row));
+          freed[p].push_back(row);
+        end
+        for (int j = 0; j < count; j++) begin
+          row = '0;
+          if (j == 0 && round % 3 == 2 && freed[p].size() > 8)
+            if (!set1_use[p].exists(index_set1(freed[p][0])))
+              row = freed[p].pop_front();
+          if (row == '0) begin
+            do
+              set1 = $urandom_range(127);
+            while (set1_use[p].exists(set1));
+            set0 = round % 2 == 0 ? index_set0(freed[p][$]) :
+                   index_set0(pinned[p][$urandom_range(pinned[p].size() - 1)]);
+            row = fresh_row_sets(p, set0, set1);
+          end
+          set1_use[p][index_set1(row)] = 1;
+          fetched[p][j] = scoreboard.fetches(p, address_of(row));
+          fresh[p][j] = row;
+          words[2 * p + j] = row;
+        end
+      end
+      send_words(words, count == 1 ? 8'b0101_0101 : 8'hFF, 1'b1);
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < count; j++) begin
+          wait_fetched(p, address_of(fresh[p][j]), fetched[p][j] + 1, 500, "slot sweep miss");
+          pinned[p].push_back(fresh[p][j]);
+        end
+      wait_edges(4);
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < count; j++)
+          expect_slot(fresh[p][j], slots[p][j], $sformatf("slot sweep round %0d", round));
+    end
+
+    hit_every_slot(pinned);
+    for (int p = 0; p < 4; p++) begin
+      lanes[p].retire_hold = 0;
+      lanes[p].request_enable = 1;
+      lanes[p].release_held(edge_number);
+    end
+    wait_idle(4000, "slot sweep drain");
+  endtask
+
   task automatic test_hazards();
     logic [31:0] words [8];
     logic [31:0] rows [$];
@@ -1958,6 +2162,7 @@ module esp_tb;
     end
 
     hazard_no_free_slot(1);
+    slot_sweep();
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -1974,6 +2179,17 @@ module esp_tb;
     return flip;
   endfunction
 
+  // Bit of a beat's flip vector for one codeword position of word w, with
+  // position 0 standing for the overall check bit c[7]
+  function automatic int codeword_bit(input int w, input int position);
+    if (position == 0)
+      return 512 + 8 * w + 7;
+    for (int k = 0; k < 7; k++)
+      if (position == (1 << k))
+        return 512 + 8 * w + k;
+    return 64 * w + position_data_bit(position);
+  endfunction
+
   task automatic test_errors();
     logic [31:0] rows [$];
     logic [31:0] single_data;
@@ -1985,6 +2201,7 @@ module esp_tb;
     logic [31:0] decode_error;
     logic [31:0] check_double;
     logic [31:0] boundary;
+    int positions [8];
     int p;
 
     power_on();
@@ -2069,6 +2286,26 @@ module esp_tb;
       if (scoreboard.fetches(index_partition(rows[i]), address_of(rows[i])) != 2)
         esp_log::fail($sformatf("poisoned row %h fetched %0d times, expected 2", rows[i],
                                 scoreboard.fetches(index_partition(rows[i]), address_of(rows[i]))));
+
+    // One single error in each of the eight words of both beats, rotated
+    // over data bits and check bits, in every partition
+    positions = '{7, 56, 72, 43, 64, 0, 1, 69};
+    rows.delete();
+    for (int q = 0; q < 4; q++)
+      for (int r = 0; r < 8; r++) begin
+        logic [575:0] flips [2];
+        logic [31:0] row;
+        row = fresh_row(q);
+        for (int b = 0; b < 2; b++) begin
+          flips[b] = '0;
+          for (int w = 0; w < 8; w++)
+            flips[b][codeword_bit(w, positions[(r + w + 3 * b) % 8])] = 1'b1;
+        end
+        fabric.inject(address_of(row), 1, flips[0], flips[1], RESP_OKAY, RESP_OKAY);
+        rows.push_back(row);
+      end
+    send_rows(rows);
+    wait_idle(3000, "single errors in every word");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -2410,13 +2647,53 @@ module esp_tb;
     wait_idle(8000, "back-pressure traffic");
     zeros = '{0, 0, 0, 0};
     check_counters(zeros, zeros, "after traffic without strays");
+
+    // Both beats of a row wait in every lane's output, then leave one at a time
+    fabric.ar_ready_percent = 100;
+    fabric.latency_min = 6;
+    fabric.latency_max = 10;
+    fabric.gap_percent = 0;
+    source.gap_percent = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].request_percent = 100;
+      lanes[i].retire_delay_min = 1;
+      lanes[i].retire_delay_max = 4;
+      lanes[i].data_ready_percent = 0;
+    end
+    held_rows.delete();
+    for (int i = 0; i < 32; i++)
+      held_rows.push_back(fresh_row(i % 4));
+    send_rows(held_rows);
+    wait_edges(150);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].data_ready_percent = 25;
+    wait_edges(120);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].data_ready_percent = 0;
+    wait_edges(40);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].data_ready_percent = 100;
+    wait_idle(3000, "rows held in the lane outputs");
+
+    // Fill beats of one partition back to back while its lane reads
+    fabric.interleave = 4;
+    fabric.spread = 0;
+    fabric.latency_min = 4;
+    fabric.latency_max = 6;
+    for (int p = 0; p < 4; p++) begin
+      held_rows.delete();
+      for (int i = 0; i < 40; i++)
+        held_rows.push_back(fresh_row(p));
+      send_rows(held_rows);
+      wait_idle(3000, "fill beats of one partition at full rate");
+    end
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
   // Run
 
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
@@ -2443,6 +2720,12 @@ module esp_tb;
     scan_in = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+
+    // A falling edge on rst_n clears the reset synchronizer before the first
+    // clock edge, whatever state a gate-level run starts from
+    #0.1;
+    rst_n = 1'b0;
+
     reset_armed = 0;
     in_reset = 0;
     release_edge = 0;
