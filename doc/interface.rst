@@ -214,8 +214,9 @@ Directory and slots
 These rules decide what a lane receives; they are internal but the outcomes below
 are seen at the ports.
 
-* Each partition has ``SLOTS`` slots (128 unless the README gives another
-  figure). A slot holds one row and a reader count of 0 to 255.
+* Each partition has ``SLOTS`` slots, 96 in this design (chosen from the
+  placed cell counts; the plan accepts 96 to 128). A slot holds one row and a
+  reader count of 0 to 255.
 * A lookup hits when either way holds the row with a valid, parity-clean entry
   whose slot's owner is that way and set and whose slot is not poisoned. A hit
   raises the count and queues the slot for its lane. The row is not fetched.

@@ -729,7 +729,10 @@ slots moves a partition by about 830 flops and 2,600 cells. The banks do not
 change, and the slot fields stay seven bits wide. The first synthesis and the
 first placement count both levels, and ``SLOTS`` is then set so that the placed
 count, with scan, hold buffers and the tree, comes nearest 24,000 cells per
-partition. The value in use is recorded with the first placement in ``runs/``.
+partition. The first placement measured about 195 cells a slot (runs P1,
+P5 and P6 in ``runs/``), more than the estimate above, and no value in the
+range reaches 24,000, so the design uses ``SLOTS`` = 96 (37,006 placed cells
+in run P7).
 
 Estimates and measured figures
 ------------------------------

@@ -1,5 +1,9 @@
 # ASAP7 views for every step, read in place from the installed kit
 
+# The flow scripts' home, where the environment does not give it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF := $(PLATFORM_DIR)/lef
