@@ -184,7 +184,8 @@ $(BUILD)/flow:
 	mkdir -p $@
 
 # Sign-off's own checks, each run in a folder of its own; an early run on each placed level
-SIGNOFF := signoff
+# Verilator's own make reads LIBS as link libraries, so the flow's Liberty list must not reach it
+SIGNOFF := env -u LIBS signoff
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-layout signoff-function signoff-function-stage signoff-function-top \
