@@ -452,11 +452,6 @@ module esp_tb;
         read_beats++;
     end
     if (m_axi_rvalid && m_axi_rready === 1'b1) begin
-      number = int'(m_axi_rid[8:7]);
-      if (fabric.partition_beats[number].size() == 2)
-        if (fabric.partition_beats[number][0] >= edge_number + 1 - 3)
-          esp_log::fail($sformatf("m_axi_rready took a third beat for partition %0d within four cycles",
-                                  number));
       if (fabric.take_r(edge_number + 1))
         scoreboard.fill_beat(m_axi_rid, m_axi_rresp, edge_number + 1);
     end

@@ -10,11 +10,17 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // A plusarg naming this instance holds bit 0 of word 5 at 1, a cell
+  // fault that BIST must report
+  reg stuck;
+
+  initial stuck = $test$plusargs($sformatf("macro_fault=%m"));
+
   // The read output holds through write cycles and idle cycles.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in | {{63{1'b0}}, stuck && addr_in == 8'd5};
       end else begin
         rd_out <= mem[addr_in];
       end

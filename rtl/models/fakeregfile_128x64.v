@@ -13,6 +13,12 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // A plusarg naming this instance holds bit 0 of word 5 at 1, a cell
+  // fault that BIST must report
+  reg stuck;
+
+  initial stuck = $test$plusargs($sformatf("macro_fault=%m"));
+
   // A read and a write of one word at one edge return the old word.
   always @(posedge rclk) begin
     if (ren_in) begin
@@ -22,7 +28,8 @@ module fakeregfile_128x64 (
 
   always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in) |
+                       {63'd0, stuck && waddr_in == 7'd5};
     end
   end
 
