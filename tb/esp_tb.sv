@@ -2301,6 +2301,24 @@ module esp_tb;
       end
     send_rows(rows);
     wait_idle(3000, "single errors in every word");
+
+    // Every codeword position once in every word of both beats, in every partition
+    rows.delete();
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < 72; p++) begin
+        logic [575:0] flips [2];
+        logic [31:0] row;
+        row = fresh_row(q);
+        for (int b = 0; b < 2; b++) begin
+          flips[b] = '0;
+          for (int w = 0; w < 8; w++)
+            flips[b][codeword_bit(w, (p + 9 * w + 36 * b) % 72)] = 1'b1;
+        end
+        fabric.inject(address_of(row), 1, flips[0], flips[1], RESP_OKAY, RESP_OKAY);
+        rows.push_back(row);
+      end
+    send_rows(rows);
+    wait_idle(6000, "single errors at every position");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
