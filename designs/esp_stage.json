@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=config",
       "+test=latency",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=bist +macro_fault=all +bist_fault_mask=3fffffff"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_stage0"

@@ -10,11 +10,11 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // A plusarg naming this instance holds bit 0 of word 5 at 1, a cell
+  // A plusarg naming this instance, or all, holds bit 0 of word 5 at 1, a cell
   // fault that BIST must report
   reg stuck;
 
-  initial stuck = $test$plusargs($sformatf("macro_fault=%m"));
+  initial stuck = $test$plusargs("macro_fault=all") || $test$plusargs($sformatf("macro_fault=%m"));
 
   // The read output holds through write cycles and idle cycles.
   always @(posedge clk) begin

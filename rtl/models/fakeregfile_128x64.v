@@ -13,11 +13,11 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
-  // A plusarg naming this instance holds bit 0 of word 5 at 1, a cell
+  // A plusarg naming this instance, or all, holds bit 0 of word 5 at 1, a cell
   // fault that BIST must report
   reg stuck;
 
-  initial stuck = $test$plusargs($sformatf("macro_fault=%m"));
+  initial stuck = $test$plusargs("macro_fault=all") || $test$plusargs($sformatf("macro_fault=%m"));
 
   // A read and a write of one word at one edge return the old word.
   always @(posedge rclk) begin
