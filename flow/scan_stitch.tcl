@@ -105,7 +105,7 @@ proc chain_order {flops column} {
             set rise [expr {$lane % 2 == 0 ? $y : -$y}]
             lappend keyed [list $lane $rise $flop]
         }
-        foreach item [lsort -real -index 1 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] {
+        foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
             lappend ordered [lindex $item 2]
         }
     }
