@@ -2,6 +2,9 @@
 
 STAGE_UTILIZATION := 54
 STAGE_CORRIDOR := 20
+# The west region holds the slot allocator, directory, order queue and fill register: 3,080 um2 of
+# cells at the first placement, about 65% of the partition's logic
+STAGE_WEST_REGION := 46
 STAGE_MACRO_HALO := 1.08
 STAGE_ROUTING_LAYERS := M2-M6
 STAGE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15
@@ -13,6 +16,8 @@ $(STAGE)/%: export SDC := constraints/esp_stage_func.sdc
 $(STAGE)/%: export BLOCK_LEFS :=
 $(STAGE)/%: export BLOCK_LIBS :=
 $(STAGE)/%: export MACRO_HALO := $(STAGE_MACRO_HALO)
+# M6 straps of the grid (width, spacing, pitch, offset), which the edge pins keep clear of
+$(STAGE)/%: export M6_STRAPS := 0.288 0.096 5.4 0.513
 
 # Floorplan: 54% of the area that the macros leave, with 12% more cells to come from taps,
 # port and repair buffers and the clock tree
@@ -25,7 +30,7 @@ $(STAGE)/1_floorplan.odb: private export BANK_CHANNEL := 10.8
 $(STAGE)/1_floorplan.odb: private export EAST_CHANNEL := 8.64
 $(STAGE)/1_floorplan.odb: private export MACRO_GAP := 0.864
 $(STAGE)/1_floorplan.odb: private export DIRECTORY_CHANNEL := 6.48
-$(STAGE)/1_floorplan.odb: private export WEST_REGION := 30
+$(STAGE)/1_floorplan.odb: private export WEST_REGION := $(STAGE_WEST_REGION)
 
 # Scan swap
 $(STAGE)/2_scan.odb: private export START := $(STAGE)/1_floorplan.odb
@@ -36,6 +41,7 @@ $(STAGE)/3_grid.odb: private export START := $(STAGE)/2_scan.odb
 # Placement
 $(STAGE)/4_place.odb: private export START := $(STAGE)/3_grid.odb
 $(STAGE)/4_place.odb: private export PLACE_DENSITY := 0.62
+$(STAGE)/4_place.odb: private export PLACE_GUIDES := flow/stage_guides.tcl
 $(STAGE)/4_place.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
 $(STAGE)/4_place.odb: private export CLOCK_LAYERS := M4-M6
 $(STAGE)/4_place.odb: private export SETUP_MARGIN := 0
@@ -78,8 +84,28 @@ $(STAGE)/7_global_route.odb: private export HOLD_MARGIN := 6
 # Detailed route and fill
 $(STAGE)/8_route.odb: private export START := $(STAGE)/7_global_route.odb
 
+# ECO on the routed database, against wires extracted in a session of their own
+$(STAGE)/8_route.spef: private export START := $(STAGE)/8_route.odb
+$(STAGE)/8_route.spef: private export SPEF_OUT := $(STAGE)/8_route.spef
+$(STAGE)/9_eco.odb: private export START := $(STAGE)/8_route.odb
+$(STAGE)/9_eco.odb: private export ECO_SPEF := $(STAGE)/8_route.spef
+$(STAGE)/9_eco.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
+$(STAGE)/9_eco.odb: private export CLOCK_LAYERS := M4-M6
+$(STAGE)/9_eco.odb: private export LAYER_ADJUSTMENTS := $(STAGE_LAYER_ADJUSTMENTS)
+$(STAGE)/9_eco.odb: private export HOLD_CORNER := FF
+$(STAGE)/9_eco.odb: private export SETUP_MARGIN := 0
+$(STAGE)/9_eco.odb: private export HOLD_MARGIN := 6
+
+# Parasitics and timing of the finished partition
+$(STAGE)/final.spef: private export START := $(STAGE)/9_eco.odb
+$(STAGE)/final.spef: private export SPEF_OUT := $(STAGE)/final.spef
+$(STAGE)/final.slack.txt: private export START := $(STAGE)/9_eco.odb
+$(STAGE)/final.slack.txt: private export FINAL_SPEF := $(STAGE)/final.spef
+$(STAGE)/final.slack.txt: private export HOLD_CORNER := FF
+
 # Views with the clock tree, for the top's tree and timing, one corner a session
-$(STAGE)/esp_stage_final_%.lib: export START := $(STAGE)/$(STAGE_FINAL).odb
+$(STAGE)/esp_stage_final_%.lib: export START = $(STAGE)/$(STAGE_FINAL).odb
+$(STAGE)/esp_stage_final_%.lib: export VIEW_SPEF := $(STAGE)/final.spef
 $(STAGE)/esp_stage_final_FF.lib: private export CORNER := FF
 $(STAGE)/esp_stage_final_SS.lib: private export CORNER := SS
 $(STAGE)/esp_stage_final_TT.lib: private export CORNER := TT

@@ -4,7 +4,16 @@ source flow/setup.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 buffer_ports
+# The partition's parts are held in their regions for global placement only, so that the buffers
+# that repair and the clock tree add later are free to go where they are needed
+if {[env_list PLACE_GUIDES] ne ""} {
+    source $::env(PLACE_GUIDES)
+    place_guides_set
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[env_list PLACE_GUIDES] ne ""} {
+    place_guides_clear
+}
 
 # Slew, load and fan-out first, then setup against ideal clocks
 estimate_parasitics -placement

@@ -165,11 +165,20 @@ foreach name {rst_n stage_id scan_en test_mode} {
     pair [port_bits $name] {}
 }
 
-# Slots on every other M4 and M6 track, merged by height
+# Slots on every other M4 and M6 track, merged by height. M6 slots under the grid's straps would
+# leave the router no way into the pin, so they are skipped.
+lassign $::env(M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set strap_band [expr {2 * $strap_width + $strap_spacing}]
+proc under_strap {y} {
+    upvar strap_band band strap_pitch pitch strap_offset offset
+    set into [expr {fmod($y - $offset + 0.2, $pitch)}]
+    return [expr {$into < $band + 0.4}]
+}
 set layers {}
 foreach {layer pitch offset} {M4 0.096 0.012 M6 0.128 0.016} {
     for {set y [expr {$offset + floor(($height - 0.5 - $offset) / $pitch) * $pitch}]} {$y > $south} \
         {set y [expr {$y - $pitch}]} {
+        if {$layer eq "M6" && [under_strap $y]} continue
         lappend layers [list $y $layer]
     }
 }
@@ -187,22 +196,45 @@ foreach entry $rows slot [lrange $slots 0 [llength $rows]-1] {
     }
 }
 
-# Pooling lane on every other M5 track of the south edge, in two halves around the clock at the middle
-set pool {}
-foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready pool_retire_slot
-              pool_data_valid pool_data_ready pool_data_last pool_data_err pool_data_slot pool_data} {
-    set pool [concat $pool [port_bits $name]]
-}
+# Pooling lane on every other M5 track of the south edge. Words 0 to 3 of the data leave under the
+# channel of banks 0 and 1, where they are read and corrected, and words 4 to 7 under that of banks 2
+# and 3; the clock is at the middle of the edge, and the lane's control next to it.
 set pitch 0.096
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
-set half [expr {[llength $pool] / 2}]
-set x [expr {$middle - 1.0 - $half * $pitch}]
-foreach name $pool {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
-    if {abs($x - $middle) < 1.0} { set x [expr {$middle + 1.008}] }
+proc channel_middle {west east} {
+    set west_box [[[ord::get_db_block] findInst $west] getBBox]
+    set east_box [[[ord::get_db_block] findInst $east] getBBox]
+    return [expr {([dbu [$west_box xMax]] + [dbu [$east_box xMin]]) / 2.0}]
 }
+proc place_pool_run {names first pitch} {
+    set x $first
+    foreach name $names {
+        place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    return $x
+}
+set data [port_bits pool_data]
+set words_low [lrange $data 0 255]
+set words_high [lrange $data 256 511]
+set low_middle [channel_middle [$bank0 getName] [$bank1 getName]]
+set high_middle [channel_middle [$bank2 getName] [$bank3 getName]]
+proc on_track {x} { return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] }
+set low_first [on_track [expr {$low_middle - 128 * $pitch}]]
+set low_last [expr {$low_first + 255 * $pitch}]
+if {$low_last > $middle - 1.0} { set low_first [on_track [expr {$middle - 1.0 - 256 * $pitch}]] }
+place_pool_run $words_low $low_first $pitch
+set control {}
+foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready pool_retire_slot
+              pool_data_valid pool_data_ready pool_data_last pool_data_err pool_data_slot} {
+    set control [concat $control [port_bits $name]]
+}
+set control_end [place_pool_run $control [on_track [expr {$middle + 1.0}]] $pitch]
+set high_first [on_track [expr {$high_middle - 128 * $pitch}]]
+if {$high_first < $control_end + $pitch} { set high_first [on_track [expr {$control_end + $pitch}]] }
+if {$high_first + 255 * $pitch > $width - 0.5} { error "pool pins of words 4 to 7 pass the east edge" }
+place_pool_run $words_high $high_first $pitch
 
 # Rows stop short of the macros, and taps keep every well within reach
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

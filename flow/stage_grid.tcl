@@ -14,7 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+lassign $::env(M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,6 +27,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY MX R1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+source flow/clear_pins.tcl
+clear_pins_of_straps
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

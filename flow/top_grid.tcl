@@ -55,6 +55,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+source flow/clear_pins.tcl
+clear_pins_of_straps
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
