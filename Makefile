@@ -35,10 +35,10 @@ $(STAGE)/1_floorplan.odb: $(STAGE)/synth.v flow/stage_floorplan.tcl flow/setup.t
 $(STAGE)/2_scan.odb: $(STAGE)/1_floorplan.odb flow/scan_swap.tcl
 	$(call lay_out,flow/scan_swap.tcl,2_scan)
 
-$(STAGE)/3_grid.odb: $(STAGE)/2_scan.odb flow/stage_grid.tcl
+$(STAGE)/3_grid.odb: $(STAGE)/2_scan.odb flow/stage_grid.tcl flow/clear_pins.tcl
 	$(call lay_out,flow/stage_grid.tcl,3_grid)
 
-$(STAGE)/4_place.odb: $(STAGE)/3_grid.odb flow/place.tcl
+$(STAGE)/4_place.odb: $(STAGE)/3_grid.odb flow/place.tcl flow/stage_guides.tcl
 	$(call lay_out,flow/place.tcl,4_place)
 
 $(STAGE)/5_scan_chains.odb: $(STAGE)/4_place.odb flow/scan_stitch.tcl
@@ -53,6 +53,22 @@ $(STAGE)/7_global_route.odb: $(STAGE)/6_clock_tree.odb flow/global_route.tcl
 $(STAGE)/8_route.odb: $(STAGE)/7_global_route.odb flow/detail_route.tcl
 	$(call lay_out,flow/detail_route.tcl,8_route)
 
+$(STAGE)/8_route.spef: $(STAGE)/8_route.odb flow/extract.tcl
+	$(call lay_out,flow/extract.tcl,8_route_extract)
+
+$(STAGE)/9_eco.odb: $(STAGE)/8_route.spef flow/eco.tcl
+	$(call lay_out,flow/eco.tcl,9_eco)
+
+$(STAGE)/final.def: $(STAGE)/9_eco.odb
+	cp $(STAGE)/9_eco.def $@
+	cp $(STAGE)/9_eco.v $(STAGE)/final.v
+
+$(STAGE)/final.spef: $(STAGE)/final.def flow/extract.tcl
+	$(call lay_out,flow/extract.tcl,final_extract)
+
+$(STAGE)/final.slack.txt: $(STAGE)/final.spef flow/final_report.tcl
+	$(call lay_out,flow/final_report.tcl,final_report)
+
 # Views of the placed partition for the top
 STAGE_VIEWS := $(STAGE)/esp_stage_SS.lib $(STAGE)/esp_stage_FF.lib $(STAGE)/esp_stage_TT.lib
 views-stage: $(STAGE_VIEWS)
@@ -62,14 +78,13 @@ $(STAGE)/esp_stage_%.lib: $(STAGE)/4_place.odb flow/stage_views.tcl
 	$(call lay_out,flow/stage_views.tcl,views_$*)
 
 # The partition's last stage so far, whose views the top's clock tree and timing take
-STAGE_FINAL ?= 8_route
-TOP_FINAL ?= 8_route
-# Parasitics of the routed levels, CORNER standing for the corner; empty until an extraction stage
-# writes them, and the checks then estimate wires from placement
-STAGE_SPEF ?=
-TOP_SPEF ?=
+STAGE_FINAL ?= 9_eco
+TOP_FINAL ?= 9_eco
+# Parasitics of the finished levels, one extraction for every corner
+STAGE_SPEF ?= $(STAGE)/final.spef
+TOP_SPEF ?= $(TOP)/final.spef
 STAGE_FINAL_VIEWS := $(STAGE)/esp_stage_final_SS.lib $(STAGE)/esp_stage_final_FF.lib $(STAGE)/esp_stage_final_TT.lib
-$(STAGE)/esp_stage_final_%.lib: $(STAGE)/$(STAGE_FINAL).odb flow/stage_final_views.tcl
+$(STAGE)/esp_stage_final_%.lib: $(STAGE)/final.spef flow/stage_final_views.tcl
 	$(call lay_out,flow/stage_final_views.tcl,final_views_$*)
 
 # Top level, with the partition as a black box until its views exist
@@ -87,7 +102,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(STAGE_VIEWS) flow/top_floorplan.tcl flo
 $(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
 	$(call lay_out,flow/scan_swap.tcl,2_scan)
 
-$(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/top_grid.tcl
+$(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/top_grid.tcl flow/clear_pins.tcl
 	$(call lay_out,flow/top_grid.tcl,3_grid)
 
 $(TOP)/4_place.odb: $(TOP)/3_grid.odb flow/place.tcl
@@ -104,6 +119,22 @@ $(TOP)/7_global_route.odb: $(TOP)/6_clock_tree.odb flow/global_route.tcl
 
 $(TOP)/8_route.odb: $(TOP)/7_global_route.odb flow/detail_route.tcl
 	$(call lay_out,flow/detail_route.tcl,8_route)
+
+$(TOP)/8_route.spef: $(TOP)/8_route.odb flow/extract.tcl
+	$(call lay_out,flow/extract.tcl,8_route_extract)
+
+$(TOP)/9_eco.odb: $(TOP)/8_route.spef flow/eco.tcl
+	$(call lay_out,flow/eco.tcl,9_eco)
+
+$(TOP)/final.def: $(TOP)/9_eco.odb
+	cp $(TOP)/9_eco.def $@
+	cp $(TOP)/9_eco.v $(TOP)/final.v
+
+$(TOP)/final.spef: $(TOP)/final.def flow/extract.tcl
+	$(call lay_out,flow/extract.tcl,final_extract)
+
+$(TOP)/final.slack.txt: $(TOP)/final.spef flow/final_report.tcl
+	$(call lay_out,flow/final_report.tcl,final_report)
 
 # Floorplan and scan targets of the plan: partitions route to M6, the top to M7, eight chains a level
 SCAN_CHAINS := 8
@@ -319,18 +350,18 @@ clock-insertion-bad: $(STAGE)/$(STAGE_FINAL).odb scripts/clock_insertion.tcl
 GDS_ALLOW_EMPTY := fake.*
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 .PHONY: gds-stage gds-top
-gds-stage: $(STAGE)/esp_stage.gds
-gds-top: $(TOP)/esp_top.gds
+gds-stage: $(STAGE)/final.gds
+gds-top: $(TOP)/final.gds
 
-$(STAGE)/esp_stage.gds: $(STAGE)/$(STAGE_FINAL).odb flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def=$(STAGE)/$(STAGE_FINAL).def \
+$(STAGE)/final.gds: $(STAGE)/final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(STAGE)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	    > $(STAGE)/gds.log 2>&1 || { tail -5 $(STAGE)/gds.log; exit 1; }
 
-$(TOP)/esp_top.gds: $(TOP)/$(TOP_FINAL).odb $(STAGE)/esp_stage.gds flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def=$(TOP)/$(TOP_FINAL).def \
+$(TOP)/final.gds: $(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(TOP)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(STAGE)/esp_stage.lef" \
-	    -rd gds="$(CELL_GDS) $(STAGE)/esp_stage.gds" \
+	    -rd gds="$(CELL_GDS) $(STAGE)/final.gds" \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }

@@ -17,10 +17,10 @@ set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_12
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Drivers and loads. The timing views are written without the clock's driver, which the model
-# would otherwise count into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Drivers and loads. The timing views are written without drivers, which the model would otherwise
+# count into every arc, so that the top's own drivers are not counted twice.
 if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 4 [all_outputs]

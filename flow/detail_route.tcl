@@ -15,6 +15,7 @@ set reports $::env(RESULTS)/8_route
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -output_drc $reports.drc.rpt
 
+check_antennas -report_file $reports.antenna.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement
 

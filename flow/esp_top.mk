@@ -75,3 +75,24 @@ $(TOP)/6_clock_tree.odb: private export CLOCK_CLUSTER_DIAMETER := 20
 $(TOP)/7_global_route.odb: private export START := $(TOP)/6_clock_tree.odb
 $(TOP)/7_global_route.odb $(TOP)/8_route.odb: private export LAYER_ADJUSTMENTS := $(TOP_LAYER_ADJUSTMENTS)
 $(TOP)/8_route.odb: private export START := $(TOP)/7_global_route.odb
+
+# ECO on the routed database, against wires extracted in a session of their own
+$(TOP)/8_route.spef $(TOP)/9_eco.odb $(TOP)/final.spef $(TOP)/final.slack.txt: private export BLOCK_LIBS := $(STAGE)/esp_stage_final_SS.lib
+$(TOP)/9_eco.odb $(TOP)/final.slack.txt: private export BLOCK_LIBS_FF := $(STAGE)/esp_stage_final_FF.lib
+$(TOP)/8_route.spef: private export START := $(TOP)/8_route.odb
+$(TOP)/8_route.spef: private export SPEF_OUT := $(TOP)/8_route.spef
+$(TOP)/9_eco.odb: private export START := $(TOP)/8_route.odb
+$(TOP)/9_eco.odb: private export ECO_SPEF := $(TOP)/8_route.spef
+$(TOP)/9_eco.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
+$(TOP)/9_eco.odb: private export CLOCK_LAYERS := M4-M7
+$(TOP)/9_eco.odb: private export LAYER_ADJUSTMENTS := $(TOP_LAYER_ADJUSTMENTS)
+$(TOP)/9_eco.odb: private export HOLD_CORNER := FF
+$(TOP)/9_eco.odb: private export SETUP_MARGIN := 0
+$(TOP)/9_eco.odb: private export HOLD_MARGIN := 0
+
+# Parasitics and timing of the finished top
+$(TOP)/final.spef: private export START := $(TOP)/9_eco.odb
+$(TOP)/final.spef: private export SPEF_OUT := $(TOP)/final.spef
+$(TOP)/final.slack.txt: private export START := $(TOP)/9_eco.odb
+$(TOP)/final.slack.txt: private export FINAL_SPEF := $(TOP)/final.spef
+$(TOP)/final.slack.txt: private export HOLD_CORNER := FF

@@ -1,7 +1,7 @@
 # GDS of one level: the routed DEF streamed through the kit's layer map, with every cell's layout
 # taken from the kit's GDS (and at the top the partition's own GDS).
 #
-# Run as: klayout -zz -r flow/gds_merge.py -rd def=... -rd lefs="..." -rd gds="..." -rd tech=...
+# Run as: klayout -zz -r flow/gds_merge.py -rd def_file=... -rd lefs="..." -rd gds="..." -rd tech=...
 #         -rd allow_empty=REGEX -rd out=...
 
 import re
@@ -18,7 +18,7 @@ lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top = layout.top_cell()
 
 # Layouts of the cells, copied over the abstracts that the LEF gave
@@ -32,6 +32,9 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
     source = names.get(cell.name)
+    # Vias of the DEF's own rules are drawn by the reader and stay as they are
+    if source is None and cell.name.startswith("VIA_"):
+        continue
     if source is None:
         if not re.fullmatch(allow_empty, cell.name):
             missing.append(cell.name)

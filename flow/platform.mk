@@ -31,6 +31,7 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
 TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # No scan twin for DFFHQx4; the smallest drive strengths crowd the pins
 DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
@@ -58,8 +59,9 @@ SRAM_CLOCK_PINS := clk rclk wclk
 SRAM_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
 export CLOCK_BUFFERS CLOCK_ROOT_BUFFER SRAM_CLOCK_PINS SRAM_CLOCK_BUFFER LIBS_FF
 
-FILL_CELLS := FILLER_ASAP7_75t_$(VT_FIRST) FILLERxp5_ASAP7_75t_$(VT_FIRST)
+# Fill of every flavour, since a gap must take the implant of the cells beside it
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export FILL_CELLS
 
-export TECH_LEF CELL_LEFS MACRO_LEFS LIBS MACRO_LIBS RC_FILE DONT_USE
+export TECH_LEF CELL_LEFS MACRO_LEFS LIBS MACRO_LIBS RC_FILE RCX_RULES DONT_USE
 export PLACE_SITE TRACKS_FILE TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH

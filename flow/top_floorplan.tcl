@@ -164,19 +164,21 @@ foreach name {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in scan_ou
 }
 place_row $west_pins [slots $horizontal 0.5 [expr {$height - 0.5}]] west
 
-# Each pooling lane on the south edge under its own partition, centred on the partition's lane pins
-set x $west
+# Each pooling lane on the south edge straight under the partition's own pin of the same bit, so
+# that the pool registers in the south band need no wire along the band
 for {set lane 0} {$lane < 4} {incr lane} {
-    set pool {}
+    set stage [$block findInst u_stage$lane]
+    if {$stage eq "NULL"} { error "no partition u_stage$lane" }
     foreach name {req_valid req_ready retire_valid retire_ready retire_slot
                   data_valid data_ready data_last data_err data_slot data} {
-        set pool [concat $pool [port_bits pool${lane}_$name]]
+        foreach pin [port_bits pool${lane}_$name] {
+            regsub "^pool${lane}_" $pin pool_ partner
+            set iterm [$stage findITerm $partner]
+            if {$iterm eq "NULL"} { error "partition has no pin $partner for $pin" }
+            set x [dbu [[$iterm getBBox] xCenter]]
+            place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
+        }
     }
-    # Every other track of M5 and M7 gives a pin every 0.055 um
-    set middle [expr {$x + $stage_width / 2}]
-    set half [expr {[llength $pool] * 0.055 / 2}]
-    place_row $pool [slots $vertical [expr {$middle - $half - 1.0}] [expr {$middle + $half + 4.0}]] south
-    set x [expr {$x + $stage_width + $gap}]
 }
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

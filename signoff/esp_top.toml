@@ -45,12 +45,17 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "esp_stage"
-lef = "build/esp_stage/esp_stage.lef"
+lef = "build/esp_stage/esp_stage_final.lef"
 gds = "build/esp_stage/final.gds"
-lib = { slow = "build/esp_stage/esp_stage_SS.lib", typical = "build/esp_stage/esp_stage_TT.lib", fast = "build/esp_stage/esp_stage_FF.lib" }
+lib = { slow = "build/esp_stage/esp_stage_final_SS.lib", typical = "build/esp_stage/esp_stage_final_TT.lib", fast = "build/esp_stage/esp_stage_final_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one where a chain changes clock branch and one at each chain's end; they are transparent while the clock is low and hold the last flop's bit for the next branch"

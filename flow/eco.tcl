@@ -1,0 +1,77 @@
+# ECO on the routed database: the last setup and hold fixes against extracted wires, then only the
+# nets that the fixes touched are routed again
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Wires extracted from the routed database in a session of their own, the same RC at both corners
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set reports $::env(RESULTS)/9_eco
+report_worst_slack -max > $reports.before.txt
+report_tns >> $reports.before.txt
+report_worst_slack -min >> $reports.before.txt
+report_tns -min >> $reports.before.txt
+
+# Each net's pins with their cells, places and masters, to find the nets that the fixes touch
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [$inst getOrient] [[$inst getMaster] getName]]
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name]} {
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [$inst getOrient] [[$inst getMaster] getName]]
+        }
+        if {[lsort $entry] eq [dict get $before $name]} continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted changed nets taken up"
+global_route -end_incremental
+
+set layers [split $::env(ROUTING_LAYERS) -]
+detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+    -output_drc $reports.drc.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+save_stage 9_eco
+write_verilog $::env(RESULTS)/9_eco.v
+
