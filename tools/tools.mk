@@ -87,7 +87,8 @@ cd $(1) && $(EQUIVALENCE) --config swapped.yaml > swapped.log 2>&1; status=$$?; 
 endef
 
 # A netlist testbench in the simulator: $(1) file list, $(2) top, $(3) log; $error ends it with 1
+SIM_THREADS := 2
 define simulate
-poppy sim -f $(1) --top $(2) -nospecify > $(3) 2>&1; status=$$?; grep -E "^(chain|PASS)|rror" $(3) | tail -12; \
+poppy sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1; status=$$?; grep -E "^(chain|PASS)|rror" $(3) | tail -12; \
     exit $$status
 endef
