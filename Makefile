@@ -293,6 +293,9 @@ scan-balance-bad:
 .PHONY: scan-shift-stage scan-shift-top scan-shift-bad
 SHIFT := $(BUILD)/scan_shift
 MEMORY_MODELS := $(wildcard rtl/models/*.v)
+
+# Gate-level simulations: outputs known after reset, and BIST through the TAP
+include scripts/gate_sims.mk
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 
