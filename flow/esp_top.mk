@@ -21,9 +21,12 @@ $(TOP)/1_floorplan.odb: private export CORE_UTILIZATION := $(TOP_UTILIZATION)
 $(TOP)/1_floorplan.odb: private export CELL_GROWTH := 1.15
 $(TOP)/1_floorplan.odb: private export WEST_REGION := 40
 $(TOP)/1_floorplan.odb: private export PARTITION_GAP := 3
-$(TOP)/1_floorplan.odb: private export SOUTH_BAND := 3
+# The band under the partitions is 8 um, not the plan's 3: at 3 um the pool registers could not sit
+# under their pins beside the clock spine, and global route overflowed there
+$(TOP)/1_floorplan.odb: private export SOUTH_BAND := 8
 $(TOP)/1_floorplan.odb: private export NORTH_MARGIN := 1.08
-$(TOP)/1_floorplan.odb: private export EAST_MARGIN := 1.08
+# East of the last partition: room for the ties of its unused east inputs and their wires
+$(TOP)/1_floorplan.odb: private export EAST_MARGIN := 6.48
 $(TOP)/1_floorplan.odb: private export WEST_EDGE_ROOM := 4.32
 $(TOP)/1_floorplan.odb: private export REGFILE_CHANNEL := 6.48
 
@@ -46,6 +49,8 @@ $(TOP)/3_grid.odb: private export MESH_DROP_PCT := 0.5
 # Placement
 $(TOP)/4_place.odb: private export START := $(TOP)/3_grid.odb
 $(TOP)/4_place.odb: private export PLACE_DENSITY := 0.60
+$(TOP)/4_place.odb: private export PLACE_FREE_GATED_CLOCKS := 200
+$(TOP)/4_place.odb: private export PLACE_GUIDES := flow/top_guides.tcl
 $(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/4_place.odb: private export SETUP_MARGIN := 0

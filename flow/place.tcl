@@ -10,7 +10,32 @@ if {[env_list PLACE_GUIDES] ne ""} {
     source $::env(PLACE_GUIDES)
     place_guides_set
 }
+# A gated clock with hundreds of sinks pulls them all toward its gate in global placement, which
+# at the top piled each lane's pool registers up beside their gate, tens of um from their pins. The
+# sinks of such nets are let go for global placement and joined again after it.
+set held_sinks {}
+if {[env_list PLACE_FREE_GATED_CLOCKS] ne ""} {
+    foreach net [[ord::get_db_block] getNets] {
+        set gated 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        if {!$gated || [llength [$net getITerms]] < $::env(PLACE_FREE_GATED_CLOCKS)} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend held_sinks [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+    puts "placement: [llength $held_sinks] sinks of gated clocks let go for global placement"
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach entry $held_sinks {
+    lassign $entry iterm net
+    $iterm connect $net
+}
 if {[env_list PLACE_GUIDES] ne ""} {
     place_guides_clear
 }

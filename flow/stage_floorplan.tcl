@@ -196,10 +196,12 @@ foreach entry $rows slot [lrange $slots 0 [llength $rows]-1] {
     }
 }
 
-# Pooling lane on every other M5 track of the south edge. Words 0 to 3 of the data leave under the
-# channel of banks 0 and 1, where they are read and corrected, and words 4 to 7 under that of banks 2
-# and 3; the clock is at the middle of the edge, and the lane's control next to it.
-set pitch 0.096
+# Pooling lane on every fifth M5 track of the south edge. Words 0 to 3 of the data leave on the side
+# of the channel of banks 0 and 1, where they are read and corrected, and words 4 to 7 on the side of
+# that of banks 2 and 3; the clock is at the middle of the edge, and the lane's control next to it.
+# The pins are spread so wide because the top's lane registers sit in its narrow band right under
+# them: packed on every other track, the registers spread sideways and the band overflowed.
+set pitch 0.24
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 proc channel_middle {west east} {
