@@ -105,7 +105,7 @@ $(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
 $(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/top_grid.tcl flow/clear_pins.tcl
 	$(call lay_out,flow/top_grid.tcl,3_grid)
 
-$(TOP)/4_place.odb: $(TOP)/3_grid.odb flow/place.tcl
+$(TOP)/4_place.odb: $(TOP)/3_grid.odb flow/place.tcl flow/stage_guides.tcl flow/top_guides.tcl
 	$(call lay_out,flow/place.tcl,4_place)
 
 $(TOP)/5_scan_chains.odb: $(TOP)/4_place.odb flow/scan_stitch.tcl
@@ -152,6 +152,13 @@ check-stage: $(STAGE)/4_place.odb
 
 check-top: $(TOP)/4_place.odb
 	$(check_top_env) CHECK_DEF=$(TOP)/4_place.def $(call open_check,scripts/check_targets.tcl,$(TOP)/check_targets.log)
+
+# The same targets on the finished levels, where the scan chains are judged too
+check-stage-final: $(STAGE)/final.def
+	$(check_stage_env) CHECK_DEF=$(STAGE)/final.def $(call open_check,scripts/check_targets.tcl,$(STAGE)/check_targets_final.log)
+
+check-top-final: $(TOP)/final.def
+	$(check_top_env) CHECK_DEF=$(TOP)/final.def $(call open_check,scripts/check_targets.tcl,$(TOP)/check_targets_final.log)
 
 # The check must fail on a partition whose bank is turned into the corridor
 check-targets-bad: $(STAGE)/4_place.odb
@@ -201,7 +208,15 @@ $(STAGE)/equivalence.ok: $(STAGE)/4_place.odb $(EQUIVALENCE_JOBS)
 	touch $@
 
 # Pictures of the placed levels for the README
-pictures: doc/esp_stage_placed.png doc/esp_top_placed.png
+pictures: doc/esp_stage_placed.png doc/esp_top_placed.png doc/esp_stage_routed.png doc/esp_top_routed.png
+
+doc/esp_stage_routed.png: $(STAGE)/final.def flow/picture.tcl | $(BUILD)/flow
+	PICTURE_DEF=$(STAGE)/final.def PICTURE=$@ PICTURE_WIDTH=800 BLOCK_LEFS= \
+	    $(call draw,flow/picture.tcl,picture_esp_stage_routed)
+
+doc/esp_top_routed.png: $(TOP)/final.def flow/picture.tcl | $(BUILD)/flow
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_WIDTH=1400 BLOCK_LEFS=$(STAGE)/esp_stage.lef \
+	    $(call draw,flow/picture.tcl,picture_esp_top_routed)
 
 doc/esp_stage_placed.png: $(STAGE)/4_place.odb flow/picture.tcl | $(BUILD)/flow
 	PICTURE_DEF=$(STAGE)/4_place.def PICTURE=$@ PICTURE_WIDTH=480 BLOCK_LEFS= \
@@ -294,6 +309,18 @@ scan-balance-bad:
 SHIFT := $(BUILD)/scan_shift
 MEMORY_MODELS := $(wildcard rtl/models/*.v)
 
+# Proof behind the top's at-speed false path into the partitions' scan inputs, and its bad case:
+# stage_id reaches functional logic, so the same check on it must fail
+.PHONY: scan-in-proof scan-in-proof-bad
+scan-in-proof: $(STAGE)/final.def scripts/scan_in_proof.tcl
+	CHECK_DEF=$(STAGE)/final.def PROOF_PORTS='scan_in*' SCAN_ENABLE=scan_en \
+	    $(call open_check,scripts/scan_in_proof.tcl,$(STAGE)/scan_in_proof.log)
+scan-in-proof-bad: $(STAGE)/final.def scripts/scan_in_proof.tcl
+	if CHECK_DEF=$(STAGE)/final.def PROOF_PORTS='stage_id*' SCAN_ENABLE=scan_en \
+	    $(VIEWER) -no_init -no_splash -exit scripts/scan_in_proof.tcl > $(STAGE)/scan_in_proof_bad.log 2>&1; then \
+	    echo "the proof passed stage_id"; exit 1; \
+	else grep -m2 MISS $(STAGE)/scan_in_proof_bad.log; echo "the proof failed on stage_id, as it must"; fi
+
 # Gate-level simulations: outputs known after reset, and BIST through the TAP
 include scripts/gate_sims.mk
 scan-shift-stage: $(SHIFT)/stage/pass
@@ -368,3 +395,19 @@ $(TOP)/final.gds: $(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py
 	    -rd gds="$(CELL_GDS) $(STAGE)/final.gds" \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+
+# The whole sign-off: both levels rebuilt to GDS, the sign-off command on the partition and then on
+# the top, and the project's own checks of the finished layout. Every part runs, and any failure
+# fails the target.
+SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
+    scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
+    clock-insertion-bad scan-in-proof scan-in-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad
+.PHONY: signoff signoff-build
+signoff-build: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.slack.txt $(TOP)/final.gds \
+    $(TOP)/final.slack.txt
+signoff: signoff-build
+	status=0; \
+	$(SIGNOFF) run signoff/esp_stage.toml || status=1; \
+	$(SIGNOFF) run signoff/esp_top.toml || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status

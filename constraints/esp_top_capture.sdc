@@ -12,3 +12,8 @@ source constraints/esp_top_shared.sdc
 # nothing samples it, and the tail runs from the last partition's lockup latch back through all four
 # partitions, more than a period. Hold stays checked.
 set_false_path -setup -to [get_ports scan_out*]
+
+# Each top segment's closing lockup latch feeds only a partition's scan input, which reaches nothing
+# but SI pins of scan flops whose SE is scan_en (make scan-in-proof checks this on the partition's
+# final layout). scan_en is 0 here, so those paths carry no data. Hold stays checked.
+set_false_path -setup -to [get_pins {u_stage*/scan_in[*]}]

@@ -47,7 +47,9 @@ if {[info exists ::env(PNR_HOOK)]} {
     source $::env(PNR_HOOK)
 }
 
+# Cells added after the grid (latches, tree, repair and fill) take their supplies here
 proc save_stage {name} {
+    global_connect
     write_db $::env(RESULTS)/$name.odb
     write_def $::env(RESULTS)/$name.def
 }

@@ -110,3 +110,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one where a chain changes clock branch and one at each chain's end; they are transparent while the clock is low and hold the last flop's bit for the next branch"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps test_mode in its port list for test control, but takes its reset already synchronised from the top, so none of its logic depends on it"
