@@ -74,7 +74,7 @@ STAGE_VIEWS := $(STAGE)/esp_stage_SS.lib $(STAGE)/esp_stage_FF.lib $(STAGE)/esp_
 views-stage: $(STAGE_VIEWS)
 $(STAGE)/esp_stage.lef $(STAGE)/esp_stage.area: $(STAGE)/esp_stage_SS.lib
 
-$(STAGE)/esp_stage_%.lib: $(STAGE)/4_place.odb flow/stage_views.tcl
+$(STAGE)/esp_stage_%.lib: $(STAGE)/4_place.odb flow/stage_views.tcl flow/abstract_clip.tcl
 	$(call lay_out,flow/stage_views.tcl,views_$*)
 
 # The partition's last stage so far, whose views the top's clock tree and timing take
@@ -84,7 +84,7 @@ TOP_FINAL ?= 9_eco
 STAGE_SPEF ?= $(STAGE)/final.spef
 TOP_SPEF ?= $(TOP)/final.spef
 STAGE_FINAL_VIEWS := $(STAGE)/esp_stage_final_SS.lib $(STAGE)/esp_stage_final_FF.lib $(STAGE)/esp_stage_final_TT.lib
-$(STAGE)/esp_stage_final_%.lib: $(STAGE)/final.spef flow/stage_final_views.tcl
+$(STAGE)/esp_stage_final_%.lib: $(STAGE)/final.spef flow/stage_final_views.tcl flow/abstract_clip.tcl
 	$(call lay_out,flow/stage_final_views.tcl,final_views_$*)
 
 # Top level, with the partition as a black box until its views exist

@@ -16,8 +16,11 @@ $(STAGE)/%: export SDC := constraints/esp_stage_func.sdc
 $(STAGE)/%: export BLOCK_LEFS :=
 $(STAGE)/%: export BLOCK_LIBS :=
 $(STAGE)/%: export MACRO_HALO := $(STAGE_MACRO_HALO)
-# M6 straps of the grid (width, spacing, pitch, offset), which the edge pins keep clear of
-$(STAGE)/%: export M6_STRAPS := 0.288 0.096 5.4 0.513
+# M6 straps of the grid (width, spacing, pitch, offset), which the edge pins keep clear of and the
+# top's own straps line up with
+STAGE_M6_STRAPS := 0.288 0.096 5.4 0.513
+$(STAGE)/%: export M6_STRAPS := $(STAGE_M6_STRAPS)
+
 
 # Floorplan: 54% of the area that the macros leave, with 12% more cells to come from taps,
 # port and repair buffers and the clock tree

@@ -28,7 +28,9 @@ $(TOP)/1_floorplan.odb: private export NORTH_MARGIN := 1.08
 # East of the last partition: room for the ties of its unused east inputs and their wires
 $(TOP)/1_floorplan.odb: private export EAST_MARGIN := 6.48
 $(TOP)/1_floorplan.odb: private export WEST_EDGE_ROOM := 4.32
-$(TOP)/1_floorplan.odb: private export REGFILE_CHANNEL := 6.48
+# The east register file's pin edge sits as in the partition, between M5 tracks: at 6.48 um each pin
+# had a track through it and detailed route left 265 spacing faults and shorts on its pins
+$(TOP)/1_floorplan.odb: private export REGFILE_CHANNEL := 6.504
 
 # Scan swap: the TAP's registers stay out of the chains
 $(TOP)/2_scan.odb: private export START := $(TOP)/1_floorplan.odb
@@ -36,6 +38,7 @@ $(TOP)/2_scan.odb: private export SCAN_EXCLUDE := u_tap.*
 
 # Power grid: M7 straps over the partitions, an M8 and M9 mesh from the bumps
 $(TOP)/3_grid.odb: private export START := $(TOP)/2_scan.odb
+$(TOP)/3_grid.odb: private export PARTITION_M6_STRAPS := $(STAGE_M6_STRAPS)
 $(TOP)/3_grid.odb: private export BUMP_PITCH := 50
 $(TOP)/3_grid.odb: private export BUMP_OFFSET := 25
 $(TOP)/3_grid.odb: private export MESH_PITCH := 10

@@ -10,4 +10,6 @@ set corner $::env(CORNER)
 write_timing_model -library_name esp_stage_final_$corner $::env(RESULTS)/esp_stage_final_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/esp_stage_final.lef
+    source flow/abstract_clip.tcl
+    clip_obstructions $::env(RESULTS)/esp_stage_final.lef
 }

@@ -10,6 +10,8 @@ write_timing_model -library_name esp_stage_$corner $::env(RESULTS)/esp_stage_$co
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/esp_stage.lef
+    source flow/abstract_clip.tcl
+    clip_obstructions $::env(RESULTS)/esp_stage.lef
 
     set cells 0.0
     set macros 0.0

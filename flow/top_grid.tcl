@@ -30,7 +30,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 straps on the partitions' own heights, so that none ends against a partition's edge pin
+lassign $::env(PARTITION_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
+set stage_y [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_stage0] getBBox] yMin]]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset [expr {fmod($stage_y + $m6_offset, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$half - 0.544}] -pitch $strap_pitch \
     -offset $first -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$half - $mesh_width}] \

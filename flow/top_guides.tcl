@@ -11,10 +11,28 @@ proc place_guides_set {} {
     array unset guide_part
     set block [ord::get_db_block]
 
-    # One tie for each load, so that the ties of the last partition's east inputs are its own
-    foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-        repair_tie_fanout -max_fanout 1 $port
+    # The last partition's tied inputs get ties of their own, so that those can stand beside it
+    set split 0
+    foreach tie [$block getInsts] {
+        if {![string match TIE* [[$tie getMaster] getName]]} continue
+        foreach output [$tie getITerms] {
+            if {[$output getSigType] ne "SIGNAL" || ![$output isOutputSignal]} continue
+            set net [$output getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {$load eq $output || [[$load getInst] getName] ne "u_stage3"} continue
+                set name [[$load getMTerm] getName]
+                regsub -all {[^A-Za-z0-9]} $name _ suffix
+                set own [odb::dbInst_create $block [$tie getMaster] stage3_tie_$suffix]
+                set own_net [odb::dbNet_create $block stage3_tie_$suffix]
+                [$own findITerm [[$output getMTerm] getName]] connect $own_net
+                $load disconnect
+                $load connect $own_net
+                incr split
+            }
+        }
     }
+    puts "guides: $split tied inputs of u_stage3 given their own ties"
     set die [$block getDieArea]
     set height [um_of [$die yMax]]
 
