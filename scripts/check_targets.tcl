@@ -264,29 +264,46 @@ if {$level eq "esp_stage"} {
     }
 }
 
-# Scan chains, once stitched: each runs from scan_in[k] through SI pins, buffers and lockup latches
+# Scan chains, once stitched: each runs from scan_in[k] through SI pins and lockup latches, with
+# buffers and inverters between them. A flop's output also feeds its logic, so the next element of
+# the chain is searched for through buffers and inverters only.
+proc next_element {net seen depth} {
+    if {$net eq "NULL" || $depth > 12} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} { return [list $inst $pin] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal]} continue
+            set found [next_element [$out getNet] $seen [expr {$depth + 1}]]
+            if {$found ne {}} { return $found }
+        }
+    }
+    return {}
+}
+
 proc chain_length {start limit} {
     set length 0
     set net [$start getNet]
     set seen {}
-    while {$net ne "NULL" && $length <= $limit} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[dict exists $seen [$inst getName]]} continue
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SI" || [regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
-                dict set seen [$inst getName] 1
-                if {$pin eq "SI"} { incr length }
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal]} { set next [$out getNet] }
-                }
-                break
-            }
+    while {$length <= $limit} {
+        set found [next_element $net $seen 0]
+        if {$found eq {}} break
+        lassign $found inst pin
+        dict set seen [$inst getName] 1
+        if {$pin eq "SI"} { incr length }
+        set net "NULL"
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { set net [$out getNet] }
         }
-        set net $next
     }
     return $length
 }
