@@ -4,6 +4,20 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# The net at the root of a buffer's branch, above every buffer of the tree but below any clock gate
+proc branch_root {net} {
+    while 1 {
+        set above $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set above [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$above eq $net || $above eq "NULL"} { return [$net getName] }
+        set net $above
+    }
+}
+
 # SRAM clock pins come off the net before the tree is built. Left on it, the tree builder puts them
 # on a macro tree of their own that arrives well before the flops, and hold repair then runs out of
 # buffers.
@@ -13,7 +27,7 @@ foreach inst [$block getInsts] {
     if {![$master isBlock] || [$master getName] in [env_list BLOCK_NAMES]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $::env(SRAM_CLOCK_PINS)} continue
-        lappend sram_pins $iterm
+        lappend sram_pins [list $iterm [branch_root [$iterm getNet]]]
         $iterm disconnect
     }
 }
@@ -51,7 +65,7 @@ foreach inst [$block getInsts] {
     }
     if {$flops > 0} {
         set box [$inst getBBox]
-        lappend leaves [list [dbu [$box xCenter]] [dbu [$box yCenter]] $in]
+        lappend leaves [list [dbu [$box xCenter]] [dbu [$box yCenter]] $in [branch_root $in]]
     }
 }
 if {[llength $sram_pins] && ![llength $leaves]} {
@@ -59,17 +73,22 @@ if {[llength $sram_pins] && ![llength $leaves]} {
 }
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
-foreach iterm $sram_pins {
+# Only leaves of the SRAM's own clock qualify: a leaf of a gated branch would stop the SRAM's clock
+# with its gate
+foreach entry $sram_pins {
+    lassign $entry iterm source
     set box [$iterm getBBox]
     set x [dbu [$box xCenter]]
     set y [dbu [$box yCenter]]
     set best {}
     foreach leaf $leaves {
+        if {[lindex $leaf 3] ne $source} continue
         set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
             set best [list $distance [lindex $leaf 2]]
         }
     }
+    if {$best eq {}} { error "no leaf of clock $source for [[$iterm getInst] getName]" }
     set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
