@@ -396,6 +396,34 @@ $(TOP)/final.gds: $(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
 
+# Views of the finished top, and the hand-off folder of each level: GDS, LEF, Liberty of each
+# corner, netlist, SPEF, the SDC of each mode and the scan chains
+TOP_VIEWS := $(TOP)/esp_top_SS.lib $(TOP)/esp_top_FF.lib $(TOP)/esp_top_TT.lib
+$(TOP)/esp_top.lef: $(TOP)/esp_top_SS.lib
+$(TOP)/esp_top_%.lib: $(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/top_views.tcl flow/abstract_clip.tcl
+	$(call lay_out,flow/top_views.tcl,views_$*)
+
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/esp_stage.chains \
+    $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.spef $(TOP)/esp_top.chains
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
+	cp $(STAGE)/final.gds $(HANDOFF)/esp_stage/esp_stage.gds
+	cp $(STAGE)/esp_stage_final.lef $(HANDOFF)/esp_stage/esp_stage.lef
+	for corner in SS FF TT; do cp $(STAGE)/esp_stage_final_$$corner.lib $(HANDOFF)/esp_stage/esp_stage_$$corner.lib; done
+	cp $(STAGE)/final.v $(HANDOFF)/esp_stage/esp_stage.v
+	cp $(STAGE)/final.spef $(HANDOFF)/esp_stage/esp_stage.spef
+	cp constraints/esp_stage_*.sdc $(HANDOFF)/esp_stage/
+	cp $(STAGE)/esp_stage.chains $(STAGE)/esp_stage.scandef $(HANDOFF)/esp_stage/
+	cp $(TOP)/final.gds $(HANDOFF)/esp_top/esp_top.gds
+	cp $(TOP)/esp_top.lef $(HANDOFF)/esp_top/esp_top.lef
+	for corner in SS FF TT; do cp $(TOP)/esp_top_$$corner.lib $(HANDOFF)/esp_top/esp_top_$$corner.lib; done
+	cp $(TOP)/final.v $(HANDOFF)/esp_top/esp_top.v
+	cp $(TOP)/final.spef $(HANDOFF)/esp_top/esp_top.spef
+	cp constraints/esp_top_*.sdc $(HANDOFF)/esp_top/
+	cp $(TOP)/esp_top.chains $(TOP)/esp_top.scandef $(HANDOFF)/esp_top/
+	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
+
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on the partition and then on
 # the top, and the project's own checks of the finished layout. Every part runs, and any failure
 # fails the target.
@@ -403,8 +431,7 @@ SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-ba
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
     clock-insertion-bad scan-in-proof scan-in-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad
 .PHONY: signoff signoff-build
-signoff-build: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.slack.txt $(TOP)/final.gds \
-    $(TOP)/final.slack.txt
+signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff
 signoff: signoff-build
 	status=0; \
 	$(SIGNOFF) run signoff/esp_stage.toml || status=1; \

@@ -104,3 +104,15 @@ $(TOP)/final.spef: private export SPEF_OUT := $(TOP)/final.spef
 $(TOP)/final.slack.txt: private export START := $(TOP)/9_eco.odb
 $(TOP)/final.slack.txt: private export FINAL_SPEF := $(TOP)/final.spef
 $(TOP)/final.slack.txt: private export HOLD_CORNER := FF
+
+# Views of the finished top, one corner a session, each with the partitions' view of its corner
+$(TOP)/esp_top_%.lib: export START = $(TOP)/$(TOP_FINAL).odb
+$(TOP)/esp_top_%.lib: export VIEW_SPEF := $(TOP)/final.spef
+$(TOP)/esp_top_SS.lib: private export CORNER := SS
+$(TOP)/esp_top_FF.lib: private export CORNER := FF
+$(TOP)/esp_top_TT.lib: private export CORNER := TT
+$(TOP)/esp_top_SS.lib: private export BLOCK_LIBS := $(STAGE)/esp_stage_final_SS.lib
+$(TOP)/esp_top_FF.lib: private export BLOCK_LIBS := $(STAGE)/esp_stage_final_FF.lib
+$(TOP)/esp_top_TT.lib: private export BLOCK_LIBS := $(STAGE)/esp_stage_final_TT.lib
+$(TOP)/esp_top_FF.lib: private export LIBS := $(LIBS_FF)
+$(TOP)/esp_top_TT.lib: private export LIBS := $(LIBS_TT)
