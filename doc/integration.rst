@@ -222,20 +222,23 @@ in the scan chain definitions.
 Hand-off views
 --------------
 
-The Makefile builds these views for both levels, ``esp_top`` and
-``esp_stage``, from a clean checkout and the installed tools.
+``make handoff`` builds these views for both levels, ``esp_top`` and
+``esp_stage``, from a clean checkout and the installed tools, and collects
+them under ``build/handoff/LEVEL``.
 
 ==========================  ========================================================
 view                        content
 ==========================  ========================================================
-GDS                         full layout, with the kit's cells and the SRAM layouts
-                            merged in
+GDS                         full layout with the kit's cells merged in; the SRAMs
+                            have no layout in the kit and stay empty cells
 LEF                         abstract with pins, obstructions and supply pins (M9
                             straps for ``esp_top``, M6 straps for ``esp_stage``)
-Liberty                     one timing view per corner (SS, FF and TT), from the
-                            ``func`` constraints
+Liberty                     one timing view per corner (SS, FF and TT), each written
+                            in its own session from the ``func`` constraints
+                            without input drivers
 netlist                     final Verilog netlist with scan
-SPEF                        extracted parasitics, one per corner
+SPEF                        extracted parasitics; the kit has one set of
+                            extraction rules, which serves every corner
 SDC                         one per mode, ``constraints/esp_top_MODE.sdc`` and
                             ``constraints/esp_stage_MODE.sdc``
 scan chain definitions      for each chain the scan-in and scan-out ports, length,

@@ -378,6 +378,34 @@ west region, channels and band, is 3,200 / 7,206 = 44%. The west region is held
 at its pin-limited width, because every 1,000 um2 of extra top area lowers the
 flat figure by about 1.3 points.
 
+As built
+~~~~~~~~
+
+The first routed layouts (runs G1 to R2 in ``runs/first_route.rst``) changed
+the floorplan in four places. Each change is held by the flow, not by hand.
+
+* The partition is 161.6 x 114.5 um, not 137 x 109 um. Its placed logic is
+  about 5,300 um2 rather than 4,360 um2, and 65% of it is the slot allocator,
+  directory, order queue and fill register, so the west logic column is
+  46 um wide. Global placement holds each part in its region (west logic,
+  each bank pair's channel with the band under it, the check bank's east
+  strip), which took the partition's global route from 54,430 overflowing
+  edges to none. Utilization is 47.7% by the project's count, under the 54%
+  target.
+* The partition's pool pins are spread over the south edge on every fifth M5
+  track, words 0 to 3 on the side of the first bank pair and words 4 to 7 on
+  the side of the second, with the clock and lane control at the middle.
+* The top's south band is 8 um, not 3.5 um, and each lane's registers and
+  the logic in front of them are held under their own partition during global
+  placement. At 3 um the lane registers could not sit under their pins beside
+  the clock spine.
+* The top has a 6.48 um strip east of partition 3 that holds the ties of its
+  unused east inputs, and the east register file's pin edge is moved 24 nm so
+  that it lies between M5 tracks, as the partition's register files do.
+
+The die is 702.0 x 123.7 um, and the top's flat utilization is 43.9% against
+52%, its own density 36.8%.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

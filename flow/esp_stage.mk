@@ -96,7 +96,10 @@ $(STAGE)/9_eco.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
 $(STAGE)/9_eco.odb: private export CLOCK_LAYERS := M4-M6
 $(STAGE)/9_eco.odb: private export LAYER_ADJUSTMENTS := $(STAGE_LAYER_ADJUSTMENTS)
 $(STAGE)/9_eco.odb: private export HOLD_CORNER := FF
-$(STAGE)/9_eco.odb: private export SETUP_MARGIN := 0
+# Sign-off's extraction read ports 4 ps slower and a partition input 5% more loaded than the flow's,
+# so the ECO keeps a margin on both
+$(STAGE)/9_eco.odb: private export SETUP_MARGIN := 10
+$(STAGE)/9_eco.odb: private export ECO_LIMIT_MARGIN := 10
 $(STAGE)/9_eco.odb: private export HOLD_MARGIN := 6
 
 # Parasitics and timing of the finished partition

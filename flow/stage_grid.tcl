@@ -8,12 +8,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 at every row boundary; M5 straps over cells and memories alike, M6 across them.
-# At about 3 uW/um2 the rails carry 1.1 uA per um, so 5.4 um between straps of one net keeps the
-# rail drop near 0.1 mV, well inside the partition's share of the drop.
+# With M5 straps of each net every 5.4 um, sign-off read a static drop of 0.69% on VDD and 0.77% on
+# VSS against 0.4%, the worst on the 18 nm rails between straps, so M5 comes every 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 lassign $::env(M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
