@@ -886,6 +886,26 @@ module esp_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
+  // Scans that go from Capture straight to Exit1, so nothing is shifted
+  task automatic tap_ir_unshifted();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr_unshifted();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic bist_write_start(input logic value, output logic previous);
     logic [63:0] out;
     tap_ir(IR_BIST_CTRL);
@@ -1266,10 +1286,23 @@ module esp_tb;
     if (out[8:0] !== 9'h16A)
       esp_log::fail($sformatf("bypass loaded across Pause-IR returned %h, expected 16a", out[8:0]));
 
+    // Update-IR with nothing shifted loads the captured 0001, an unused code
+    tap_ir(IR_IDCODE);
+    tap_ir_unshifted();
+    tap_dr(9, 64'h0B5, out);
+    if (out[8:0] !== 9'h16A)
+      esp_log::fail($sformatf("instruction updated without a shift: bypass scan returned %h, expected 16a",
+                              out[8:0]));
+
     tap_reset_by_tms();
     tap_dr(32, 64'd0, out);
     if (out[31:0] !== IDCODE)
       esp_log::fail($sformatf("IDCODE after a TMS reset is %h", out[31:0]));
+
+    // Update-DR with nothing shifted writes back the captured start bit, so
+    // the first start below still finds 0
+    tap_ir(IR_BIST_CTRL);
+    tap_dr_unshifted();
 
     // BIST on the idle block
     zeros = '{0, 0, 0, 0};
@@ -1312,6 +1345,11 @@ module esp_tb;
     bist_read_start(1'b1, previous);
     if (previous !== 1'b1)
       esp_log::fail("BIST_CTRL does not capture the start bit that was written");
+    tap_ir(IR_BIST_CTRL);
+    tap_dr_unshifted();
+    bist_read_start(1'b1, previous);
+    if (previous !== 1'b1)
+      esp_log::fail("BIST_CTRL start bit changed by a scan with nothing shifted");
 
     // The directory clear follows, then traffic
     restart_port_watch();
@@ -1560,6 +1598,47 @@ module esp_tb;
     end
     wait_idle(4000, "stray retires and fill beats");
     check_counters(retire_drops, fill_drops, "after distinct stray counts");
+
+    // Shift and capture cycles in scan mode, with rst_n at 1 and trst_n at 0.
+    // Nothing is judged until rst_n has fallen again. The reset after it
+    // must clear the counters and the directory, so rows resident before
+    // are fetched again.
+    old_rows.delete();
+    for (int i = 0; i < 8; i++)
+      old_rows.push_back(fresh_row(i % 4));
+    send_rows(old_rows);
+    wait_idle(2000, "rows before scan mode");
+    reset_armed = 0;
+    // The design's own assertions hold for functional use only: on a netlist
+    // with real chains, shifting puts any state into the partitions
+    $assertoff(0, dut);
+    trst_n = 1'b0;
+    test_mode = 1'b1;
+    for (int i = 0; i < 96; i++) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+      scan_en = i % 32 < 30;
+      scan_in = 8'($urandom());
+    end
+    @(posedge clk);
+    #(period_ns * 0.2);
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
+    assert_reset_mid_cycle();
+    $asserton(0, dut);
+    reset_armed = 1;
+    trst_n = 1'b1;
+    tap_idle();
+    release_reset(8);
+    wait_ports(1000, "after scan mode");
+    send_rows(old_rows);
+    wait_idle(2000, "rows after scan mode");
+    foreach (old_rows[i])
+      expect_fetches(old_rows[i], 2, "row resident before scan mode");
+    retire_drops = '{0, 0, 0, 0};
+    fill_drops = '{0, 0, 0, 0};
+    check_counters(retire_drops, fill_drops, "after scan mode and rst_n");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
