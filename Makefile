@@ -359,7 +359,7 @@ scan-shift-bad: $(SHIFT)/stage/pass
 
 clock-insertion-top: $(TOP)/$(TOP_FINAL).odb $(STAGE)/clock_sinks.txt $(STAGE_FINAL_VIEWS) scripts/clock_insertion.tcl
 	for corner in SS FF TT; do \
-	    CHECK_DEF=$(TOP)/$(TOP_FINAL).def CHECK_SDC=constraints/esp_top_func.sdc CHECK_CORNER=$$corner \
+	    env CHECK_DEF=$(TOP)/$(TOP_FINAL).def CHECK_SDC=constraints/esp_top_func.sdc CHECK_CORNER=$$corner \
 	    CHECK_SPEF=$(TOP_SPEF) BLOCK_LEFS=$(STAGE)/esp_stage.lef BLOCK_LIBS_$$corner=$(STAGE)/esp_stage_final_$$corner.lib \
 	    BLOCK_SINKS=$(STAGE)/clock_sinks.txt MAX_INSERTION=$(MAX_INSERTION) MAX_SKEW=$(MAX_SKEW) \
 	    $(VIEWER) -no_init -no_splash -exit scripts/clock_insertion.tcl > $(TOP)/clock_insertion_$$corner.log 2>&1; \

@@ -40,7 +40,7 @@ set before [net_pins]
 
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

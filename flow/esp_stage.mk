@@ -20,6 +20,7 @@ $(STAGE)/%: export MACRO_HALO := $(STAGE_MACRO_HALO)
 # top's own straps line up with
 STAGE_M6_STRAPS := 0.288 0.096 5.4 0.513
 $(STAGE)/%: export M6_STRAPS := $(STAGE_M6_STRAPS)
+$(STAGE)/%: export M5_STRAPS := 0.12 0.072 2.7 0.3
 
 
 # Floorplan: 54% of the area that the macros leave, with 12% more cells to come from taps,
@@ -96,10 +97,11 @@ $(STAGE)/9_eco.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
 $(STAGE)/9_eco.odb: private export CLOCK_LAYERS := M4-M6
 $(STAGE)/9_eco.odb: private export LAYER_ADJUSTMENTS := $(STAGE_LAYER_ADJUSTMENTS)
 $(STAGE)/9_eco.odb: private export HOLD_CORNER := FF
-# Sign-off's extraction read ports 4 ps slower and a partition input 5% more loaded than the flow's,
-# so the ECO keeps a margin on both
+# Sign-off's extraction read ports 4 ps slower, a partition input 5% more loaded and a buffer's
+# fan-out net at 352 ps of slew where the flow read it inside 320, so the ECO keeps margins
 $(STAGE)/9_eco.odb: private export SETUP_MARGIN := 10
-$(STAGE)/9_eco.odb: private export ECO_LIMIT_MARGIN := 10
+$(STAGE)/9_eco.odb: private export ECO_CAP_MARGIN := 10
+$(STAGE)/9_eco.odb: private export ECO_SLEW_MARGIN := 30
 $(STAGE)/9_eco.odb: private export HOLD_MARGIN := 6
 
 # Parasitics and timing of the finished partition

@@ -95,10 +95,11 @@ $(TOP)/9_eco.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/9_eco.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/9_eco.odb: private export LAYER_ADJUSTMENTS := $(TOP_LAYER_ADJUSTMENTS)
 $(TOP)/9_eco.odb: private export HOLD_CORNER := FF
-# Sign-off's extraction read ports 4 ps slower and a partition input 5% more loaded than the flow's,
-# so the ECO keeps a margin on both
+# Sign-off's extraction read ports 4 ps slower, a partition input 5% more loaded and a buffer's
+# fan-out net at 352 ps of slew where the flow read it inside 320, so the ECO keeps margins
 $(TOP)/9_eco.odb: private export SETUP_MARGIN := 10
-$(TOP)/9_eco.odb: private export ECO_LIMIT_MARGIN := 10
+$(TOP)/9_eco.odb: private export ECO_CAP_MARGIN := 10
+$(TOP)/9_eco.odb: private export ECO_SLEW_MARGIN := 30
 $(TOP)/9_eco.odb: private export HOLD_MARGIN := 0
 
 # Parasitics and timing of the finished top

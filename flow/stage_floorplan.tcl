@@ -196,12 +196,20 @@ foreach entry $rows slot [lrange $slots 0 [llength $rows]-1] {
     }
 }
 
-# Pooling lane on every fifth M5 track of the south edge. Words 0 to 3 of the data leave on the side
+# Pooling lane on every fourth M5 track of the south edge. Words 0 to 3 of the data leave on the side
 # of the channel of banks 0 and 1, where they are read and corrected, and words 4 to 7 on the side of
 # that of banks 2 and 3; the clock is at the middle of the edge, and the lane's control next to it.
-# The pins are spread so wide because the top's lane registers sit in its narrow band right under
-# them: packed on every other track, the registers spread sideways and the band overflowed.
-set pitch 0.24
+# The pins are spread wide because the top's lane registers sit in its narrow band right under them:
+# packed on every other track, the registers spread sideways and the band overflowed. They also keep
+# clear of the grid's M5 straps, which would otherwise stop short of the edge and leave the bottom
+# rail without vias (sign-off read 0.73% of drop on VSS there).
+set pitch 0.192
+lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+set m5_band [expr {2 * $m5_width + $m5_spacing}]
+proc under_m5_strap {x} {
+    upvar #0 m5_band band m5_pitch pitch m5_offset offset
+    return [expr {fmod($x - $offset + 0.15, $pitch) < $band + 0.3}]
+}
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 proc channel_middle {west east} {
@@ -209,34 +217,51 @@ proc channel_middle {west east} {
     set east_box [[[ord::get_db_block] findInst $east] getBBox]
     return [expr {([dbu [$west_box xMax]] + [dbu [$east_box xMin]]) / 2.0}]
 }
-proc place_pool_run {names first pitch} {
-    set x $first
-    foreach name $names {
-        place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+proc on_track {x} { return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] }
+
+# Places of a run of pins from a first track on, stepping past the straps
+proc pool_slots {count first pitch} {
+    set slots {}
+    set x [on_track $first]
+    while {[llength $slots] < $count} {
+        if {[under_m5_strap $x]} {
+            set x [expr {$x + 0.048}]
+            continue
+        }
+        lappend slots $x
         set x [expr {$x + $pitch}]
     }
-    return $x
+    return $slots
+}
+proc place_pool_run {names slots} {
+    foreach name $names x $slots {
+        place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    }
 }
 set data [port_bits pool_data]
 set words_low [lrange $data 0 255]
 set words_high [lrange $data 256 511]
 set low_middle [channel_middle [$bank0 getName] [$bank1 getName]]
 set high_middle [channel_middle [$bank2 getName] [$bank3 getName]]
-proc on_track {x} { return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] }
-set low_first [on_track [expr {$low_middle - 128 * $pitch}]]
-set low_last [expr {$low_first + 255 * $pitch}]
-if {$low_last > $middle - 1.0} { set low_first [on_track [expr {$middle - 1.0 - 256 * $pitch}]] }
-place_pool_run $words_low $low_first $pitch
+
+set slots [pool_slots 256 [expr {$low_middle - 128 * $pitch * 1.3}] $pitch]
+if {[lindex $slots end] > $middle - 1.0} {
+    set span [expr {[lindex $slots end] - [lindex $slots 0]}]
+    set slots [pool_slots 256 [expr {$middle - 1.2 - $span}] $pitch]
+}
+if {[lindex $slots 0] < 0.5} { error "pool pins of words 0 to 3 pass the west edge" }
+place_pool_run $words_low $slots
 set control {}
 foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready pool_retire_slot
               pool_data_valid pool_data_ready pool_data_last pool_data_err pool_data_slot} {
     set control [concat $control [port_bits $name]]
 }
-set control_end [place_pool_run $control [on_track [expr {$middle + 1.0}]] $pitch]
-set high_first [on_track [expr {$high_middle - 128 * $pitch}]]
-if {$high_first < $control_end + $pitch} { set high_first [on_track [expr {$control_end + $pitch}]] }
-if {$high_first + 255 * $pitch > $width - 0.5} { error "pool pins of words 4 to 7 pass the east edge" }
-place_pool_run $words_high $high_first $pitch
+set slots [pool_slots [llength $control] [expr {$middle + 1.0}] $pitch]
+place_pool_run $control $slots
+set control_end [lindex $slots end]
+set slots [pool_slots 256 [expr {max($high_middle - 128 * $pitch * 1.3, $control_end + $pitch)}] $pitch]
+if {[lindex $slots end] > $width - 0.5} { error "pool pins of words 4 to 7 pass the east edge" }
+place_pool_run $words_high $slots
 
 # Rows stop short of the macros, and taps keep every well within reach
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
