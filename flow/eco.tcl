@@ -40,7 +40,12 @@ set before [net_pins]
 
 remove_fillers
 global_route -start_incremental
+# The scan enable and test mode trees are constants under the mode's case analysis, so their slews
+# go unseen there; sign-off holds them to the limit all the same (an INVx1 drove 22 fF of the scan
+# enable tree at 335 ps), so the loads are repaired with both ports free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
