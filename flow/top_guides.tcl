@@ -24,7 +24,7 @@ proc place_guides_set {} {
                 set name [[$load getMTerm] getName]
                 regsub -all {[^A-Za-z0-9]} $name _ suffix
                 set own [odb::dbInst_create $block [$tie getMaster] stage3_tie_$suffix]
-                set own_net [odb::dbNet_create $block stage3_tie_$suffix]
+                set own_net [odb::dbNet_create $block stage3_tied_$suffix]
                 [$own findITerm [[$output getMTerm] getName]] connect $own_net
                 $load disconnect
                 $load connect $own_net
