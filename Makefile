@@ -323,6 +323,9 @@ scan-in-proof-bad: $(STAGE)/final.def scripts/scan_in_proof.tcl
 
 # Gate-level simulations: outputs known after reset, and BIST through the TAP
 include scripts/gate_sims.mk
+
+# Flat timing across the hierarchy and the SLVT share
+include scripts/layout_checks.mk
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 
@@ -429,7 +432,8 @@ handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/es
 # fails the target.
 SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
-    clock-insertion-bad scan-in-proof scan-in-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad
+    clock-insertion-bad scan-in-proof scan-in-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
+    flat-timing flat-timing-bad vt-share vt-share-bad
 .PHONY: signoff signoff-build
 signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff
 signoff: signoff-build

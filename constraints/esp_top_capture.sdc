@@ -15,5 +15,10 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # Each top segment's closing lockup latch feeds only a partition's scan input, which reaches nothing
 # but SI pins of scan flops whose SE is scan_en (make scan-in-proof checks this on the partition's
-# final layout). scan_en is 0 here, so those paths carry no data. Hold stays checked.
-set_false_path -setup -to [get_pins {u_stage*/scan_in[*]}]
+# final layout). scan_en is 0 here, so those paths carry no data. Hold stays checked. Timed flat, the
+# partition's pin lies inside the path rather than at its end.
+if {[llength [get_cells -quiet u_stage0/*]]} {
+    set_false_path -setup -through [get_pins {u_stage*/scan_in[*]}]
+} else {
+    set_false_path -setup -to [get_pins {u_stage*/scan_in[*]}]
+}

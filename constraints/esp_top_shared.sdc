@@ -24,10 +24,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The scanner's register files have a typical view only, so they take 10% where cells take 5%.
-set memories [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 $memories
-set_timing_derate -late -cell_delay 1.10 $memories
+# The memories have a typical view only, so they take 10% where cells take 5%.
+# The partitions' own memories are loaded only when the whole block is timed flat.
+foreach memory {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
+    set cells [get_lib_cells -quiet */$memory]
+    if {[llength $cells]} {
+        set_timing_derate -early -cell_delay 0.90 $cells
+        set_timing_derate -late -cell_delay 1.10 $cells
+    }
+}
 
 # Drivers and loads
 # The timing views are written without drivers, which the model would otherwise count into every arc
@@ -61,9 +66,13 @@ budget $outside 640 [get_ports -filter "direction == input" m_axi_*] [get_ports 
 # Pooling lanes
 budget $outside 470 [get_ports -filter "direction == input" pool*] [get_ports -filter "direction == output" pool*]
 
-# Scan chains and controls: 4,000 ps outside the block each way in shift, 400 ps at speed
+# Scan chains and controls: 4,000 ps outside the block into it and 3,000 ps out of it in shift, 400 ps
+# each way at speed. A chain's tail leaves the last partition's lockup latch half a period after the
+# edge and comes back through three return feedthroughs, which 4,000 ps out would not leave room for.
 set scan_delay [expr {$clk_period > 5000 ? 4000 : 400}]
-budget $outside $scan_delay [get_ports {scan_in* scan_en test_mode}] [get_ports scan_out*]
+set scan_out_delay [expr {$clk_period > 5000 ? 3000 : 400}]
+budget $outside $scan_delay [get_ports {scan_in* scan_en test_mode}] {}
+budget $outside $scan_out_delay {} [get_ports scan_out*]
 
 # TAP, on tck
 set tap [at_mean_arrival tck]

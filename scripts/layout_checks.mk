@@ -1,0 +1,79 @@
+# Flat timing across the hierarchy and the SLVT share, on the final layouts of both levels
+
+.PHONY: flat-timing flat-timing-bad vt-share vt-share-bad
+CHECKS := $(BUILD)/checks
+
+# Flat timing of esp_top with every partition copy, each mode at both corners. OpenSTA's own binary
+# runs it, because the layout database's hierarchical link leaves every net that crosses a partition
+# pin without parasitics.
+FLAT_TIMER := timeout 3600 sta -threads 2 -no_init -no_splash -exit
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := SS FF
+FLAT_TOP_NETLIST ?= $(TOP)/$(TOP_FINAL).v
+FLAT_STAGE_NETLIST ?= $(STAGE)/$(STAGE_FINAL).v
+# CORNER in a name stands for the corner
+FLAT_TOP_SPEF ?= $(or $(TOP_SPEF),$(TOP)/$(TOP_FINAL)_CORNER.spef)
+FLAT_STAGE_SPEF ?= $(or $(STAGE_SPEF),$(STAGE)/$(STAGE_FINAL)_CORNER.spef)
+flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF)
+FLAT_HEADING := flat mode     corner  setup WNS   setup TNS   fail   hold WNS    hold TNS   fail annotated  verdict
+
+# Every run goes ahead when one misses, and the table at the end has a line for each
+flat-timing: scripts/flat_timing.tcl
+	mkdir -p $(CHECKS)
+	failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/esp_top_$$mode.sdc \
+	        $(FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep "^MISS" $(CHECKS)/flat_$${mode}_$$corner.log; \
+	done; done; \
+	echo "$(FLAT_HEADING)"; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    grep -h "^flat " $(CHECKS)/flat_$${mode}_$$corner.log || echo "flat $$mode $$corner no result"; \
+	done; done; \
+	exit $$failed
+
+# Flat timing must fail without the partition's SPEF, and on the functional constraints with clk
+# at 300 ps
+flat-timing-bad: scripts/flat_timing.tcl tests/cases/flat_tight_clock.sdc
+	mkdir -p $(CHECKS)
+	if $(flat_env) FLAT_STAGE_SPEF=$(CHECKS)/missing_CORNER.spef FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SDC=constraints/esp_top_func.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_no_spef.log 2>&1; then \
+	    echo "flat timing passed without the partition's SPEF"; exit 1; \
+	elif grep "^MISS  no file" $(CHECKS)/flat_no_spef.log; then \
+	    echo "flat timing failed without the partition's SPEF, as it must"; \
+	else tail -3 $(CHECKS)/flat_no_spef.log; echo "flat timing failed, but not on the missing SPEF"; exit 1; fi
+	if $(flat_env) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_tight_clock.sdc \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_tight_clock.log 2>&1; then \
+	    echo "flat timing passed clk at 300 ps"; exit 1; \
+	elif grep "^MISS  setup" $(CHECKS)/flat_tight_clock.log; then \
+	    echo "flat timing failed on clk at 300 ps, as it must"; \
+	else tail -3 $(CHECKS)/flat_tight_clock.log; echo "flat timing failed, but not on setup"; exit 1; fi
+
+# SLVT share of each level: the partition alone, then the top with each partition copy counted
+VT_STAGE_DEF ?= $(STAGE)/$(STAGE_FINAL).def
+VT_TOP_DEF ?= $(TOP)/$(TOP_FINAL).def
+VT_BLOCK_LEF ?= $(STAGE)/esp_stage.lef
+MAX_SLVT_PCT := 32
+
+vt-share: scripts/vt_share.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/esp_stage.vt
+	VT_DEF=$(VT_STAGE_DEF) VT_MAX_PCT=$(MAX_SLVT_PCT) BLOCK_LEFS= VT_COUNTS_OUT=$(CHECKS)/esp_stage.vt \
+	    $(call open_check,scripts/vt_share.tcl,$(CHECKS)/vt_share_stage.log)
+	VT_DEF=$(VT_TOP_DEF) VT_MAX_PCT=$(MAX_SLVT_PCT) BLOCK_LEFS=$(VT_BLOCK_LEF) VT_BLOCK_COUNTS=$(CHECKS)/esp_stage.vt \
+	    $(call open_check,scripts/vt_share.tcl,$(CHECKS)/vt_share_top.log)
+
+# The share check must fail on the partition against a limit of 1%, and without its DEF
+vt-share-bad: scripts/vt_share.tcl
+	mkdir -p $(CHECKS)
+	if VT_DEF=$(VT_STAGE_DEF) VT_MAX_PCT=1 BLOCK_LEFS= \
+	    $(VIEWER) -no_init -no_splash -exit scripts/vt_share.tcl > $(CHECKS)/vt_share_tight.log 2>&1; then \
+	    echo "the SLVT check passed a limit of 1%"; exit 1; \
+	elif grep "^MISS  SLVT share" $(CHECKS)/vt_share_tight.log; then \
+	    echo "the SLVT check failed on a limit of 1%, as it must"; \
+	else tail -3 $(CHECKS)/vt_share_tight.log; echo "the SLVT check failed, but not on the share"; exit 1; fi
+	if VT_DEF=$(CHECKS)/missing.def VT_MAX_PCT=$(MAX_SLVT_PCT) BLOCK_LEFS= \
+	    $(VIEWER) -no_init -no_splash -exit scripts/vt_share.tcl > $(CHECKS)/vt_share_no_def.log 2>&1; then \
+	    echo "the SLVT check passed without a DEF"; exit 1; \
+	else grep "^MISS" $(CHECKS)/vt_share_no_def.log; echo "the SLVT check failed without a DEF, as it must"; fi
