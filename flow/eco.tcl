@@ -48,6 +48,20 @@ repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MA
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Ports that buffer_ports leaves out, and whose placement buffer timing repair takes away again, get
+# their buffer here (the top's rst_n, which reaches only asynchronous pins and their gates)
+foreach name [env_list ECO_BUFFER_PORTS] {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName]
+        puts "eco: buffer put on port $name"
+    }
+}
 detailed_placement
 check_placement
 

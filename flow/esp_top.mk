@@ -54,8 +54,6 @@ $(TOP)/4_place.odb: private export START := $(TOP)/3_grid.odb
 $(TOP)/4_place.odb: private export PLACE_DENSITY := 0.60
 $(TOP)/4_place.odb: private export PLACE_FREE_GATED_CLOCKS := 200
 $(TOP)/4_place.odb: private export PLACE_GUIDES := flow/top_guides.tcl
-$(TOP)/4_place.odb: private export PLACE_BUFFER_PORTS := rst_n
-$(TOP)/4_place.odb: private export PORT_BUFFER := BUFx4_ASAP7_75t_R
 $(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/4_place.odb: private export SETUP_MARGIN := 0
@@ -102,6 +100,8 @@ $(TOP)/9_eco.odb: private export HOLD_CORNER := FF
 $(TOP)/9_eco.odb: private export SETUP_MARGIN := 10
 $(TOP)/9_eco.odb: private export ECO_CAP_MARGIN := 10
 $(TOP)/9_eco.odb: private export ECO_SLEW_MARGIN := 30
+$(TOP)/9_eco.odb: private export ECO_BUFFER_PORTS := rst_n
+$(TOP)/9_eco.odb: private export PORT_BUFFER := BUFx4_ASAP7_75t_R
 $(TOP)/9_eco.odb: private export HOLD_MARGIN := 0
 
 # Parasitics and timing of the finished top

@@ -4,13 +4,6 @@ source flow/setup.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 buffer_ports
-# buffer_ports leaves out inputs that reach only asynchronous pins and their gates, such as the top's
-# rst_n, and sign-off wants a buffer at every port
-foreach name [env_list PLACE_BUFFER_PORTS] {
-    set term [[ord::get_db_block] findBTerm $name]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "no port $name to buffer" }
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName]
-}
 # The partition's parts are held in their regions for global placement only, so that the buffers
 # that repair and the clock tree add later are free to go where they are needed
 if {[env_list PLACE_GUIDES] ne ""} {
