@@ -390,11 +390,13 @@ the floorplan in four places. Each change is held by the flow, not by hand.
   46 um wide. Global placement holds each part in its region (west logic,
   each bank pair's channel with the band under it, the check bank's east
   strip), which took the partition's global route from 54,430 overflowing
-  edges to none. Utilization is 47.7% by the project's count, under the 54%
+  edges to none. Utilization is 46.7% by the project's count, under the 54%
   target.
-* The partition's pool pins are spread over the south edge on every fifth M5
-  track, words 0 to 3 on the side of the first bank pair and words 4 to 7 on
-  the side of the second, with the clock and lane control at the middle.
+* The partition's pool pins are spread over the south edge on every fourth M5
+  track between the grid's M5 straps, words 0 to 3 on the side of the first
+  bank pair and words 4 to 7 on the side of the second, with the clock and
+  lane control at the middle. The partition's M5 straps come every 2.7 um
+  rather than 5.4 um, for the static drop.
 * The top's south band is 8 um, not 3.5 um, and each lane's registers and
   the logic in front of them are held under their own partition during global
   placement. At 3 um the lane registers could not sit under their pins beside
@@ -403,8 +405,8 @@ the floorplan in four places. Each change is held by the flow, not by hand.
   unused east inputs, and the east register file's pin edge is moved 24 nm so
   that it lies between M5 tracks, as the partition's register files do.
 
-The die is 702.0 x 123.7 um, and the top's flat utilization is 43.9% against
-52%, its own density 36.8%.
+The die is 702.0 x 123.7 um, and the top's flat utilization is 43.7% against
+52%, its own density 37.3% (run R2).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

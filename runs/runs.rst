@@ -26,10 +26,18 @@ D4     esp_stage  clock tree  -17.1     -98        +7.1       n/a       n/a    1
 D5     esp_stage  global rt.  failed    n/a        n/a        68,312    n/a    n/a          n/a     `partition_route`_
 D8     esp_stage  global rt.  -261.9    -172,582   -7.7       0         n/a    13,051       n/a     `partition_route`_
 T3     esp_top    clock tree  -228.1    -444       +4.9       n/a       n/a    78,360       n/a     `partition_route`_
+G2     esp_stage  global rt.  -383.2    -112,924   n/a        0         n/a    n/a          n/a     `first_route`_
+G1     esp_stage  global rt.  -76.5     -3,844     -9.6       0         n/a    n/a          n/a     `first_route`_
+R1     esp_stage  final       -22.5     -308       +9.6       0         0      12,311       39,570  `first_route`_
+T8     esp_top    global rt.  -115.6    -275       -6.9       1         n/a    n/a          n/a     `first_route`_
+R2     esp_top    final       +24.2     0          +5.7       1         0      79,121       30,347  `first_route`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
-D rows is the global router's, in tracks over capacity.
+D rows is the global router's, in tracks over capacity; in the G, T and R rows
+it is the count of gcell edges short of free tracks at global route. R rows
+give the ECO database's timing on its final extraction, and their area is the
+router's design area with macros.
 
 P2 counts taps among its instances; later rows do not. P6 is the partition with
 ``SLOTS`` = 96, the value the design now uses.
@@ -39,3 +47,4 @@ P2 counts taps among its instances; later rows do not. P6 is the partition with
 .. _top_placement: top_placement.rst
 .. _slots: slots.rst
 .. _partition_route: partition_route.rst
+.. _first_route: first_route.rst

@@ -51,7 +51,7 @@ lib = { slow = "build/esp_stage/esp_stage_final_SS.lib", typical = "build/esp_st
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_stage0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
 
