@@ -1,0 +1,162 @@
+Whole sign-off of R1 and R2
+===========================
+
+The sign-off command ran whole on the partition of R1 (``signoff run
+signoff/esp_stage.toml``) and then on the top of R2, on the layouts of the
+committed flow; the project's own layout and gate-level checks ran on the same
+databases (``make -k`` on the targets that ``make signoff`` lists). The lines
+below are excerpts of their output.
+
+Partition
+---------
+
+Earlier whole runs of the partition, on layouts since rebuilt, failed equiv
+(five SRAM clock pins on gated branches), ir (0.69% and 0.77% against 0.4%),
+electrical (one input at 5.05 fF, then the scan enable tree at 335 ps) and
+gatesim (a design assertion while the real chains shifted). Each fix is in
+``runs/first_route.rst``. On R1::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 84 s
+    PASS  size         2 of 2 items passed, 98 s
+    PASS  structure    7 of 7 items passed, 109 s
+    PASS  design       14 of 14 items passed, 121 s
+    PASS  grid         7 of 7 items passed, 137 s
+    PASS  lvs          7 of 7 items passed, 539 s
+    PASS  parasitics   3 of 3 items passed, 566 s
+    PASS  electrical   25 of 25 items passed, 570 s
+    PASS  slack        72 of 72 items passed, 578 s
+    PASS  corners      17 of 17 items passed, 578 s
+    PASS  crossings    6 of 6 items passed, 621 s
+    PASS  equiv        6 of 6 items passed, 644 s
+    PASS  bench        13 of 13 items passed, 1534 s
+    PASS  macros       15 of 15 items passed, 1554 s
+    PASS  gatesim      20 of 20 items passed, 1555 s
+    PASS  coverage     3 of 3 items passed, 1560 s
+    PASS  drc          3 of 3 items passed, 1571 s
+    PASS  power        3 of 3 items passed, 1692 s
+    PASS  routing      6 of 6 items passed, 1780 s
+    PASS  ir           2 of 2 items passed, 1866 s
+    PASS  mutants      2 of 2 items passed, 1866 s
+    PASS  exceptions   3 of 3 items passed, 2195 s
+    PASS  clocks       20 of 20 items passed, 2196 s
+    PASS  constrained  33 of 33 items passed, 2196 s
+    PASS  sdc          38 of 38 items passed, 2208 s
+    FAIL  rtl          4 of 6 items passed, 4236 s
+            fail registers: 2170 of 5376 registers' next states differ from the RTL: u_lookup.d_match_q[0], u_lookup.d_match_q[1], u_lookup.d_ok_q[0], u_l
+            fail macros: 18 of 923 macro inputs differ from the RTL: u_lookup.g_way[1].u_way.u_macro/ren_in, u_lookup.g_way[1].u_way.u_macro/waddr_in[0], 
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL esp_stage (not signed off): 26 passed; failed: rtl, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top
+---
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 92 s
+    PASS  size         2 of 2 items passed, 139 s
+    ERROR rtl          0 of 1 items passed, 140 s
+            error run: [[inserted]] ports: u_stage0/scan_in* matches no port of the final netlist
+    ERROR equiv        0 of 1 items passed, 140 s
+            error run: [[inserted]] ports: u_stage0/scan_in* matches no port of the final netlist
+    PASS  structure    7 of 7 items passed, 147 s
+    PASS  design       14 of 14 items passed, 151 s
+    PASS  grid         7 of 7 items passed, 194 s
+    PASS  parasitics   3 of 3 items passed, 1286 s
+    PASS  electrical   25 of 25 items passed, 1302 s
+    PASS  corners      17 of 17 items passed, 1311 s
+    PASS  slack        84 of 84 items passed, 1312 s
+    PASS  routing      6 of 6 items passed, 1333 s
+    PASS  crossings    12 of 12 items passed, 1336 s
+    PASS  macros       11 of 11 items passed, 1356 s
+    PASS  bench        14 of 14 items passed, 1374 s
+    PASS  coverage     3 of 3 items passed, 1446 s
+    PASS  gatesim      20 of 20 items passed, 1480 s
+    PASS  power        4 of 4 items passed, 1738 s
+    PASS  lvs          7 of 7 items passed, 1960 s
+    FAIL  ir           1 of 2 items passed, 2043 s
+            fail drop/VSS: 2.9756 % (at most 2), 20.8 mV at _37404_ (0.297, 123.66)
+    PASS  exceptions   3 of 3 items passed, 2504 s
+    PASS  clocks       32 of 32 items passed, 2504 s
+    PASS  constrained  33 of 33 items passed, 2506 s
+    PASS  sdc          39 of 39 items passed, 2529 s
+    PASS  mutants      2 of 2 items passed, 3318 s
+    PASS  drc          3 of 3 items passed, 3477 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail esp_stage: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for esp_top: run once with --record, and commit it
+    SIGNOFF FAIL esp_top (not signed off): 25 passed; failed: equiv, rtl, ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+----------
+
+::
+
+    esp_stage  PASS  utilization 46.7% against 54% (cells 5429 um2 over 11614 um2 free)
+    esp_stage  PASS  chains of 790 789 789 789 789 789 789 789 flops, each within 5% of their mean
+    esp_top    PASS  utilization 43.7% over the die against 52%; the top's own density 37.3%
+    esp_top    PASS  channels of 3.024 3.024 3.024 um between partitions, 2 to 4 um wanted
+    esp_top    PASS  chains of 777 778 777 778 778 777 778 778 flops, each within 5% of their mean
+    scan shift, partition and top: PASS: every chain shifts its stream through
+    esp_stage  corner SS: insertion 232.4 ps (limit 595), skew 65.4 ps (limit 100)
+    esp_top    corner SS: insertion 468.1 ps at u_stage1 (latest inside) (limit 595), skew 93.1 ps (limit 100)
+    esp_top    corner FF: insertion 308.0 ps at u_stage3 (latest inside) (limit 595), skew 68.1 ps (limit 100)
+    esp_top    corner TT: insertion 360.7 ps at u_stage3 (latest inside) (limit 595), skew 71.3 ps (limit 100)
+    scan input proof: 8 ports, 0 misses
+    gate-reset: PASS: 34 control outputs known in each of 600 cycles after reset
+    gate-bist:  bist_cycles 3750
+
+Each of these checks also failed once on its bad input in the same run: an
+unbalanced chain table, a chain one flop too long, a skew limit of 10 ps,
+``stage_id`` in the scan input proof, a run without reset, and a stuck bit in
+every macro (``macros_failed 30``).
+
+Flat timing
+-----------
+
+``make flat-timing`` first ran on an earlier build of both levels (the
+layout before the last three fixes of ``runs/first_route.rst``) and missed in
+every mode:
+
+=======  ======  =============  =========  =============
+mode     corner  setup WNS      failing    hold WNS
+=======  ======  =============  =========  =============
+func     SS      -412.4 ps      7          +25.9 ps
+func     FF      +55.2 ps       0          +8.0 ps
+shift    SS      -307.0 ps      7          +25.9 ps
+shift    FF      +183.0 ps      0          +8.0 ps
+capture  SS      -412.4 ps      7          +25.9 ps
+bist     SS      -412.4 ps      7          +25.9 ps
+=======  ======  =============  =========  =============
+
+The causes were the partitions' memories timed without their 10% derate at
+the top, the at-speed false path into the partitions' scan inputs matching
+nothing when flat, the shift-mode scan outputs of the last partition left
+with too little of the period, and ties named like their nets, which left
+434 drivers without parasitics. Three reset paths from the synchroniser to
+lane 3's registers also missed, by up to 71.5 ps. The constraints and the tie
+names were mended, and on R1 and R2, where the top's rst_n has its port
+buffer, the reset paths pass too::
+
+    flat mode     corner  setup WNS   setup TNS   fail   hold WNS    hold TNS   fail  annotated
+    flat func     SS           19.6         0.0      0       24.2         0.0      0   100.00%  PASS
+    flat func     FF          273.6         0.0      0        5.7         0.0      0   100.00%  PASS
+    flat shift    SS          365.0         0.0      0       24.2         0.0      0   100.00%  PASS
+    flat shift    FF          674.0         0.0      0        5.7         0.0      0   100.00%  PASS
+    flat capture  SS           19.6         0.0      0       24.2         0.0      0   100.00%  PASS
+    flat capture FF not finished in this session
+    flat bist     SS           19.6         0.0      0       24.2         0.0      0   100.00%  PASS
+    flat bist FF not run in this session
