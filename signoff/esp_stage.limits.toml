@@ -1,7 +1,8 @@
 # Staging partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned size as placed, with SLOTS = 96
+cells = 40000
 
 [[timing.clock]]
 name = "clk"
@@ -26,3 +27,9 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at 54% utilization: the cells of routed run R1 (5,429 um2) over the core less the
+# macros (6,882 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 16940

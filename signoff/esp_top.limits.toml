@@ -1,7 +1,8 @@
 # Top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size as placed, partitions aside
+cells = 30000
 
 [[timing.clock]]
 name = "clk"
@@ -67,3 +68,9 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline at 52% flat utilization: the cells of routed runs R1 and R2 (four partitions of 5,429 um2
+# and the top's own 4,574 um2) over the die less the 30 memories (28,090 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 78650
