@@ -59,9 +59,15 @@ proc arrive {outside time ports} {
     set_input_delay {*}$outside -max $time $ports
 }
 
+# Output budgets are kept by port as well, for the flow's timing to read again (setup.tcl)
+proc budget_out {outside value ports} {
+    set_output_delay {*}$outside -max $value $ports
+    foreach port $ports { dict set ::output_budgets [get_full_name $port] $value }
+}
+
 # Outputs are given as the latest arrival at the pin
 proc leave {outside time ports} {
-    set_output_delay {*}$outside -max [expr {$::available - $time}] $ports
+    budget_out $outside [expr {$::available - $time}] $ports
 }
 
 # Fill chain, registered once a partition: own register to east pin, channel, west pin to register
@@ -108,7 +114,7 @@ arrive $outside 300 [get_ports -filter "direction == input" pool_*]
 # The top forms pool_data_ready from its port through one gate, so it arrives with the port budget
 # (470 ps) plus the south band, 299 ps in the placed top (run P5)
 arrive $outside 770 [get_ports pool_data_ready]
-set_output_delay {*}$outside -max 300 [get_ports -filter "direction == output" pool_*]
+budget_out $outside 300 [get_ports -filter "direction == output" pool_*]
 
 # Reset along the south band from the synchronizer in the west region; strap and test controls
 arrive $outside 450 [get_ports rst_n]
@@ -118,7 +124,7 @@ arrive $outside 250 [get_ports {stage_id[*] scan_en test_mode}]
 # last lockup latch to scan_out and the return feedthroughs are timed, with 400 ps each way.
 set scan_delay [expr {$clk_period > 5000 ? 4000 : 400}]
 set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[*] scan_ret_in[*]}]
-set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*] scan_ret_out[*]}]
+budget_out $outside $scan_delay [get_ports {scan_out[*] scan_ret_out[*]}]
 
 # Hold: every port may change right after the edge
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

@@ -109,6 +109,7 @@ source $::env(RC_FILE)
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
+align_output_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -14,6 +14,7 @@ foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+align_output_budgets
 
 set reports $::env(RESULTS)/9_eco
 report_worst_slack -max > $reports.before.txt

@@ -2,8 +2,8 @@
 
 STAGE_UTILIZATION := 54
 STAGE_CORRIDOR := 20
-# The west region holds the slot allocator, directory, order queue and fill register: 3,080 um2 of
-# cells at the first placement, about 65% of the partition's logic
+# The west region holds the slot allocator, directory, order queue and fill register, about 65% of
+# the partition's logic, over the directory row
 STAGE_WEST_REGION := 46
 STAGE_MACRO_HALO := 1.08
 STAGE_ROUTING_LAYERS := M2-M6
@@ -23,17 +23,18 @@ $(STAGE)/%: export M6_STRAPS := $(STAGE_M6_STRAPS)
 $(STAGE)/%: export M5_STRAPS := 0.12 0.072 2.7 0.3
 
 
-# Floorplan: 54% of the area that the macros leave, with 12% more cells to come from taps,
-# port and repair buffers and the clock tree
+# Floorplan: 54% of the area that the macros leave, with 16.5% more cells to come from taps, scan,
+# port and repair buffers and the clock tree (R1 grew 17% from synthesis to its routed cells)
 $(STAGE)/1_floorplan.odb: private export START := netlist
 $(STAGE)/1_floorplan.odb: private export CORE_UTILIZATION := $(STAGE_UTILIZATION)
-$(STAGE)/1_floorplan.odb: private export CELL_GROWTH := 1.12
+$(STAGE)/1_floorplan.odb: private export CELL_GROWTH := 1.165
 $(STAGE)/1_floorplan.odb: private export SOUTH_BAND := 10
 $(STAGE)/1_floorplan.odb: private export CORRIDOR := $(STAGE_CORRIDOR)
 $(STAGE)/1_floorplan.odb: private export BANK_CHANNEL := 10.8
-$(STAGE)/1_floorplan.odb: private export EAST_CHANNEL := 8.64
+$(STAGE)/1_floorplan.odb: private export EAST_MARGIN := 5.4
 $(STAGE)/1_floorplan.odb: private export MACRO_GAP := 0.864
 $(STAGE)/1_floorplan.odb: private export DIRECTORY_CHANNEL := 6.48
+$(STAGE)/1_floorplan.odb: private export DIRECTORY_POCKET := 6.48
 $(STAGE)/1_floorplan.odb: private export WEST_REGION := $(STAGE_WEST_REGION)
 
 # Scan swap
@@ -46,6 +47,10 @@ $(STAGE)/3_grid.odb: private export START := $(STAGE)/2_scan.odb
 $(STAGE)/4_place.odb: private export START := $(STAGE)/3_grid.odb
 $(STAGE)/4_place.odb: private export PLACE_DENSITY := 0.62
 $(STAGE)/4_place.odb: private export PLACE_GUIDES := flow/stage_guides.tcl
+# The fill bus and the lanes cross the top of the west region to the corridor, and with the
+# directory row under it that region's upper half is where global route overflows
+$(STAGE)/4_place.odb: private export PLACE_ROUTABILITY := 1
+$(STAGE)/4_place.odb: private export LAYER_ADJUSTMENTS := $(STAGE_LAYER_ADJUSTMENTS)
 $(STAGE)/4_place.odb: private export ROUTING_LAYERS := $(STAGE_ROUTING_LAYERS)
 $(STAGE)/4_place.odb: private export CLOCK_LAYERS := M4-M6
 $(STAGE)/4_place.odb: private export SETUP_MARGIN := 0

@@ -16,7 +16,7 @@ $(TOP)/%: export MACRO_HALO := $(TOP_MACRO_HALO)
 # Floorplan: 52% over the whole die, partitions' cells included; the west region is at least
 # 40 um wide for the fabric's 673 pins on every other M5 and M7 track
 $(TOP)/1_floorplan.odb: private export START := netlist
-$(TOP)/1_floorplan.odb: private export BLOCK_AREA := $(STAGE)/esp_stage.area
+$(TOP)/1_floorplan.odb: private export BLOCK_AREA := $(STAGE)/esp_stage_final.area
 $(TOP)/1_floorplan.odb: private export CORE_UTILIZATION := $(TOP_UTILIZATION)
 $(TOP)/1_floorplan.odb: private export CELL_GROWTH := 1.15
 $(TOP)/1_floorplan.odb: private export WEST_REGION := 40
@@ -58,7 +58,7 @@ $(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/4_place.odb: private export SETUP_MARGIN := 0
 
-# Scan chains: each top segment ends in a latch at the first partition's scan input
+# Scan chains: each top segment runs from the first partition's return lane to a latch at scan_out
 $(TOP)/5_scan_chains.odb: private export START := $(TOP)/4_place.odb
 $(TOP)/5_scan_chains.odb: private export FIRST_STAGE := u_stage0
 $(TOP)/5_scan_chains.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)

@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FINAL_SPEF)
 }
+align_output_budgets
 
 set reports $::env(RESULTS)/final
 report_worst_slack -max > $reports.slack.txt

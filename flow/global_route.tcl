@@ -16,6 +16,7 @@ set reports $::env(RESULTS)/7_global_route
 global_route -congestion_report_file $reports.congestion.rpt
 
 estimate_parasitics -global_routing
+align_output_budgets
 report_worst_slack -max > $reports.slack.txt
 report_tns >> $reports.slack.txt
 report_worst_slack -min >> $reports.slack.txt

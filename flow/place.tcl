@@ -31,7 +31,16 @@ if {[env_list PLACE_FREE_GATED_CLOCKS] ne ""} {
     }
     puts "placement: [llength $held_sinks] sinks of gated clocks let go for global placement"
 }
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Where the wires, not the cells, fill the die, global placement spreads the cells by the router's
+# estimate of demand, with the lower layers' shares held back as global route holds them
+set routability {}
+if {[env_list PLACE_ROUTABILITY] ne ""} {
+    foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    set routability [list -routability_driven]
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 foreach entry $held_sinks {
     lassign $entry iterm net
     $iterm connect $net

@@ -61,3 +61,46 @@ proc um {value} {
 proc dbu {value} {
     return [ord::dbu_to_microns $value]
 }
+
+# Cell and macro area of the level as the utilization counts it: fill and decap out
+proc write_cell_area {path} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set file [open $path w]
+    puts $file "cell_area $cells"
+    puts $file "macro_area $macros"
+    close $file
+}
+
+# Sign-off's timer takes the reference pin's late arrival for both edges of a port budget, while this
+# timer captures an output budget on the pin's early arrival, which read every feedthrough of the
+# partition about 30 ps worse than sign-off (run R1). Once the wires are known, each output budget
+# moves by that gap at the slow corner, so that repair aims at sign-off's figure.
+proc align_output_budgets {} {
+    if {![info exists ::output_budgets] || [lsearch $::outside -reference_pin] < 0} { return }
+    set pin [lindex $::outside [lsearch $::outside -reference_pin]+1]
+    set clock [lindex $::outside [lsearch $::outside -clock]+1]
+    set corner [expr {[info exists ::env(HOLD_CORNER)] ? "slow" : ""}]
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+    with_output_to_variable report [list report_arrival {*}$scene -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $report]
+    if {$at < 0 || [scan [string range $report $at+[string length $head] end] %f:%f early late] != 2} {
+        error "align_output_budgets: no arrival of $clock at [get_full_name $pin]"
+    }
+    set gap [expr {$late - $early}]
+    dict for {port value} $::output_budgets {
+        set_output_delay {*}$::outside -max [expr {$value - $gap}] [get_ports $port]
+    }
+    puts [format "output budgets: %d moved by %.1f ps, the gap at %s" \
+        [dict size $::output_budgets] $gap [get_full_name $pin]]
+}

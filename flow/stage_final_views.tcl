@@ -1,4 +1,5 @@
-# Views of the finished partition, one corner a session, for the top's tree and timing and for hand-off
+# Views of the finished partition, one corner a session, for the top's tree and timing and for hand-off,
+# and the routed cell area that the top's flat utilization counts
 
 set ::clock_tree_built 1
 set timing_views 1
@@ -12,4 +13,5 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/esp_stage_final.lef
     source flow/abstract_clip.tcl
     clip_obstructions $::env(RESULTS)/esp_stage_final.lef
+    write_cell_area $::env(RESULTS)/esp_stage_final.area
 }

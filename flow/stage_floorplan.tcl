@@ -53,45 +53,69 @@ set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set needed [expr {$cell_area * $::env(CELL_GROWTH) / $util + $macro_area}]
 set width [expr {ceil($needed / $height / $step) * $step}]
 
-# The row of banks and the directory set a least width, whatever the cells need
-set row_width [expr {$::env(EAST_CHANNEL) + [width_of $check] + 2 * $::env(MACRO_GAP) + 2 * $::env(BANK_CHANNEL)}]
+# The row of banks and the directory row under the west region set a least width, whatever the
+# cells need
+set directory_row [expr {$::env(MACRO_HALO) + 2 * [width_of [lindex $ways 0]] + $::env(DIRECTORY_CHANNEL) \
+    + [width_of $check] + $::env(DIRECTORY_POCKET)}]
+set row_width [expr {2 * $::env(BANK_CHANNEL) + $::env(MACRO_GAP) + $::env(EAST_MARGIN)}]
 foreach bank $banks { set row_width [expr {$row_width + [width_of $bank]}] }
-set least [expr {ceil(($row_width + $::env(WEST_REGION)) / $step) * $step}]
+set least [expr {ceil(($row_width + max($directory_row, $::env(WEST_REGION))) / $step) * $step}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.3f um wide by area, %.3f um at least" \
     $cell_area $macro_area $width $least]
 set width [expr {max($width, $least)}]
-puts [format "floorplan: die %.3f x %.3f um" $width $height]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2" $width $height [expr {$width * $height}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site $::env(PLACE_SITE)
 source $::env(TRACKS_FILE)
 
-# Banks from the east edge westward: check bank, then two pairs whose pin edges face a channel.
-# Pins are on the west side in R0, so MY turns them east.
+# A macro's pin edge on an M5 track leaves the router no clean way onto its pins, so each macro
+# is moved west until its pin edges, given from its left side, sit between tracks
+proc between_tracks {x edges} {
+    while {1} {
+        set clear 1
+        foreach edge $edges {
+            set into [expr {fmod($x + $edge - 0.012, 0.048) / 0.048}]
+            if {$into < 0.25 || $into > 0.75} { set clear 0 }
+        }
+        if {$clear} { return $x }
+        set x [expr {$x - 0.004}]
+    }
+}
+
+# Banks from the east edge westward, in two pairs whose pin edges face a channel. Pins are on the
+# west side in R0, so MY turns them east.
 set channel $::env(BANK_CHANNEL)
 set gap $::env(MACRO_GAP)
-set x [expr {$width - $::env(EAST_CHANNEL) - [width_of $check]}]
-place_macro -macro_name [$check getName] -location [list $x $bank_y] -orientation MY
 lassign $banks bank0 bank1 bank2 bank3
-set x [expr {$x - $gap - [width_of $bank3]}]
+set x [expr {$width - $::env(EAST_MARGIN) - [width_of $bank3]}]
+set x [between_tracks $x 0]
 place_macro -macro_name [$bank3 getName] -location [list $x $bank_y] -orientation R0
 set x [expr {$x - $channel - [width_of $bank2]}]
+set x [between_tracks $x [width_of $bank2]]
 place_macro -macro_name [$bank2 getName] -location [list $x $bank_y] -orientation MY
 set x [expr {$x - $gap - [width_of $bank1]}]
+set x [between_tracks $x 0]
 place_macro -macro_name [$bank1 getName] -location [list $x $bank_y] -orientation R0
 set x [expr {$x - $channel - [width_of $bank0]}]
+set x [between_tracks $x [width_of $bank0]]
 place_macro -macro_name [$bank0 getName] -location [list $x $bank_y] -orientation MY
+
 set west_region $x
 
-# Directory ways as a facing pair in the south of the west region, clear of the lane pins above
+# Directory row along the bottom of the west region, under the lane pins: the two ways as a facing
+# pair, then the check bank back to back with the east way, its pins facing the logic beside bank 0.
+# The lane pins on the west edge start above the row, at about 50 um.
 lassign $ways way0 way1
-set way_x $::env(MACRO_HALO)
-set way_y [expr {ceil(($south + $::env(MACRO_HALO)) / $row) * $row}]
-place_macro -macro_name [$way0 getName] -location [list $way_x $way_y] -orientation MY
-set way_x [expr {$way_x + [width_of $way0] + $::env(DIRECTORY_CHANNEL)}]
-place_macro -macro_name [$way1 getName] -location [list $way_x $way_y] -orientation R0
-if {$way_x + [width_of $way1] + $::env(MACRO_HALO) > $west_region} {
-    error "west region of $west_region um is too narrow for the directory"
+set x [between_tracks $::env(MACRO_HALO) [width_of $way0]]
+place_macro -macro_name [$way0 getName] -location [list $x $bank_y] -orientation MY
+set x [expr {$x + [width_of $way0] + $::env(DIRECTORY_CHANNEL)}]
+set x [between_tracks $x [list 0 [width_of $way1]]]
+place_macro -macro_name [$way1 getName] -location [list $x $bank_y] -orientation R0
+set x [between_tracks [expr {$x + [width_of $way1] + 0.05}] [width_of $check]]
+place_macro -macro_name [$check getName] -location [list $x $bank_y] -orientation MY
+if {$x + [width_of $check] + $::env(DIRECTORY_POCKET) > $west_region} {
+    error "west region of $west_region um is too narrow for the directory row"
 }
 foreach inst [concat $banks [list $check] $ways] {
     $inst setPlacementStatus FIRM
@@ -260,6 +284,9 @@ set slots [pool_slots [llength $control] [expr {$middle + 1.0}] $pitch]
 place_pool_run $control $slots
 set control_end [lindex $slots end]
 set slots [pool_slots 256 [expr {max($high_middle - 128 * $pitch * 1.3, $control_end + $pitch)}] $pitch]
+if {[lindex $slots end] > $width - 0.5} {
+    set slots [pool_slots 256 [expr {$control_end + $pitch}] $pitch]
+}
 if {[lindex $slots end] > $width - 0.5} { error "pool pins of words 4 to 7 pass the east edge" }
 place_pool_run $words_high $slots
 

@@ -4,11 +4,11 @@
 # cut of the die where the feedthroughs alone need about 930 (runs/partition_route.rst): the slot
 # allocator spread over the whole die, and the fill buffer and the read path sat away from the
 # banks that they write and read. The guides hold each part next to what it serves:
-#   west      slot allocator, directory, order queue and fill register, where the lanes enter
+#   west      slot allocator, directory, order queue and fill register, where the lanes enter, and
+#             the check bank's writes and reads beside the directory column
 #   channel_a writes of banks 0 and 1 and the read path of words 0 to 3, in their channel and the
 #             south band under them, over the pool pins of those words
 #   channel_b the same for banks 2 and 3 and words 4 to 7
-#   channel_c writes of the check bank and the check bits' share of the read path, east of it
 # Flip-flops and macro pins name the parts; the unnamed logic joins the part whose registers or
 # macro inputs it feeds, found by walking back from them through the logic.
 
@@ -74,7 +74,6 @@ proc place_guides_set {} {
     lassign [guide_macro {u_banks.g_data\[1\].u_bank.g_wide.u_macro}] b1x0 - b1x1 -
     lassign [guide_macro {u_banks.g_data\[2\].u_bank.g_wide.u_macro}] b2x0 - b2x1 -
     lassign [guide_macro {u_banks.g_data\[3\].u_bank.g_wide.u_macro}] b3x0 - b3x1 -
-    lassign [guide_macro {u_banks.u_check.g_narrow.u_macro}] cx0 - cx1 cy1
     set south [expr {$b0y0 - $halo}]
     set top [expr {$b0y1 + $halo}]
 
@@ -91,11 +90,11 @@ proc place_guides_set {} {
         } elseif {[regexp {^u_banks\.buffer_data_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
             set part [expr {$bit < 256 ? "channel_a" : "channel_b"}]
         } elseif {[regexp {^u_banks\.buffer_check_q\\?\[} $name]} {
-            set part channel_c
+            set part west
         } elseif {[regexp {^u_banks\.g_data\\?\[([0-9])\\?\]\.} $name -> bank]} {
             set part [expr {$bank < 2 ? "channel_a" : "channel_b"}]
         } elseif {[regexp {^u_banks\.u_check\.} $name]} {
-            set part channel_c
+            set part west
         } elseif {[regexp {^u_(slots|lookup|order|fill)\.} $name]} {
             set part west
         }
@@ -104,7 +103,7 @@ proc place_guides_set {} {
     }
     # Read and write parts first, so that the logic between a control register and a bank's
     # address goes with the bank
-    foreach order {channel_a channel_b channel_c west} {
+    foreach order {channel_a channel_b west} {
         foreach entry $parts {
             lassign $entry part inst
             if {$part ne $order} { continue }
@@ -113,18 +112,16 @@ proc place_guides_set {} {
     }
 
     # Regions: each channel with the south band under its banks, the west region to the first bank
+    # over the directory row
     set boxes(channel_a) [list \
         [guide_box [expr {$b0x1 + $halo}] $south [expr {$b1x0 - $halo}] $top] \
         [guide_box $b0x0 0 $b1x1 $south]]
     set boxes(channel_b) [list \
         [guide_box [expr {$b2x1 + $halo}] $south [expr {$b3x0 - $halo}] $top] \
-        [guide_box $b2x0 0 $b3x1 $south]]
-    set boxes(channel_c) [list \
-        [guide_box [expr {$cx1 + $halo}] $south $width [expr {$cy1 + $halo}]] \
-        [guide_box [expr {$b3x1 + $halo}] 0 $width $south]]
+        [guide_box $b2x0 0 $width $south]]
     set boxes(west) [list [guide_box 0 0 [expr {$b0x0 - $halo}] $height]]
 
-    set made {channel_a channel_b channel_c west}
+    set made {channel_a channel_b west}
     if {[info exists ::env(PLACE_GUIDE_PARTS)]} { set made $::env(PLACE_GUIDE_PARTS) }
     foreach part $made {
         set region [odb::dbRegion_create $block guide_$part]

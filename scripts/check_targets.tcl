@@ -148,10 +148,14 @@ proc side_check {patterns edge} {
         "[llength $terms] pins on the $edge edge [lrange $wrong 0 3]"
 }
 
+# Utilization within a point of the target on a finished level. A placed level still lacks the
+# tree and the hold buffers, a few points, so UTIL_BELOW widens the window under the target there.
+set below [expr {[info exists ::env(UTIL_BELOW)] ? $::env(UTIL_BELOW) : 1.0}]
+
 if {$level eq "esp_stage"} {
     set util [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     set target $::env(CORE_UTILIZATION)
-    judge [expr {$util <= $target + 1.0 && $util >= $target - 10.0}] \
+    judge [expr {$util <= $target + 1.0 && $util >= $target - $below}] \
         [format "utilization %.1f%% against %s%% (cells %.0f um2 over %.0f um2 free)" \
             $util $target $cell_area [expr {$core_area - $macro_area}]]
 
@@ -206,7 +210,7 @@ if {$level eq "esp_stage"} {
     set util [expr {100.0 * ($cell_area + $stage_cells) / ($core_area - $memories)}]
     set own [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     set target $::env(CORE_UTILIZATION)
-    judge [expr {$util <= $target + 1.0 && $util >= $target - 10.0}] \
+    judge [expr {$util <= $target + 1.0 && $util >= $target - $below}] \
         [format "utilization %.1f%% over the die against %s%%; the top's own density %.1f%%" $util $target $own]
 
     # Four partitions in one row, west to east, with narrow channels
@@ -264,8 +268,8 @@ if {$level eq "esp_stage"} {
     }
 }
 
-# Scan chains, once stitched: each runs from scan_in[k] through SI pins and lockup latches, with
-# buffers and inverters between them. A flop's output also feeds its logic, so the next element of
+# Scan chains, once stitched: each runs from scan_in[k], or at the top from the first partition's
+# return lane, through SI pins and lockup latches, with buffers and inverters between them. A flop's output also feeds its logic, so the next element of
 # the chain is searched for through buffers and inverters only.
 proc next_element {net seen depth} {
     if {$net eq "NULL" || $depth > 12} { return {} }
@@ -312,14 +316,20 @@ set scan_flops 0
 foreach cell $cells {
     if {[$cell findITerm SI] ne "NULL"} { incr scan_flops }
 }
+# The top's own segment k starts where the return lanes leave the first partition
 set lengths {}
+set first_stage [$block findInst u_stage0]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set term [$block findBTerm "scan_in\[$chain\]"]
-    if {$term eq "NULL"} {
-        miss "no port scan_in\[$chain\]"
+    if {$level eq "esp_top"} {
+        set start [expr {$first_stage eq "NULL" ? "NULL" : [$first_stage findITerm "scan_ret_out\[$chain\]"]}]
+    } else {
+        set start [$block findBTerm "scan_in\[$chain\]"]
+    }
+    if {$start eq "NULL"} {
+        miss "no start of chain $chain"
         continue
     }
-    lappend lengths [chain_length $term $scan_flops]
+    lappend lengths [chain_length $start $scan_flops]
 }
 set total [tcl::mathop::+ 0 {*}$lengths]
 if {$total == 0} {
