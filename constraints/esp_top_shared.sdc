@@ -67,8 +67,8 @@ budget $outside 640 [get_ports -filter "direction == input" m_axi_*] [get_ports 
 budget $outside 470 [get_ports -filter "direction == input" pool*] [get_ports -filter "direction == output" pool*]
 
 # Scan chains and controls: 4,000 ps outside the block into it and 3,000 ps out of it in shift, 400 ps
-# each way at speed. A chain's tail leaves the last partition's lockup latch half a period after the
-# edge and comes back through three return feedthroughs, which 4,000 ps out would not leave room for.
+# each way at speed. A chain's tail leaves the top segment's closing lockup latch half a period after
+# the edge, so the outside keeps less of the period than on the way in.
 set scan_delay [expr {$clk_period > 5000 ? 4000 : 400}]
 set scan_out_delay [expr {$clk_period > 5000 ? 3000 : 400}]
 budget $outside $scan_delay [get_ports {scan_in* scan_en test_mode}] {}

@@ -38,14 +38,20 @@ proc port_net {name} {
     return $net
 }
 
-# Each chain's head and tail. The partition's tails drive scan_out through the tie that synthesis
-# left on it; the top's segments end at the first partition's scan input.
+# Each chain's head and tail. In the partition a chain runs from scan_in to the tie that synthesis
+# left on scan_out. At the top the RTL already runs scan_in through the partitions and back along the
+# return lanes to the first partition's scan_ret_out, which drives scan_out, so the top's own segment
+# goes in between and nothing else is rewired.
 set heads {}
 set tails {}
 set first_stage [expr {[info exists ::env(FIRST_STAGE)] ? $::env(FIRST_STAGE) : ""}]
+if {$first_stage ne ""} {
+    set stage [$block findInst $first_stage]
+    if {$stage eq "NULL"} { error "no partition $first_stage" }
+}
 for {set k 0} {$k < $chains} {incr k} {
-    set head [port_net "scan_in\[$k\]"]
     if {$first_stage eq ""} {
+        set head [port_net "scan_in\[$k\]"]
         set net [port_net "scan_out\[$k\]"]
         set tail {}
         foreach iterm [$net getITerms] {
@@ -62,21 +68,43 @@ for {set k 0} {$k < $chains} {incr k} {
         }
         if {$tail eq {}} { error "nothing drives scan_out\[$k\]" }
     } else {
-        set stage [$block findInst $first_stage]
-        if {$stage eq "NULL"} { error "no partition $first_stage" }
-        set tail [$stage findITerm "scan_in\[$k\]"]
-        set head [$tail getNet]
-        $tail disconnect
+        set return [$stage findITerm "scan_ret_out\[$k\]"]
+        set head [$return getNet]
+        if {$head eq "NULL"} { error "$first_stage/scan_ret_out\[$k\] is open" }
+
+        # Back from the port through its buffers to the return lane
+        set net [port_net "scan_out\[$k\]"]
+        set tail [list net $net]
+        while {$net ne $head} {
+            set buffer {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+            }
+            if {$buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
+                error "scan_out\[$k\] is not driven from $first_stage/scan_ret_out\[$k\]"
+            }
+            set tail [$buffer findITerm A]
+            set net [$tail getNet]
+        }
+
+        # Port straight on the return lane: the lane moves to a net of its own
+        if {[lindex $tail 0] eq "net"} {
+            set head [odb::dbNet_create $block scan_return_$k]
+            $return disconnect
+            $return connect $head
+        }
     }
     lappend heads $head
     lappend tails $tail
 }
 
-# Bands of equal flop count from south to north, given to the chains in the order of their scan_in
-# pins, so that no chain reaches across another to its ports.
+# Bands of equal flop count from south to north, given to the chains in the order of the ports at
+# their west ends (scan_in in the partition, scan_out at the top), so that no chain reaches across
+# another to its ports.
+set end_port [expr {$first_stage eq "" ? "scan_in" : "scan_out"}]
 set pin_order {}
 for {set k 0} {$k < $chains} {incr k} {
-    set term [$block findBTerm "scan_in\[$k\]"]
+    set term [$block findBTerm "$end_port\[$k\]"]
     lappend pin_order [list $k [dbu [[$term getBBox] yCenter]]]
 }
 set pin_order [lsort -real -index 1 $pin_order]
@@ -156,7 +184,7 @@ for {set index 0} {$index < $chains} {incr index} {
         }
     }
 
-    # Every chain leaves through a latch, whether to a port or into the first partition
+    # Every segment leaves through a latch
     set net [add_lockup scan_lockup_${k}_end [[$previous findITerm CLK] getNet] $net [$previous getLocation]]
     set tail [lindex $tails $k]
     if {[lindex $tail 0] eq "net"} {

@@ -1,25 +1,25 @@
 # Every chain of a level within BALANCE_PCT of that level's mean length (in flops)
-# Usage: tclsh scripts/scan_balance.tcl CHAINS_TABLE EXPECTED_CHAINS BALANCE_PCT
+# Usage: tclsh scripts/scan_balance.tcl CHAINS EXPECTED_CHAINS BALANCE_PCT
 
 if {$argc != 3} {
-    puts "FAIL: usage: scan_balance.tcl CHAINS_TABLE EXPECTED_CHAINS BALANCE_PCT"
+    puts "FAIL: usage: scan_balance.tcl CHAINS EXPECTED_CHAINS BALANCE_PCT"
     exit 1
 }
 lassign $argv path expected limit
 if {![file readable $path]} {
-    puts "FAIL: no chain table $path"
+    puts "FAIL: no chain definitions $path"
     exit 1
 }
 
 set file [open $path r]
 set lengths {}
 foreach line [split [read $file] \n] {
-    if {[lindex $line 0] ne "chain"} continue
-    if {[llength $line] != 6 || ![string is integer -strict [lindex $line 2]]} {
+    if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] in {cell return}} continue
+    if {[lindex $line 0] ne "chain" || [llength $line] != 8 || ![string is integer -strict [lindex $line 4]]} {
         puts "FAIL: bad line in $path: $line"
         exit 1
     }
-    dict set lengths [lindex $line 1] [lindex $line 2]
+    dict set lengths [lindex $line 1] [lindex $line 4]
 }
 close $file
 

@@ -1,9 +1,10 @@
-# The top's at-speed modes take no setup check into a partition's scan inputs. That holds only if each
-# scan input reaches nothing but SI pins of scan flops whose SE pin is the scan_en port, which this
-# script checks on the partition's final layout. Exit status: the number of misses.
+# The top's at-speed modes take no setup check into a partition's scan inputs or out of the return
+# lanes. That holds only if each such input reaches nothing but SI pins of scan flops whose SE pin is
+# the scan_en port, which this script checks on a final layout: PROOF_PORTS names ports, or pins of an
+# instance as INSTANCE/PIN. Exit status: the number of misses.
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
     read_lef $lef
 }
 read_def $::env(CHECK_DEF)
@@ -47,12 +48,26 @@ proc source_port {net {inverted 0}} {
 
 set enable $::env(SCAN_ENABLE)
 set checked 0
-foreach term [$block getBTerms] {
-    if {![string match $::env(PROOF_PORTS) [$term getName]]} continue
+set starts {}
+if {[string first / $::env(PROOF_PORTS)] >= 0} {
+    lassign [split $::env(PROOF_PORTS) /] inst_name pin_pattern
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[string match $pin_pattern $pin]} { lappend starts [list "$inst_name/$pin" [$iterm getNet]] }
+        }
+    }
+} else {
+    foreach term [$block getBTerms] {
+        if {[string match $::env(PROOF_PORTS) [$term getName]]} { lappend starts [list [$term getName] [$term getNet]] }
+    }
+}
+foreach start $starts {
+    lassign $start name net
     incr checked
-    set net [$term getNet]
     if {$net eq "NULL"} {
-        puts "MISS  [$term getName] is not connected"
+        puts "MISS  $name is not connected"
         incr misses
         continue
     }
@@ -61,22 +76,22 @@ foreach term [$block getBTerms] {
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {![string match SDFH* $master] || $pin ne "SI"} {
-            puts "MISS  [$term getName] reaches $pin of [$inst getName] ($master)"
+            puts "MISS  $name reaches $pin of [$inst getName] ($master)"
             incr misses
             continue
         }
         set se [source_port [[$inst findITerm SE] getNet]]
         if {$se ne $enable} {
-            puts "MISS  [$term getName] reaches [$inst getName], whose SE comes from $se"
+            puts "MISS  $name reaches [$inst getName], whose SE comes from $se"
             incr misses
             continue
         }
-        puts "PASS  [$term getName] reaches only SI of [$inst getName], SE from $enable"
+        puts "PASS  $name reaches only SI of [$inst getName], SE from $enable"
     }
 }
 if {$checked == 0} {
-    puts "MISS  no port matches $::env(PROOF_PORTS)"
+    puts "MISS  nothing matches $::env(PROOF_PORTS)"
     incr misses
 }
-puts "scan input proof: $checked ports, $misses misses"
+puts "scan input proof: $checked inputs, $misses misses"
 exit $misses

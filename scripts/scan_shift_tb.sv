@@ -1,13 +1,12 @@
-// Scan shift through every chain of one level: a random stream enters each scan_in and must leave
-// its scan_out after exactly the chain's length in clk cycles, inverted where the chain inverts.
+// Scan shift through every chain of one level, checked at scan_out and at every cell of the chain
+// definitions
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  `include "scan_chains.svh"
-
   localparam int MARGIN = 64;
+  localparam int SNAPSHOTS [4] = '{0, 13, 37, MARGIN - 1};
 
   logic       clk = 1'b0;
   logic [7:0] scan_in = '0;
@@ -42,11 +41,14 @@ module scan_shift_tb;
   );
 `endif
 
+  `include "scan_chains.svh"
+
   int unsigned seed;
   int longest;
   bit stream [8][$];
   int errors = 0;
   int compared [8];
+  int cells_compared [8];
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -77,6 +79,25 @@ module scan_shift_tb;
         end
 `endif
       end
+
+      // Cell states once every chain is full. A flop's QN shows the complement of its bit, and a
+      // lockup latch, open in this phase, shows the bit of the flop before it.
+      if ((cycle - longest) inside {SNAPSHOTS}) begin
+        for (int index = 0; index < CELLS; index++) begin
+          int k;
+          bit expected;
+          k = CELL_CHAIN[index];
+          expected = stream[k][stream[k].size() - 1 - CELL_POSITION[index]] ^ CELL_PARITY[index] ^ !CELL_LATCH[index];
+          if (cell_out[index] !== expected) begin
+            if (errors < 20)
+              $display("chain %0d cycle %0d: cell %0d at position %0d shows %b, expected %b", k, cycle, index,
+                       CELL_POSITION[index], cell_out[index], expected);
+            errors++;
+          end
+          cells_compared[k]++;
+        end
+      end
+
       for (int k = 0; k < 8; k++) begin
         bit value;
         value = $urandom(seed + 8 * cycle + k) & 1;
@@ -86,11 +107,12 @@ module scan_shift_tb;
     end
 
     for (int k = 0; k < 8; k++) begin
-      if (compared[k] < MARGIN / 2) begin
-        $display("chain %0d: only %0d bits compared", k, compared[k]);
+      if (compared[k] < MARGIN / 2 || cells_compared[k] < LENGTH[k]) begin
+        $display("chain %0d: only %0d bits and %0d cell states compared", k, compared[k], cells_compared[k]);
         errors++;
       end
-      $display("chain %0d: %0d flops, %0d bits compared", k, LENGTH[k], compared[k]);
+      $display("chain %0d: %0d flops, %0d bits compared at scan_out, %0d cell states compared", k, LENGTH[k],
+               compared[k], cells_compared[k]);
     end
     if (errors) $error("scan shift: %0d mismatches", errors);
     else $display("PASS: every chain shifts its stream through");

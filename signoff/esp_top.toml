@@ -51,9 +51,9 @@ lib = { slow = "build/esp_stage/esp_stage_final_SS.lib", typical = "build/esp_st
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, and after the first global placement the top's own chain segments are stitched in between the first partition's scan_ret_out and scan_out, which is the only port that stitching rewires"
 
 [[allow]]
 what = "latch"
