@@ -5,7 +5,7 @@
 module gate_tb;
 
   localparam real CLK_PERIOD = 1.176;
-  localparam real TCK_PERIOD = 20.0;
+  localparam real TCK_PERIOD_NS = 20.0;
   localparam int RESET_CYCLES = 40;
   localparam int WATCH_CYCLES = 600;
   localparam int OPEN_LIMIT = 1000;
@@ -155,12 +155,12 @@ module gate_tb;
 
   initial begin
     #3.3;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
-  longint cycle = 0;
+  longint edge_number = 0;
 
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) edge_number <= edge_number + 1;
 
   int failures = 0;
 
@@ -314,51 +314,11 @@ module gate_tb;
   endtask
 
   // TAP
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    #(TCK_PERIOD * 0.1);
-    tms = tms_value;
-    tdi = tdi_value;
-    #(TCK_PERIOD * 0.35);
-    tdo_value = tdo;
-    @(posedge tck);
-  endtask
+  function automatic void tap_fail(input string text);
+    fail(text);
+  endfunction
 
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_ir(input logic [3:0] code);
-    logic [3:0] captured;
-    logic bit_out;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], bit_out);
-      captured[i] = bit_out;
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    if (captured !== 4'b0001)
-      fail($sformatf("instruction register captured %b, expected 0001", captured));
-  endtask
-
-  // The cycle of the last bit read is kept for the BIST count
-  longint last_bit_cycle;
-
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic bit_out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-      last_bit_cycle = cycle;
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-  endtask
+  `include "tb/esp_tap_tasks.svh"
 
   // BIST check
   function automatic string macro_name(input int macro);
@@ -372,7 +332,6 @@ module gate_tb;
   task automatic check_bist();
     logic [63:0] out;
     logic [33:0] status;
-    logic unused;
     longint first_cycle;
     longint opened;
     int bist_cycles;
@@ -380,16 +339,16 @@ module gate_tb;
 
     power_on(1'b1);
 
-    opened = cycle;
-    while (s_axis_tready !== 1'b1 && cycle - opened < OPEN_LIMIT)
+    opened = edge_number;
+    while (s_axis_tready !== 1'b1 && edge_number - opened < OPEN_LIMIT)
       @(posedge clk);
     if (s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready still %b %0d cycles after reset", s_axis_tready, OPEN_LIMIT));
 
     // Count from the step out of Test-Logic-Reset
     @(negedge tck);
-    first_cycle = cycle;
-    tap_step(1'b0, 1'b0, unused);
+    first_cycle = edge_number;
+    tap_idle();
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 64'd1, out);
     if (out[0] !== 1'b0)
@@ -397,11 +356,11 @@ module gate_tb;
 
     tap_ir(IR_BIST_STATUS);
     status = '0;
-    while (status[0] !== 1'b1 && last_bit_cycle - first_cycle <= BIST_CYCLES_BOUND) begin
+    while (status[0] !== 1'b1 && tap_last_bit_edge - first_cycle <= BIST_CYCLES_BOUND) begin
       tap_dr(34, 64'd0, out);
       status = out[33:0];
     end
-    bist_cycles = int'(last_bit_cycle - first_cycle);
+    bist_cycles = int'(tap_last_bit_edge - first_cycle);
     $display("bist_cycles %0d", bist_cycles);
 
     if (status[0] !== 1'b1)
@@ -431,7 +390,7 @@ module gate_tb;
 
   initial begin
     #(TIME_LIMIT_NS);
-    fail($sformatf("still running at %0.0f ns, cycle %0d", TIME_LIMIT_NS, cycle));
+    fail($sformatf("still running at %0.0f ns, cycle %0d", TIME_LIMIT_NS, edge_number));
     $error("time limit");
     $finish;
   end

@@ -184,7 +184,6 @@ module esp_tb;
   bit bist_watch;
   longint noisy_edges[$];
   longint quiet_from;
-  longint tap_capture_edge;
   longint req_blocked_until [LANES];
 
   // Handshake holds seen by the monitor
@@ -778,133 +777,11 @@ module esp_tb;
 
   // Test access port
 
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    #(TCK_PERIOD_NS * 0.1);
-    tms = tms_value;
-    tdi = tdi_value;
-    #(TCK_PERIOD_NS * 0.35);
-    tdo_value = tdo;
-    @(posedge tck);
-  endtask
+  function automatic void tap_fail(input string text);
+    esp_log::fail(text);
+  endfunction
 
-  task automatic tap_idle();
-    logic unused;
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic tap_reset_by_tms();
-    logic unused;
-    repeat (5) tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic tap_reset_by_trst();
-    @(negedge tck);
-    trst_n = 1'b0;
-    #(TCK_PERIOD_NS * 1.5);
-    trst_n = 1'b1;
-    tap_idle();
-  endtask
-
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_ir(input logic [3:0] code);
-    logic [3:0] captured;
-    logic bit_out;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], bit_out);
-      captured[i] = bit_out;
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    if (captured !== 4'b0001)
-      esp_log::fail($sformatf("TAP instruction register captured %b, expected 0001", captured));
-  endtask
-
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic bit_out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_capture_edge = edge_number;
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-  endtask
-
-  // Scans that rest in Pause-IR or Pause-DR after the first split bits
-  task automatic tap_ir_paused(input logic [3:0] code, input int split);
-    logic [3:0] captured;
-    logic bit_out;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == split - 1 || i == 3, code[i], bit_out);
-      captured[i] = bit_out;
-      if (i == split - 1) begin
-        tap_step(1'b0, 1'b0, bit_out);
-        tap_step(1'b0, 1'b0, bit_out);
-        tap_step(1'b1, 1'b0, bit_out);
-        tap_step(1'b0, 1'b0, bit_out);
-      end
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    if (captured !== 4'b0001)
-      esp_log::fail($sformatf("TAP instruction register captured %b across Pause-IR, expected 0001",
-                              captured));
-  endtask
-
-  task automatic tap_dr_paused(input int length, input int split, input logic [63:0] data_in,
-                               output logic [63:0] data_out);
-    logic bit_out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == split - 1 || i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-      if (i == split - 1) begin
-        tap_step(1'b0, 1'b0, bit_out);
-        tap_step(1'b0, 1'b0, bit_out);
-        tap_step(1'b1, 1'b0, bit_out);
-        tap_step(1'b0, 1'b0, bit_out);
-      end
-    end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-  endtask
-
-  // Scans that go from Capture straight to Exit1, so nothing is shifted
-  task automatic tap_ir_unshifted();
-    logic unused;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic tap_dr_unshifted();
-    logic unused;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
+  `include "tb/esp_tap_tasks.svh"
 
   task automatic bist_write_start(input logic value, output logic previous);
     logic [63:0] out;

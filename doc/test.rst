@@ -1,0 +1,337 @@
+Chasmophyte-ESP production test
+===============================
+
+Both levels of Chasmophyte-ESP have full scan, and the 30 SRAM macros are
+tested by March C- memory BIST, which is started and read through an IEEE
+1149.1 TAP. Every flop of the core domain is a mux-D scan flop (``SDFH``) with
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+tester drives ``clk``, ``scan_in[7:0]``, ``scan_en`` and ``test_mode``
+directly, and reaches BIST only through the TAP. The block has no clock
+controller of its own, so the chip must deliver both the shift clock and the
+at-speed capture pulses on ``clk``. The ports and the TAP's registers are
+specified in "Chasmophyte-ESP interface" (Test access port).
+
+Test modes
+----------
+
+=========  ===========  =============  ===========  ===============  ===============
+mode       ``scan_en``  ``test_mode``  ``clk``      ``rst_n``        ``trst_n``
+=========  ===========  =============  ===========  ===============  ===============
+func       0            0              1.176 ns     system reset     0 if unused
+shift      1            1              10 ns        1                0
+capture    0            1              1.176 ns     1                0
+bist       0            0              1.176 ns     pulsed, then 1   pulsed, then 1
+=========  ===========  =============  ===========  ===============  ===============
+
+The modes differ in what the SRAMs and the clock gates see.
+
+=========  ==========================================  ===========================================
+mode       SRAM enables                                clock gates
+=========  ==========================================  ===========================================
+func       functional                                  follow their enable
+shift      forced off                                  open, because SE is ``scan_en``
+capture    as the loaded state gives them, so a        follow their enable
+           capture pulse can read or write a macro
+bist       driven by the collars                       follow their enable, and stay open because
+                                                       the core is held in reset
+=========  ==========================================  ===========================================
+
+In each SRAM wrapper the chip enable (the read and write enables of the register
+files) is ANDed with the inverse of ``scan_en``, so shifting never reads or
+writes a macro. Clock gates are the kit's ICG cells behind ``esp_clock_gate``,
+with SE tied to ``scan_en``, so every flop shifts. The wrapper also opens the
+gate while its reset is asserted.
+
+``test_mode`` does one thing: it takes the core reset straight from the
+``rst_n`` port, past the two synchronizer flops. The tester thus owns reset,
+and no flop in the chains depends on the synchronizer.
+
+Every mode's constraints set ``scan_en`` and ``test_mode`` by case analysis,
+so no mode times their own trees. Change them only while ``clk`` is stopped,
+and leave at least one shift period before the next edge.
+
+Scan test leaves arbitrary values in every flop, and capture pulses may write
+the macros. After scan test, assert ``rst_n`` with ``test_mode`` at 0 before
+functional use. The directory clear that follows the reset makes whatever the
+macros hold harmless.
+
+Scan chains
+-----------
+
+Each level has eight chains, numbered by their ``scan_in`` and ``scan_out``
+bits. They are ordered by placement. The stitching cuts a level's flops into
+eight bands of equal count from south to north, gives them to the chains in
+the order of their pins on the west edge, so that no chain reaches across
+another, and runs each band west to east in 10 um columns, up one column and
+down the next. Flops on one clock net are kept together, so a chain changes
+clock branch as seldom as it can.
+
+In ``esp_stage``, chain k runs from ``scan_in[k]`` through the partition's
+flops and a closing lockup latch to ``scan_out[k]``. The return lane from
+``scan_ret_in[k]`` to ``scan_ret_out[k]`` is a feedthrough that holds only
+buffers and repair inverters.
+
+At the top, chain k runs in this order:
+
+#. ``scan_in[k]`` on the west edge,
+#. chain k of ``u_stage0``, ``u_stage1``, ``u_stage2`` and ``u_stage3``, each
+   partition's ``scan_out[k]`` feeding the next one's ``scan_in[k]``,
+#. the loop in the east margin from ``u_stage3``'s ``scan_out[k]`` into its
+   ``scan_ret_in[k]``, and the return lanes from ``u_stage3`` back west to
+   ``u_stage0``,
+#. the top's own segment k, which ends in a lockup latch,
+#. ``scan_out[k]``.
+
+The partitions' scan inputs are thus wired in the RTL as in the netlist, and
+stitching rewires only the top's own flops and the ``scan_out`` ports. The
+closing latch of ``u_stage3``'s chain covers the change of clock branch into
+the top's segment.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A lockup latch is a ``DLL`` cell of the kit, transparent while its clock is
+low, clocked by the flop before it. One stands wherever a chain moves to
+another clock net as the nets stand at stitching, before the tree is built
+(between the root clock and a gated clock, or between two gated clocks), and
+one at the end of every partition chain and every top segment. The latch
+passes its bit on in the low phase, so the next flop may be clocked up to half
+a period later without a hold race. Within one clock net the chain follows
+placement, so neighbouring flops sit on nearby leaves, and sign-off checks hold
+in the shift mode as in every other. A latch adds no shift cycle, so a chain is
+as many shift cycles long as it has flops.
+
+Inversion
+~~~~~~~~~
+
+``SDFH`` has only a QN output, and each chain runs from QN to the next flop's
+SI, so the bit is inverted at every flop. Repair may also have put inverters
+into a chain. A flop therefore holds the bit applied at ``scan_in``, inverted
+once for every flop and inverter ahead of it, and the chain's output is the
+complement when its total count is odd. In a chain of three flops and no
+inverter, for example, a 1 applied at ``scan_in`` is held as 1, 0 and 1 as it
+moves along and leaves ``scan_out`` as 0. The flop itself holds the RTL
+register's value, not its complement. Pattern generation reads the polarity
+of every element from the netlist, and the chain files give the totals to
+check against.
+
+Chain files
+~~~~~~~~~~~
+
+``make handoff`` puts the chain definitions of each level in
+``build/handoff/LEVEL``, where LEVEL is ``esp_stage`` or ``esp_top``. They are
+traced from the final layout by ``scripts/scan_chains.tcl``, which fails on a
+chain that is open or holds any cell other than a scan flop, lockup latch,
+buffer or inverter.
+
+=====================  ===================================================================
+file                   content
+=====================  ===================================================================
+``LEVEL.chains``       one line a chain: ``chain k flops latches inversions
+                       return_inversions``, the last being the return lane's own
+``LEVEL.scandef``      the chains as a DEF SCANCHAINS section, every element in order from
+                       ``scan_in[k]``; at the top each partition chain is one element with
+                       its length in BITS
+=====================  ===================================================================
+
+Chain lengths are taken from these files. In the first full pass a partition
+chain held 789 or 790 flops and a top segment 777 or 778, so a top chain held
+about 3,940 and one load took about 39 us at 100 MHz. ``make scan-balance``
+holds every chain of a level within 5% of that level's mean, and
+``make scan-shift-stage`` and ``make scan-shift-top`` shift a random stream
+through every chain of the final netlist and compare it at ``scan_out`` with
+the expected inversion.
+
+Shift and capture
+-----------------
+
+#. Hold ``trst_n`` at 0 and ``rst_n`` at 1, and set ``test_mode`` to 1. The TAP
+   stays in Test-Logic-Reset with its start bit cleared.
+#. With ``clk`` stopped, set ``scan_en`` to 1.
+#. Shift for the longest chain's flop count at up to 100 MHz.
+#. Stop ``clk``, set ``scan_en`` to 0 and wait one shift period.
+#. Apply the capture pulses. For stuck-at faults one pulse at shift speed is
+   enough. For transition faults two pulses 1.176 ns apart (850 MHz) launch
+   and capture at speed. The launch must come from a capture pulse (launch on
+   capture), because ``scan_en`` is not timed at speed.
+#. Stop ``clk``, set ``scan_en`` to 1, and unload while the next pattern loads.
+
+The shift constraints count from the mean clock arrival at the registers.
+
+=========================  ==================================================
+signal in shift            timing
+=========================  ==================================================
+``scan_in[k]``             may change from the rising edge of ``clk``, and must
+                           be stable 4 ns after it
+``scan_out[k]``            changes after the falling edge, when the closing
+                           lockup latch opens, and is stable 3 ns before the
+                           next rising edge
+=========================  ==================================================
+
+Memory BIST
+-----------
+
+The BIST controller (``esp_bist_ctrl``) sits in the top's west region and runs
+on ``clk``. Each SRAM wrapper holds a March C- collar with its own address
+counter and comparator. The controller steps all 30 collars through the six
+elements together and waits for every collar to finish an element before it
+starts the next. While BIST runs the rest of the core is held in reset, so
+every port refuses transfers.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The instruction register has four bits, captures 0001, and selects IDCODE
+after a TAP reset. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck`` and ``tdo`` changes on the falling edge. Registers shift least
+significant bit first. ``tdo`` is driven low outside Shift-IR and Shift-DR
+rather than left at high impedance, so a chip that puts several TAPs on one
+line needs a multiplexer for it.
+
+======  ===============  ======  =================================================
+code    instruction      length  data register
+======  ===============  ======  =================================================
+0010    IDCODE           32      0x1E5A0001, read only
+1000    BIST_CTRL        1       start bit, captures its present value
+1001    BIST_STATUS      34      status and pass bits, read only
+1010    COUNTERS         64      dropped retires and fill beats, read only
+1111    BYPASS           1       captures 0; every code not listed selects it too
+======  ===============  ======  =================================================
+
+=======  ===========  =================================================================
+bits     name         meaning
+=======  ===========  =================================================================
+0        done         the last BIST ran to its end
+1        running      BIST is running
+2        refused      the last start was refused, because a port had been active
+                      since reset
+3        aborted      the last BIST was stopped by clearing start or by ``trst_n``
+33:4     pass         one bit a macro, 1 for a pass, read as 0 until done
+=======  ===========  =================================================================
+
+Macro m is reported on BIST_STATUS bit 4 + m, where k below is the partition
+(0 to 3).
+
+==============  ==============  ==================================================
+macro           bit             SRAM
+==============  ==============  ==================================================
+0, 1            4, 5            scanner register files (``fakeregfile_128x64``)
+2 + 7k          6 + 7k          directory way 0 (``fakeregfile_128x64``)
+3 + 7k          7 + 7k          directory way 1 (``fakeregfile_128x64``)
+4 + 7k to       8 + 7k to       data banks 0 to 3 (``fakeram_256x128``)
+7 + 7k          11 + 7k
+8 + 7k          12 + 7k         check bank (``fakeram_256x64``)
+==============  ==============  ==================================================
+
+Running BIST
+~~~~~~~~~~~~
+
+#. Pulse ``rst_n`` and ``trst_n`` with ``scan_en`` and ``test_mode`` at 0.
+   Hold every valid input (``s_axis_tvalid``, ``m_axi_rvalid``,
+   ``poolN_req_valid`` and ``poolN_retire_valid``) at 0 until BIST ends,
+   because the controller refuses a start once a port has been active since
+   reset.
+#. Wait for the directory clear, about 130 cycles after the release, when
+   ``s_axis_tready`` rises.
+#. Load BIST_CTRL and write 1. The start bit rises at Update-DR, crosses into
+   ``clk`` through a two-flop synchronizer, and BIST starts on its rising edge.
+#. Wait in Run-Test/Idle for at least 2,600 ``clk`` cycles (3.1 us), for
+   example 160 ``tck`` cycles at 50 MHz.
+#. Load BIST_STATUS and scan its 34 bits. A run in which every macro passes
+   reads 0x3_FFFF_FFF1. If running still reads 1, scan again.
+#. Write 0 to BIST_CTRL, so that a later BIST needs only a new rising edge.
+
+"Chasmophyte-ESP integration notes" (Worked sequence) gives the same
+sequence tck by tck. A failing macro reads 0 on its bit. For example,
+0x3_FF7F_FFF1 has bit 23 clear, so macro 19, data bank 1 of partition 2,
+failed. If refused reads 1, nothing ran. Assert ``rst_n`` again with the
+valid inputs low, and write start 0 and then 1, because the edge detector
+resets to 1 and ignores a start bit left at 1 across the reset.
+
+A March C- element makes one pass over every address, and the read-write
+elements take two cycles an address, so a 256-word macro needs
+256 x (1 + 2 + 2 + 2 + 2 + 1) = 2,560 cycles and a 128-word register file
+1,280. All 30 macros run at once, so the 256-word macros set the time. The
+controller adds a few cycles an element to pass its command through the
+partitions and collect their done bits, and a run takes about 2,600 cycles
+(3.1 us at 850 MHz). After BIST the macros hold test patterns, so the directory
+clear runs again before the ports become ready.
+
+IDCODE
+------
+
+IDCODE reads 0x1E5A0001 (binary 0001 1110 0101 1010 0000 0000 0000 0001).
+
+=======  =====================  ==========
+bits     field                  value
+=======  =====================  ==========
+31:28    version                0x1
+27:12    part number            0xE5A0
+11:1     manufacturer identity  0x000
+0        fixed by IEEE 1149.1   1
+=======  =====================  ==========
+
+The manufacturer field is 0, which is not an assigned JEDEC code, so the value
+identifies the block and not its maker. A chip that needs its own code in this
+field must change the ``IDCODE`` constant in ``esp_tap``, which is an RTL
+change.
+
+Coverage
+--------
+
+=============================================  ==========================================
+part                                           tested by
+=============================================  ==========================================
+core flops and the logic between them, the     scan, stuck-at and at-speed transition
+collars, clock gate enables, lockup latches
+SRAM arrays                                    BIST only
+TAP                                            TAP operations: IDCODE, BYPASS and a BIST
+                                               run
+reset synchronizer                             the ``rst_n`` pulse ahead of BIST
+paths into the macros' functional inputs,      neither, unless pattern generation is
+and from their read data into the core         given a model of the macros
+=============================================  ==========================================
+
+The SRAM arrays are black boxes to scan. Their write and read paths through the
+collars, the address decoders and the cells are covered by March C- at speed.
+The functional legs of the wrappers' input multiplexers end at a macro and
+have no observe point in scan, and the logic that takes read data sees an
+unknown value in capture.
+
+The TAP stays out of the chains because it runs on ``tck`` and its state,
+instruction, start and ``tdo`` flops are cleared asynchronously by ``trst_n``.
+The reset synchronizer stays out because its two flops are cleared
+asynchronously by the raw ``rst_n`` port, and no ASAP7 scan flop has an
+asynchronous clear. In the scan modes ``test_mode`` takes the reset past them.
+These 88 flops of the top (86 in the TAP, 2 in the synchronizer) are the only
+ones outside the chains, and the partition has none.
+
+No pattern generation has been run in this project, so there is no fault
+coverage figure yet.
+
+Measured figures
+----------------
+
+The figures come from the layouts of the first full pass. Those layouts put
+the top's segment at the head of each top chain, ahead of the partitions, and
+their chain files record that order. The BIST figures do not depend on the
+chain order.
+
+==========================================  ============  ==================================
+figure                                      value         run
+==========================================  ============  ==================================
+scan flops, partition and top's own         6,313, 6,221  final netlists
+flops outside the chains, top               88            final netlist
+``bist_cycles``, RTL                        3,758         testbench, bist run
+``bist_cycles``, final netlists             3,750         ``make gate-bist``
+macros passing, final netlists              30 of 30      ``make gate-bist``
+macros reported failing with a cell fault   30 of 30      ``make gate-bist-bad``
+in every macro
+``bist_cycles`` limit                       50,000        requirement
+==========================================  ============  ==================================
+
+``bist_cycles`` counts ``clk`` cycles from the first TAP cycle after reset to
+the last status bit read. ``make gate-bist`` runs ``scripts/gate_tb.sv`` on the
+final netlists of both levels with the memory models, loads BIST_CTRL, and
+scans BIST_STATUS back to back until done reads 1, so it reads done within one
+34-bit scan (about 660 cycles) of the end of the run.
