@@ -6,6 +6,7 @@ TOP := $(BUILD)/esp_top
 
 include flow/platform.mk
 include tools/tools.mk
+include scripts/stamps.mk
 -include model/model.mk
 
 # Sources, packages first
@@ -26,55 +27,55 @@ synth-stage: $(STAGE)/synth.v
 floorplan-stage: $(STAGE)/1_floorplan.odb
 place-stage: $(STAGE)/4_place.odb
 
-$(STAGE)/synth.v: $(STAGE_FILES) $(wildcard constraints/esp_stage_*.sdc) tools/synth.tcl
+$(STAGE)/synth.v: $(call by_content,$(STAGE_FILES) $(wildcard constraints/esp_stage_*.sdc) tools/synth.tcl)
 	$(call synthesize,esp_stage,$(STAGE_FILES),constraints/esp_stage_func.sdc,,)
 
-$(STAGE)/1_floorplan.odb: $(STAGE)/synth.v flow/stage_floorplan.tcl flow/setup.tcl
+$(STAGE)/1_floorplan.odb: $(call by_content,$(STAGE)/synth.v flow/stage_floorplan.tcl flow/setup.tcl $(PNR_HOOK))
 	$(call lay_out,flow/stage_floorplan.tcl,1_floorplan)
 
-$(STAGE)/2_scan.odb: $(STAGE)/1_floorplan.odb flow/scan_swap.tcl
+$(STAGE)/2_scan.odb: $(call by_content,$(STAGE)/1_floorplan.odb flow/scan_swap.tcl)
 	$(call lay_out,flow/scan_swap.tcl,2_scan)
 
-$(STAGE)/3_grid.odb: $(STAGE)/2_scan.odb flow/stage_grid.tcl flow/clear_pins.tcl
+$(STAGE)/3_grid.odb: $(call by_content,$(STAGE)/2_scan.odb flow/stage_grid.tcl flow/clear_pins.tcl)
 	$(call lay_out,flow/stage_grid.tcl,3_grid)
 
-$(STAGE)/4_place.odb: $(STAGE)/3_grid.odb flow/place.tcl flow/stage_guides.tcl
+$(STAGE)/4_place.odb: $(call by_content,$(STAGE)/3_grid.odb flow/place.tcl flow/stage_guides.tcl)
 	$(call lay_out,flow/place.tcl,4_place)
 
-$(STAGE)/5_scan_chains.odb: $(STAGE)/4_place.odb flow/scan_stitch.tcl
+$(STAGE)/5_scan_chains.odb: $(call by_content,$(STAGE)/4_place.odb flow/scan_stitch.tcl)
 	$(call lay_out,flow/scan_stitch.tcl,5_scan_chains)
 
-$(STAGE)/6_clock_tree.odb: $(STAGE)/5_scan_chains.odb flow/clock_tree.tcl
+$(STAGE)/6_clock_tree.odb: $(call by_content,$(STAGE)/5_scan_chains.odb flow/clock_tree.tcl)
 	$(call lay_out,flow/clock_tree.tcl,6_clock_tree)
 
-$(STAGE)/7_global_route.odb: $(STAGE)/6_clock_tree.odb flow/global_route.tcl
+$(STAGE)/7_global_route.odb: $(call by_content,$(STAGE)/6_clock_tree.odb flow/global_route.tcl)
 	$(call lay_out,flow/global_route.tcl,7_global_route)
 
-$(STAGE)/8_route.odb: $(STAGE)/7_global_route.odb flow/detail_route.tcl
+$(STAGE)/8_route.odb: $(call by_content,$(STAGE)/7_global_route.odb flow/detail_route.tcl)
 	$(call lay_out,flow/detail_route.tcl,8_route)
 
-$(STAGE)/8_route.spef: $(STAGE)/8_route.odb flow/extract.tcl
+$(STAGE)/8_route.spef: $(call by_content,$(STAGE)/8_route.odb flow/extract.tcl)
 	$(call lay_out,flow/extract.tcl,8_route_extract)
 
-$(STAGE)/9_eco.odb: $(STAGE)/8_route.spef flow/eco.tcl
+$(STAGE)/9_eco.odb: $(call by_content,$(STAGE)/8_route.spef flow/eco.tcl)
 	$(call lay_out,flow/eco.tcl,9_eco)
 
 $(STAGE)/final.def: $(STAGE)/9_eco.odb
 	cp $(STAGE)/9_eco.def $@
 	cp $(STAGE)/9_eco.v $(STAGE)/final.v
 
-$(STAGE)/final.spef: $(STAGE)/final.def flow/extract.tcl
+$(STAGE)/final.spef: $(call by_content,$(STAGE)/final.def flow/extract.tcl)
 	$(call lay_out,flow/extract.tcl,final_extract)
 
-$(STAGE)/final.slack.txt: $(STAGE)/final.spef flow/final_report.tcl
+$(STAGE)/final.slack.txt: $(call by_content,$(STAGE)/final.spef flow/final_report.tcl)
 	$(call lay_out,flow/final_report.tcl,final_report)
 
 # Views of the placed partition for the top
 STAGE_VIEWS := $(STAGE)/esp_stage_SS.lib $(STAGE)/esp_stage_FF.lib $(STAGE)/esp_stage_TT.lib
 views-stage: $(STAGE_VIEWS)
-$(STAGE)/esp_stage.lef $(STAGE)/esp_stage.area: $(STAGE)/esp_stage_SS.lib
+$(STAGE)/esp_stage.lef: $(STAGE)/esp_stage_SS.lib
 
-$(STAGE)/esp_stage_%.lib: $(STAGE)/4_place.odb flow/stage_views.tcl flow/abstract_clip.tcl
+$(STAGE)/esp_stage_%.lib: $(call by_content,$(STAGE)/4_place.odb flow/stage_views.tcl flow/abstract_clip.tcl)
 	$(call lay_out,flow/stage_views.tcl,views_$*)
 
 # The partition's last stage so far, whose views the top's clock tree and timing take
@@ -84,56 +85,59 @@ TOP_FINAL ?= 9_eco
 STAGE_SPEF ?= $(STAGE)/final.spef
 TOP_SPEF ?= $(TOP)/final.spef
 STAGE_FINAL_VIEWS := $(STAGE)/esp_stage_final_SS.lib $(STAGE)/esp_stage_final_FF.lib $(STAGE)/esp_stage_final_TT.lib
-$(STAGE)/esp_stage_final_%.lib: $(STAGE)/final.spef flow/stage_final_views.tcl flow/abstract_clip.tcl
+$(STAGE)/esp_stage_final.lef $(STAGE)/esp_stage_final.area: $(STAGE)/esp_stage_final_SS.lib
+$(STAGE)/esp_stage_final_%.lib: $(call by_content,$(STAGE)/final.spef flow/stage_final_views.tcl \
+    flow/abstract_clip.tcl)
 	$(call lay_out,flow/stage_final_views.tcl,final_views_$*)
 
 # Top level, with the partition as a black box until its views exist
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.v: $(TOP_FILES) $(wildcard constraints/esp_top_*.sdc) tools/synth.tcl
+$(TOP)/synth.v: $(call by_content,$(TOP_FILES) $(wildcard constraints/esp_top_*.sdc) tools/synth.tcl)
 	$(call synthesize,esp_top,$(TOP_FILES),constraints/esp_top_func.sdc,esp_stage,)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(STAGE_VIEWS) flow/top_floorplan.tcl flow/setup.tcl
+$(TOP)/1_floorplan.odb: $(call by_content,$(TOP)/synth.v $(STAGE_VIEWS) $(STAGE)/esp_stage_final.area \
+    flow/top_floorplan.tcl flow/setup.tcl $(PNR_HOOK))
 	$(call lay_out,flow/top_floorplan.tcl,1_floorplan)
 
-$(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
+$(TOP)/2_scan.odb: $(call by_content,$(TOP)/1_floorplan.odb flow/scan_swap.tcl)
 	$(call lay_out,flow/scan_swap.tcl,2_scan)
 
-$(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/top_grid.tcl flow/clear_pins.tcl
+$(TOP)/3_grid.odb: $(call by_content,$(TOP)/2_scan.odb flow/top_grid.tcl flow/clear_pins.tcl)
 	$(call lay_out,flow/top_grid.tcl,3_grid)
 
-$(TOP)/4_place.odb: $(TOP)/3_grid.odb flow/place.tcl flow/stage_guides.tcl flow/top_guides.tcl
+$(TOP)/4_place.odb: $(call by_content,$(TOP)/3_grid.odb flow/place.tcl flow/stage_guides.tcl flow/top_guides.tcl)
 	$(call lay_out,flow/place.tcl,4_place)
 
-$(TOP)/5_scan_chains.odb: $(TOP)/4_place.odb flow/scan_stitch.tcl
+$(TOP)/5_scan_chains.odb: $(call by_content,$(TOP)/4_place.odb flow/scan_stitch.tcl)
 	$(call lay_out,flow/scan_stitch.tcl,5_scan_chains)
 
-$(TOP)/6_clock_tree.odb: $(TOP)/5_scan_chains.odb $(STAGE_FINAL_VIEWS) flow/clock_tree.tcl
+$(TOP)/6_clock_tree.odb: $(call by_content,$(TOP)/5_scan_chains.odb $(STAGE_FINAL_VIEWS) flow/clock_tree.tcl)
 	$(call lay_out,flow/clock_tree.tcl,6_clock_tree)
 
-$(TOP)/7_global_route.odb: $(TOP)/6_clock_tree.odb flow/global_route.tcl
+$(TOP)/7_global_route.odb: $(call by_content,$(TOP)/6_clock_tree.odb flow/global_route.tcl)
 	$(call lay_out,flow/global_route.tcl,7_global_route)
 
-$(TOP)/8_route.odb: $(TOP)/7_global_route.odb flow/detail_route.tcl
+$(TOP)/8_route.odb: $(call by_content,$(TOP)/7_global_route.odb flow/detail_route.tcl)
 	$(call lay_out,flow/detail_route.tcl,8_route)
 
-$(TOP)/8_route.spef: $(TOP)/8_route.odb flow/extract.tcl
+$(TOP)/8_route.spef: $(call by_content,$(TOP)/8_route.odb flow/extract.tcl)
 	$(call lay_out,flow/extract.tcl,8_route_extract)
 
-$(TOP)/9_eco.odb: $(TOP)/8_route.spef flow/eco.tcl
+$(TOP)/9_eco.odb: $(call by_content,$(TOP)/8_route.spef flow/eco.tcl)
 	$(call lay_out,flow/eco.tcl,9_eco)
 
 $(TOP)/final.def: $(TOP)/9_eco.odb
 	cp $(TOP)/9_eco.def $@
 	cp $(TOP)/9_eco.v $(TOP)/final.v
 
-$(TOP)/final.spef: $(TOP)/final.def flow/extract.tcl
+$(TOP)/final.spef: $(call by_content,$(TOP)/final.def flow/extract.tcl)
 	$(call lay_out,flow/extract.tcl,final_extract)
 
-$(TOP)/final.slack.txt: $(TOP)/final.spef flow/final_report.tcl
+$(TOP)/final.slack.txt: $(call by_content,$(TOP)/final.spef flow/final_report.tcl)
 	$(call lay_out,flow/final_report.tcl,final_report)
 
 # Floorplan and scan targets of the plan: partitions route to M6, the top to M7, eight chains a level
@@ -145,13 +149,13 @@ check_stage_env = CHECK_LEVEL=esp_stage TOP_LAYER=M6 ROUTING_LAYERS=$(STAGE_ROUT
     SCAN_CHAINS=$(SCAN_CHAINS) BLOCK_LEFS=
 check_top_env = CHECK_LEVEL=esp_top TOP_LAYER=M7 ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CORE_UTILIZATION=$(TOP_UTILIZATION) MACRO_HALO=$(TOP_MACRO_HALO) SCAN_CHAINS=$(SCAN_CHAINS) \
-    BLOCK_LEFS=$(STAGE)/esp_stage.lef BLOCK_AREA=$(STAGE)/esp_stage.area
+    BLOCK_LEFS=$(STAGE)/esp_stage.lef BLOCK_AREA=$(STAGE)/esp_stage_final.area
 
 check-stage: $(STAGE)/4_place.odb
-	$(check_stage_env) CHECK_DEF=$(STAGE)/4_place.def $(call open_check,scripts/check_targets.tcl,$(STAGE)/check_targets.log)
+	$(check_stage_env) UTIL_BELOW=3 CHECK_DEF=$(STAGE)/4_place.def $(call open_check,scripts/check_targets.tcl,$(STAGE)/check_targets.log)
 
 check-top: $(TOP)/4_place.odb
-	$(check_top_env) CHECK_DEF=$(TOP)/4_place.def $(call open_check,scripts/check_targets.tcl,$(TOP)/check_targets.log)
+	$(check_top_env) UTIL_BELOW=3 CHECK_DEF=$(TOP)/4_place.def $(call open_check,scripts/check_targets.tcl,$(TOP)/check_targets.log)
 
 # The same targets on the finished levels, where the scan chains are judged too
 check-stage-final: $(STAGE)/final.def
@@ -175,7 +179,8 @@ CI_MODES := func shift capture bist
 ci-flow: $(foreach mode,$(CI_MODES),$(STAGE)/ci_$(mode).ok) check-stage check-targets-bad ci-checks-bad \
     equivalence-stage equivalence-bad
 
-$(STAGE)/ci_%.ok: $(STAGE)/4_place.odb flow/ci_checks.tcl constraints/esp_stage_%.sdc
+$(STAGE)/ci_%.ok: $(call by_content,$(STAGE)/4_place.odb flow/ci_checks.tcl constraints/esp_stage_%.sdc \
+    constraints/esp_stage_shared.sdc)
 	START=$(STAGE)/4_place.odb SDC=constraints/esp_stage_$*.sdc \
 	    $(call lay_out_strict,flow/ci_checks.tcl,$(STAGE)/ci_$*.log)
 	touch $@
@@ -203,26 +208,26 @@ equivalence-bad: $(STAGE)/equivalence.ok
 	$(call refuse_swapped,$(realpath $(BUILD))/esp_stage/equivalence)
 
 equivalence-stage: $(STAGE)/equivalence.ok
-$(STAGE)/equivalence.ok: $(STAGE)/4_place.odb $(EQUIVALENCE_JOBS)
+$(STAGE)/equivalence.ok: $(call by_content,$(STAGE)/4_place.odb $(EQUIVALENCE_JOBS) tools/drop_ports.tcl)
 	$(call prove_stage,$(realpath $(BUILD))/esp_stage/equivalence)
 	touch $@
 
 # Pictures of the placed levels for the README
 pictures: doc/esp_stage_placed.png doc/esp_top_placed.png doc/esp_stage_routed.png doc/esp_top_routed.png
 
-doc/esp_stage_routed.png: $(STAGE)/final.def flow/picture.tcl | $(BUILD)/flow
+doc/esp_stage_routed.png: $(call by_content,$(STAGE)/final.def flow/picture.tcl) | $(BUILD)/flow
 	PICTURE_DEF=$(STAGE)/final.def PICTURE=$@ PICTURE_WIDTH=800 BLOCK_LEFS= \
 	    $(call draw,flow/picture.tcl,picture_esp_stage_routed)
 
-doc/esp_top_routed.png: $(TOP)/final.def flow/picture.tcl | $(BUILD)/flow
+doc/esp_top_routed.png: $(call by_content,$(TOP)/final.def flow/picture.tcl) | $(BUILD)/flow
 	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_WIDTH=1400 BLOCK_LEFS=$(STAGE)/esp_stage.lef \
 	    $(call draw,flow/picture.tcl,picture_esp_top_routed)
 
-doc/esp_stage_placed.png: $(STAGE)/4_place.odb flow/picture.tcl | $(BUILD)/flow
+doc/esp_stage_placed.png: $(call by_content,$(STAGE)/4_place.odb flow/picture.tcl) | $(BUILD)/flow
 	PICTURE_DEF=$(STAGE)/4_place.def PICTURE=$@ PICTURE_WIDTH=480 BLOCK_LEFS= \
 	    $(call draw,flow/picture.tcl,picture_esp_stage)
 
-doc/esp_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl | $(BUILD)/flow
+doc/esp_top_placed.png: $(call by_content,$(TOP)/4_place.odb flow/picture.tcl) | $(BUILD)/flow
 	PICTURE_DEF=$(TOP)/4_place.def PICTURE=$@ PICTURE_WIDTH=960 BLOCK_LEFS=$(STAGE)/esp_stage.lef \
 	    $(call draw,flow/picture.tcl,picture_esp_top)
 
@@ -267,7 +272,8 @@ export LIBS_SS LIBS_FF LIBS_TT
 
 .PHONY: clock-insertion-stage clock-insertion-top clock-insertion-bad
 clock-insertion-stage: $(STAGE)/clock_sinks.txt
-$(STAGE)/clock_sinks.txt: $(STAGE)/$(STAGE_FINAL).odb scripts/clock_insertion.tcl
+$(STAGE)/clock_sinks.txt: $(call by_content,$(STAGE)/$(STAGE_FINAL).odb scripts/clock_insertion.tcl \
+    constraints/esp_stage_func.sdc constraints/esp_stage_shared.sdc)
 	rm -f $@.part
 	for corner in SS FF TT; do \
 	    CHECK_DEF=$(STAGE)/$(STAGE_FINAL).def CHECK_SDC=constraints/esp_stage_func.sdc CHECK_CORNER=$$corner \
@@ -284,11 +290,11 @@ SCAN_BALANCE_PCT := 5
 scan-chains-stage: $(STAGE)/esp_stage.chains
 scan-chains-top: $(TOP)/esp_top.chains
 
-$(STAGE)/esp_stage.chains: $(STAGE)/$(STAGE_FINAL).odb scripts/scan_chains.tcl
+$(STAGE)/esp_stage.chains: $(call by_content,$(STAGE)/$(STAGE_FINAL).odb scripts/scan_chains.tcl)
 	CHECK_DEF=$(STAGE)/$(STAGE_FINAL).def CHAINS_OUT=$@ SCANDEF_OUT=$(STAGE)/esp_stage.scandef BLOCK_LEFS= \
 	    $(call open_check,scripts/scan_chains.tcl,$(STAGE)/scan_chains.log)
 
-$(TOP)/esp_top.chains: $(TOP)/$(TOP_FINAL).odb $(STAGE)/esp_stage.chains scripts/scan_chains.tcl
+$(TOP)/esp_top.chains: $(call by_content,$(TOP)/$(TOP_FINAL).odb $(STAGE)/esp_stage.chains scripts/scan_chains.tcl)
 	CHECK_DEF=$(TOP)/$(TOP_FINAL).def CHAINS_OUT=$@ SCANDEF_OUT=$(TOP)/esp_top.scandef \
 	    BLOCK_LEFS=$(STAGE)/esp_stage.lef PARTITION_CHAINS=$(STAGE)/esp_stage.chains \
 	    $(call open_check,scripts/scan_chains.tcl,$(TOP)/scan_chains.log)
@@ -321,6 +327,19 @@ scan-in-proof-bad: $(STAGE)/final.def scripts/scan_in_proof.tcl
 	    echo "the proof passed stage_id"; exit 1; \
 	else grep -m2 MISS $(STAGE)/scan_in_proof_bad.log; echo "the proof failed on stage_id, as it must"; fi
 
+# The same proof behind the false path out of the return lanes, on the top's final layout, and its bad
+# case: the first partition's pool data reaches the lane registers' D pins
+.PHONY: scan-return-proof scan-return-proof-bad
+scan-return-proof: $(TOP)/final.def scripts/scan_in_proof.tcl
+	CHECK_DEF=$(TOP)/final.def BLOCK_LEFS=$(STAGE)/esp_stage.lef PROOF_PORTS='u_stage0/scan_ret_out*' \
+	    SCAN_ENABLE=scan_en $(call open_check,scripts/scan_in_proof.tcl,$(TOP)/scan_return_proof.log)
+scan-return-proof-bad: $(TOP)/final.def scripts/scan_in_proof.tcl
+	if CHECK_DEF=$(TOP)/final.def BLOCK_LEFS=$(STAGE)/esp_stage.lef PROOF_PORTS='u_stage0/pool_data*' \
+	    SCAN_ENABLE=scan_en $(VIEWER) -no_init -no_splash -exit scripts/scan_in_proof.tcl \
+	    > $(TOP)/scan_return_proof_bad.log 2>&1; then \
+	    echo "the proof passed the pool data"; exit 1; \
+	else grep -m2 MISS $(TOP)/scan_return_proof_bad.log; echo "the proof failed on the pool data, as it must"; fi
+
 # Gate-level simulations: outputs known after reset, and BIST through the TAP
 include scripts/gate_sims.mk
 
@@ -329,11 +348,12 @@ include scripts/layout_checks.mk
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 
-$(SHIFT)/cells.v: scripts/cell_models.py
+$(SHIFT)/cells.v: $(call by_content,scripts/cell_models.py)
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py $@ $(LIBS_SS) --lef $(CELL_LEFS)
 
-$(SHIFT)/stage/pass: $(STAGE)/esp_stage.chains $(STAGE)/$(STAGE_FINAL).odb $(SHIFT)/cells.v scripts/scan_shift_tb.sv
+$(SHIFT)/stage/pass: $(call by_content,$(STAGE)/esp_stage.chains $(STAGE)/$(STAGE_FINAL).odb $(SHIFT)/cells.v \
+    scripts/scan_shift_tb.sv scripts/chains_svh.tcl $(MEMORY_MODELS))
 	mkdir -p $(@D)
 	tclsh scripts/chains_svh.tcl $(STAGE)/esp_stage.chains $(@D)/scan_chains.svh
 	printf '%s\n' +incdir+$(@D) $(SHIFT)/cells.v $(MEMORY_MODELS) $(STAGE)/$(STAGE_FINAL).v \
@@ -341,8 +361,8 @@ $(SHIFT)/stage/pass: $(STAGE)/esp_stage.chains $(STAGE)/$(STAGE_FINAL).odb $(SHI
 	$(call simulate,$(@D)/files.f,scan_shift_tb,$(@D)/sim.log)
 	touch $@
 
-$(SHIFT)/top/pass: $(TOP)/esp_top.chains $(TOP)/$(TOP_FINAL).odb $(STAGE)/$(STAGE_FINAL).odb $(SHIFT)/cells.v \
-    scripts/scan_shift_tb.sv
+$(SHIFT)/top/pass: $(call by_content,$(TOP)/esp_top.chains $(TOP)/$(TOP_FINAL).odb $(STAGE)/$(STAGE_FINAL).odb \
+    $(SHIFT)/cells.v scripts/scan_shift_tb.sv scripts/chains_svh.tcl $(MEMORY_MODELS))
 	mkdir -p $(@D)
 	tclsh scripts/chains_svh.tcl $(TOP)/esp_top.chains $(@D)/scan_chains.svh
 	printf '%s\n' +incdir+$(@D) +define+LEVEL_TOP $(SHIFT)/cells.v $(MEMORY_MODELS) $(STAGE)/$(STAGE_FINAL).v \
@@ -350,15 +370,18 @@ $(SHIFT)/top/pass: $(TOP)/esp_top.chains $(TOP)/$(TOP_FINAL).odb $(STAGE)/$(STAG
 	$(call simulate,$(@D)/files.f,scan_shift_tb,$(@D)/sim.log)
 	touch $@
 
-# The simulation must fail when the partition's table claims one flop more in chain 5 than it holds
+# The simulation must fail when the partition's definitions claim one flop more in chain 5 than it
+# holds, and when they give the flop in the middle of chain 3 the wrong parity
 scan-shift-bad: $(SHIFT)/stage/pass
-	mkdir -p $(SHIFT)/bad
-	tclsh tests/cases/longer_chain.tcl $(STAGE)/esp_stage.chains $(SHIFT)/bad/esp_stage.chains 5
-	tclsh scripts/chains_svh.tcl $(SHIFT)/bad/esp_stage.chains $(SHIFT)/bad/scan_chains.svh
-	sed -e 's|^+incdir+.*|+incdir+$(SHIFT)/bad|' $(SHIFT)/stage/files.f > $(SHIFT)/bad/files.f
-	if ($(call simulate,$(SHIFT)/bad/files.f,scan_shift_tb,$(SHIFT)/bad/sim.log)); then \
-	    echo "the shift simulation passed a chain one flop too long"; exit 1; \
-	else echo "the shift simulation failed on the longer chain, as it must"; fi
+	for case in longer_chain:5 flipped_parity:3; do \
+	    name=$${case%:*}; mkdir -p $(SHIFT)/$$name; \
+	    tclsh tests/cases/$$name.tcl $(STAGE)/esp_stage.chains $(SHIFT)/$$name/esp_stage.chains $${case#*:} || exit 1; \
+	    tclsh scripts/chains_svh.tcl $(SHIFT)/$$name/esp_stage.chains $(SHIFT)/$$name/scan_chains.svh || exit 1; \
+	    sed -e "s|^+incdir+.*|+incdir+$(SHIFT)/$$name|" $(SHIFT)/stage/files.f > $(SHIFT)/$$name/files.f; \
+	    if ($(call simulate,$(SHIFT)/$$name/files.f,scan_shift_tb,$(SHIFT)/$$name/sim.log)); then \
+	        echo "the shift simulation passed tests/cases/$$name.tcl"; exit 1; \
+	    else echo "the shift simulation failed on tests/cases/$$name.tcl, as it must"; fi; \
+	done
 
 clock-insertion-top: $(TOP)/$(TOP_FINAL).odb $(STAGE)/clock_sinks.txt $(STAGE_FINAL_VIEWS) scripts/clock_insertion.tcl
 	for corner in SS FF TT; do \
@@ -386,13 +409,13 @@ CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 gds-stage: $(STAGE)/final.gds
 gds-top: $(TOP)/final.gds
 
-$(STAGE)/final.gds: $(STAGE)/final.def flow/gds_merge.py
+$(STAGE)/final.gds: $(call by_content,$(STAGE)/final.def flow/gds_merge.py)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(STAGE)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	    > $(STAGE)/gds.log 2>&1 || { tail -5 $(STAGE)/gds.log; exit 1; }
 
-$(TOP)/final.gds: $(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py
+$(TOP)/final.gds: $(call by_content,$(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(TOP)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(STAGE)/esp_stage.lef" \
 	    -rd gds="$(CELL_GDS) $(STAGE)/final.gds" \
@@ -403,7 +426,8 @@ $(TOP)/final.gds: $(TOP)/final.def $(STAGE)/final.gds flow/gds_merge.py
 # corner, netlist, SPEF, the SDC of each mode and the scan chains
 TOP_VIEWS := $(TOP)/esp_top_SS.lib $(TOP)/esp_top_FF.lib $(TOP)/esp_top_TT.lib
 $(TOP)/esp_top.lef: $(TOP)/esp_top_SS.lib
-$(TOP)/esp_top_%.lib: $(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/top_views.tcl flow/abstract_clip.tcl
+$(TOP)/esp_top_%.lib: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/top_views.tcl \
+    flow/abstract_clip.tcl)
 	$(call lay_out,flow/top_views.tcl,views_$*)
 
 HANDOFF := $(BUILD)/handoff
@@ -432,7 +456,7 @@ handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/es
 # fails the target.
 SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
-    clock-insertion-bad scan-in-proof scan-in-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
+    clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
     flat-timing flat-timing-bad vt-share vt-share-bad
 .PHONY: signoff signoff-build
 signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff

@@ -5,7 +5,9 @@ CHECKS := $(BUILD)/checks
 
 # Flat timing of esp_top with every partition copy, each mode at both corners. OpenSTA's own binary
 # runs it, because the layout database's hierarchical link leaves every net that crosses a partition
-# pin without parasitics.
+# pin without parasitics. The router's own timer does a run in ten seconds where OpenSTA takes five
+# minutes or more, but its setup figures differ (func: 16.8 against 19.6 ps at SS, 249.5 against
+# 273.6 ps at FF), and one AO221 arc alone reads 4 ps slower there, so OpenSTA stays.
 FLAT_TIMER := timeout 3600 sta -threads 2 -no_init -no_splash -exit
 FLAT_MODES := func shift capture bist
 FLAT_CORNERS := SS FF
@@ -18,18 +20,31 @@ flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STAGE_NETLIST=$(FLAT_STAGE_
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF)
 FLAT_HEADING := flat mode     corner  setup WNS   setup TNS   fail   hold WNS    hold TNS   fail annotated  verdict
 
-# Every run goes ahead when one misses, and the table at the end has a line for each
-flat-timing: scripts/flat_timing.tcl
+# One target a run, so that make -j times several side by side. A run passes when it ends with
+# status 0 and a result line of PASS, which then becomes its target. Its log stays either way.
+FLAT_RESULTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).txt))
+
+define flat_rule
+$(CHECKS)/flat_$(1)_$(2).txt: $$(call by_content,$$(FLAT_TOP_NETLIST) $$(FLAT_STAGE_NETLIST) \
+    $$(subst CORNER,$(2),$$(FLAT_TOP_SPEF) $$(FLAT_STAGE_SPEF)) scripts/flat_timing.tcl \
+    constraints/esp_top_$(1).sdc constraints/esp_top_shared.sdc)
+	rm -f $$@ && mkdir -p $$(@D)
+	$$(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/esp_top_$(1).sdc $$(FLAT_TIMER) \
+	    scripts/flat_timing.tcl > $$(@:.txt=.log) 2>&1; status=$$$$?; grep "^MISS" $$(@:.txt=.log); \
+	    test $$$$status -eq 0 && grep "^flat .* PASS$$$$" $$(@:.txt=.log) > $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+# Every run goes ahead when one misses, and the table at the end has a line for each. A log without
+# a passing result is dropped first, so that a run that cannot start shows no old figures.
+flat-timing:
 	mkdir -p $(CHECKS)
+	for result in $(FLAT_RESULTS); do test -f $$result || rm -f $${result%.txt}.log; done
 	failed=0; \
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/esp_top_$$mode.sdc \
-	        $(FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep "^MISS" $(CHECKS)/flat_$${mode}_$$corner.log; \
-	done; done; \
+	$(MAKE) -k $(FLAT_RESULTS) || failed=1; \
 	echo "$(FLAT_HEADING)"; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    grep -h "^flat " $(CHECKS)/flat_$${mode}_$$corner.log || echo "flat $$mode $$corner no result"; \
+	    grep -hs "^flat " $(CHECKS)/flat_$${mode}_$$corner.log || echo "flat $$mode $$corner no result"; \
 	done; done; \
 	exit $$failed
 
