@@ -458,11 +458,14 @@ SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-ba
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
     clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
     flat-timing flat-timing-bad vt-share vt-share-bad
+# After a layout change that moves the figures, run it as make signoff SIGNOFF_RECORD=--record and
+# commit runs/signoff.csv, which sign-off's record check compares later runs with
+SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-build
 signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff
 signoff: signoff-build
 	status=0; \
-	$(SIGNOFF) run signoff/esp_stage.toml || status=1; \
-	$(SIGNOFF) run signoff/esp_top.toml || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(SIGNOFF) run signoff/esp_stage.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/esp_top.toml $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k -j4 $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status

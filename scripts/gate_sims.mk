@@ -23,12 +23,12 @@ gate_run = (ulimit -t $(GATE_CPU_LIMIT); $(call simulate,$(1)/files.f,gate_tb,$(
 gate-reset: $(GATE)/reset/pass
 gate-bist: $(GATE)/bist/pass
 
-$(GATE)/reset/pass: $(call by_content,$(GATE_SOURCES))
+$(GATE)/reset/pass: $(call by_content,$(GATE_SOURCES) tb/esp_tap_tasks.svh)
 	$(call gate_files,$(@D),reset)
 	$(call gate_run,$(@D)); status=$$?; grep -E "^FAIL" $(@D)/sim.log | head -40; exit $$status
 	touch $@
 
-$(GATE)/bist/pass: $(call by_content,$(GATE_SOURCES))
+$(GATE)/bist/pass: $(call by_content,$(GATE_SOURCES) tb/esp_tap_tasks.svh)
 	$(call gate_files,$(@D),bist)
 	$(call gate_run,$(@D)); status=$$?; grep -E "^(FAIL|bist_cycles)" $(@D)/sim.log; exit $$status
 	touch $@
