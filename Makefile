@@ -39,7 +39,7 @@ $(STAGE)/2_scan.odb: $(call by_content,$(STAGE)/1_floorplan.odb flow/scan_swap.t
 $(STAGE)/3_grid.odb: $(call by_content,$(STAGE)/2_scan.odb flow/stage_grid.tcl flow/clear_pins.tcl)
 	$(call lay_out,flow/stage_grid.tcl,3_grid)
 
-$(STAGE)/4_place.odb: $(call by_content,$(STAGE)/3_grid.odb flow/place.tcl flow/stage_guides.tcl)
+$(STAGE)/4_place.odb: $(call by_content,$(STAGE)/3_grid.odb flow/place.tcl flow/stage_guides.tcl flow/regions.tcl)
 	$(call lay_out,flow/place.tcl,4_place)
 
 $(STAGE)/5_scan_chains.odb: $(call by_content,$(STAGE)/4_place.odb flow/scan_stitch.tcl)
@@ -109,7 +109,7 @@ $(TOP)/2_scan.odb: $(call by_content,$(TOP)/1_floorplan.odb flow/scan_swap.tcl)
 $(TOP)/3_grid.odb: $(call by_content,$(TOP)/2_scan.odb flow/top_grid.tcl flow/clear_pins.tcl)
 	$(call lay_out,flow/top_grid.tcl,3_grid)
 
-$(TOP)/4_place.odb: $(call by_content,$(TOP)/3_grid.odb flow/place.tcl flow/stage_guides.tcl flow/top_guides.tcl)
+$(TOP)/4_place.odb: $(call by_content,$(TOP)/3_grid.odb flow/place.tcl flow/top_guides.tcl flow/regions.tcl)
 	$(call lay_out,flow/place.tcl,4_place)
 
 $(TOP)/5_scan_chains.odb: $(call by_content,$(TOP)/4_place.odb flow/scan_stitch.tcl)

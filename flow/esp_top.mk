@@ -12,21 +12,29 @@ $(TOP)/%: export SDC := constraints/esp_top_func.sdc
 $(TOP)/%: export BLOCK_LEFS := $(STAGE)/esp_stage.lef
 $(TOP)/%: export BLOCK_LIBS := $(STAGE)/esp_stage_SS.lib
 $(TOP)/%: export MACRO_HALO := $(TOP_MACRO_HALO)
+# M5 straps of the grid (width, spacing, pitch, offset), which the pins of the north and south edges
+# step past
+TOP_M5_STRAPS := 0.12 0.072 5.4 0.3
+$(TOP)/%: export M5_STRAPS := $(TOP_M5_STRAPS)
 
 # Floorplan: 52% over the whole die, partitions' cells included; the west region is at least
-# 40 um wide for the fabric's 673 pins on every other M5 and M7 track
+# 40 um wide for the fabric's 673 pins on every other M5 and M7 track, and wider where the pins that
+# step past the M5 straps need it
 $(TOP)/1_floorplan.odb: private export START := netlist
 $(TOP)/1_floorplan.odb: private export BLOCK_AREA := $(STAGE)/esp_stage_final.area
 $(TOP)/1_floorplan.odb: private export CORE_UTILIZATION := $(TOP_UTILIZATION)
 $(TOP)/1_floorplan.odb: private export CELL_GROWTH := 1.15
 $(TOP)/1_floorplan.odb: private export WEST_REGION := 40
 $(TOP)/1_floorplan.odb: private export PARTITION_GAP := 3
-# The band under the partitions is 8 um, not the plan's 3: at 3 um the pool registers could not sit
-# under their pins beside the clock spine, and global route overflowed there
-$(TOP)/1_floorplan.odb: private export SOUTH_BAND := 8
+# The band under the partitions is 13 rows: the halo's four, six of pool registers in columns under
+# their pins and three for their output inverters and port buffers. At 12 rows global route read 901
+# gcell edges over their adjusted capacity in the band, against 5 to 14 at 13.
+$(TOP)/1_floorplan.odb: private export SOUTH_BAND := 3.51
 $(TOP)/1_floorplan.odb: private export NORTH_MARGIN := 1.08
-# East of the last partition: room for the ties of its unused east inputs and their wires
-$(TOP)/1_floorplan.odb: private export EAST_MARGIN := 6.48
+# East of the last partition: the halo and one row piece of 2 um for the ties of its unused east
+# inputs, each beside its pin. With the ties in the band and 1.3 um of margin for their wires, 198
+# nets had to enter the margin from the south over 89 tracks, and global route failed.
+$(TOP)/1_floorplan.odb: private export EAST_MARGIN := 3.456
 $(TOP)/1_floorplan.odb: private export WEST_EDGE_ROOM := 4.32
 # The east register file's pin edge sits as in the partition, between M5 tracks: at 6.48 um each pin
 # had a track through it and detailed route left 265 spacing faults and shorts on its pins
@@ -54,6 +62,8 @@ $(TOP)/4_place.odb: private export START := $(TOP)/3_grid.odb
 $(TOP)/4_place.odb: private export PLACE_DENSITY := 0.60
 $(TOP)/4_place.odb: private export PLACE_FREE_GATED_CLOCKS := 200
 $(TOP)/4_place.odb: private export PLACE_GUIDES := flow/top_guides.tcl
+# Each lane's pool registers in columns of six under their pins, in the band's top rows
+$(TOP)/4_place.odb: private export LANE_REGISTER_ROWS := 6
 $(TOP)/4_place.odb: private export ROUTING_LAYERS := $(TOP_ROUTING_LAYERS)
 $(TOP)/4_place.odb: private export CLOCK_LAYERS := M4-M7
 $(TOP)/4_place.odb: private export SETUP_MARGIN := 0

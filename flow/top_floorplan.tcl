@@ -44,6 +44,58 @@ set file [open $::env(BLOCK_AREA) r]
 set stage_area [dict create {*}[read $file]]
 close $file
 
+proc port_bits {name} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set term_name [$term getName]
+        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
+            lappend found $term_name
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Whether a track lies within 0.15 um of a strap of either net (straps as width, spacing, pitch and
+# offset)
+proc under_strap {at straps} {
+    if {$straps eq ""} { return 0 }
+    lassign $straps width spacing pitch offset
+    foreach start [list $offset [expr {$offset + $width + $spacing}]] {
+        if {fmod($at - $start + 0.15 + 10 * $pitch, $pitch) < $width + 0.3} { return 1 }
+    }
+    return 0
+}
+
+# Slots on every other track of two layers, from a start point in one direction. A slot under one
+# of the grid's straps of its layer moves on by one track, because pdngen stops a strap short of an
+# edge pin in its way, and the cells under a short strap lose their last rail.
+proc slots {layers from to} {
+    set found {}
+    foreach {layer pitch offset straps} $layers {
+        set at [expr {$offset + ceil((min($from, $to) - $offset) / $pitch) * $pitch}]
+        while {$at <= max($from, $to)} {
+            if {[under_strap $at $straps]} {
+                set at [expr {$at + $pitch / 2}]
+                continue
+            }
+            lappend found [list $at $layer]
+            set at [expr {$at + $pitch}]
+        }
+    }
+    set order [expr {$from < $to ? "-increasing" : "-decreasing"}]
+    return [lsort -real $order -index 0 $found]
+}
+
+set horizontal {M4 0.096 0.012 {} M6 0.128 0.016 {}}
+set vertical [list M5 0.096 0.012 $::env(M5_STRAPS) M7 0.128 0.016 {}]
+
+# Memory fabric, read address channel first
+set fabric {}
+foreach field {arvalid arready arid araddr arlen arsize arburst arcache arprot arqos
+               rvalid rready rid rresp rlast rcheck rdata} {
+    set fabric [concat $fabric [port_bits m_axi_$field]]
+}
+
 # Die: partitions on the row grid above the south band; widths on 0.432 um
 set row 0.27
 set step 0.432
@@ -64,6 +116,9 @@ set needed [expr {$all_cells / $util + $memories}]
 set row_width [expr {4 * $stage_width + 3 * $gap + $east}]
 set west [expr {ceil(($needed / $height - $row_width) / $step) * $step}]
 set west [expr {max($west, ceil($::env(WEST_REGION) / $step) * $step)}]
+while {[llength [slots $vertical 0.5 [expr {$west - 0.5}]]] < [llength $fabric]} {
+    set west [expr {$west + $step}]
+}
 set width [expr {$west + $row_width}]
 puts [format "floorplan: top cells %.0f um2, partitions' cells %.0f um2, memories %.0f um2" \
     $top_cells [expr {4 * [dict get $stage_area cell_area]}] $memories]
@@ -104,30 +159,6 @@ if {$way_x + [width_of $way1] + $halo > $west} {
     error "west region of $west um is too narrow for the register files"
 }
 
-proc port_bits {name} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        set term_name [$term getName]
-        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
-            lappend found $term_name
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
-# Slots on every other track of two layers, from a start point in one direction
-proc slots {layers from to} {
-    set found {}
-    foreach {layer pitch offset} $layers {
-        set first [expr {$offset + ceil((min($from, $to) - $offset) / $pitch) * $pitch}]
-        for {set at $first} {$at <= max($from, $to)} {set at [expr {$at + $pitch}]} {
-            lappend found [list $at $layer]
-        }
-    }
-    set order [expr {$from < $to ? "-increasing" : "-decreasing"}]
-    return [lsort -real $order -index 0 $found]
-}
-
 proc place_row {names slots edge} {
     if {[llength $names] > [llength $slots]} {
         error "[llength $names] pins for [llength $slots] slots on the $edge edge"
@@ -145,15 +176,7 @@ proc place_row {names slots edge} {
     }
 }
 
-set horizontal {M4 0.096 0.012 M6 0.128 0.016}
-set vertical {M5 0.096 0.012 M7 0.128 0.016}
-
-# Memory fabric on the north edge above the west region, read address channel first
-set fabric {}
-foreach field {arvalid arready arid araddr arlen arsize arburst arcache arprot arqos
-               rvalid rready rid rresp rlast rcheck rdata} {
-    set fabric [concat $fabric [port_bits m_axi_$field]]
-}
+# Memory fabric on the north edge above the west region
 place_row $fabric [slots $vertical 0.5 [expr {$west - 0.5}]] north
 
 # West edge: clock and reset at the south end, then TAP, scan and the index stream northward
@@ -165,7 +188,23 @@ foreach name {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in scan_ou
 place_row $west_pins [slots $horizontal 0.5 [expr {$height - 0.5}]] west
 
 # Each pooling lane on the south edge straight under the partition's own pin of the same bit, so
-# that the pool registers in the south band need no wire along the band
+# that the pool registers in the south band need no wire along the band. A pin that would stop one of
+# the grid's M5 straps short of the bottom rail moves along the edge to the nearest track clear of
+# the straps and two tracks from any other pin. The partition's pins clear its own straps, but the
+# top's stand on another phase, and with 36 of them cut the drop on VSS read 3.3% under partition 3.
+proc free_track {x} {
+    global taken
+    set track [expr {round(($x - 0.012) / 0.048)}]
+    for {set step 0} {$step < 40} {incr step} {
+        foreach at [list [expr {$track + $step}] [expr {$track - $step}]] {
+            if {[under_strap [expr {0.012 + $at * 0.048}] $::env(M5_STRAPS)]} continue
+            if {[info exists taken([expr {$at - 1}])] || [info exists taken($at)] || [info exists taken([expr {$at + 1}])]} continue
+            set taken($at) 1
+            return [expr {0.012 + $at * 0.048}]
+        }
+    }
+    error "no free M5 track near $x on the south edge"
+}
 for {set lane 0} {$lane < 4} {incr lane} {
     set stage [$block findInst u_stage$lane]
     if {$stage eq "NULL"} { error "no partition u_stage$lane" }
@@ -175,7 +214,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
             regsub "^pool${lane}_" $pin pool_ partner
             set iterm [$stage findITerm $partner]
             if {$iterm eq "NULL"} { error "partition has no pin $partner for $pin" }
-            set x [dbu [[$iterm getBBox] xCenter]]
+            set x [free_track [dbu [[$iterm getBBox] xCenter]]]
             place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
         }
     }

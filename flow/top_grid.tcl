@@ -29,7 +29,8 @@ set first [expr {fmod($::env(BUMP_OFFSET), $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 # M6 straps on the partitions' own heights, so that none ends against a partition's edge pin
 lassign $::env(PARTITION_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 set stage_y [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_stage0] getBBox] yMin]]

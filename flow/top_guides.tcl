@@ -1,17 +1,15 @@
 # Placement guides for the top, set for global placement and taken off after it. Without them the
 # fabric logic spread from the west region into the band under the partitions, and each lane's pool
-# registers were pushed tens of um east of their pins there (runs/partition_route.rst). Each lane's
-# registers and the logic that feeds them go to the band under their own partition, and everything
-# else of the top to the west region.
+# registers were pushed tens of um east of their pins there (runs/first_route.rst). Each lane's
+# registers stand in columns under their pins, the logic around them goes to the band under their
+# own partition, and everything else of the top to the west region.
 
-source flow/stage_guides.tcl
+source flow/regions.tcl
 
-proc place_guides_set {} {
-    global guide_part
-    array unset guide_part
+# Give each of the last partition's tied inputs a tie of its own, so that it can sit at that
+# partition's east end rather than in the west region, 650 um away
+proc split_stage3_ties {} {
     set block [ord::get_db_block]
-
-    # The last partition's tied inputs get ties of their own, so that those can stand beside it
     set split 0
     foreach tie [$block getInsts] {
         if {![string match TIE* [[$tie getMaster] getName]]} continue
@@ -21,8 +19,7 @@ proc place_guides_set {} {
             if {$net eq "NULL"} continue
             foreach load [$net getITerms] {
                 if {$load eq $output || [[$load getInst] getName] ne "u_stage3"} continue
-                set name [[$load getMTerm] getName]
-                regsub -all {[^A-Za-z0-9]} $name _ suffix
+                regsub -all {[^A-Za-z0-9]} [[$load getMTerm] getName] _ suffix
                 set own [odb::dbInst_create $block [$tie getMaster] stage3_tie_$suffix]
                 set own_net [odb::dbNet_create $block stage3_tied_$suffix]
                 [$own findITerm [[$output getMTerm] getName]] connect $own_net
@@ -33,85 +30,240 @@ proc place_guides_set {} {
         }
     }
     puts "guides: $split tied inputs of u_stage3 given their own ties"
-    set die [$block getDieArea]
-    set height [um_of [$die yMax]]
+}
 
-    set west ""
-    for {set lane 0} {$lane < 4} {incr lane} {
-        lassign [guide_macro u_stage$lane] x0 y0 x1 y1
-        set boxes(lane$lane) [list [guide_box $x0 0 $x1 $y0]]
-        if {$west eq ""} { set west $x0 }
+# The x of the partition pin or port that a register reads or drives, through at most two
+# inverters or buffers after it; empty for a register that meets neither
+proc lane_pin_x {inst stage} {
+    set nets {}
+    foreach name {D QN Q} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
-    set boxes(west) [list [guide_box 0 0 [expr {$west - $::env(MACRO_HALO)}] $height]]
-    set boxes(east) [list [guide_box [expr {$x1 + $::env(MACRO_HALO)}] 0 [um_of [$die xMax]] $height]]
+    for {set hop 0} {$hop < 3} {incr hop} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $stage} { return [[$iterm getBBox] xCenter] }
+            }
+            foreach term [$net getBTerms] { return [[$term getBBox] xCenter] }
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} continue
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
 
-    set parts {}
-    foreach inst [$block getInsts] {
-        if {![guide_sequential $inst] || [[$inst getMaster] getName] eq "esp_stage"} continue
-        if {[regexp {^u_pool([0-3])\.} [$inst getName] -> lane]} {
-            lappend parts [list lane$lane $inst]
-        } else {
-            lappend parts [list west $inst]
+# A lane's registers that meet its partition's pins or its ports, each with the x of that pin
+proc lane_registers {lane} {
+    set stage [[ord::get_db_block] findInst u_stage$lane]
+    set found {}
+    foreach inst [region_members "^u_pool${lane}\\."] {
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set x [lane_pin_x $inst $stage]
+        if {$x ne {}} { lappend found [list $x $inst] }
+    }
+    return [lsort -integer -index 0 $found]
+}
+
+# Nondecreasing fit to a list, least squares (pool adjacent violators)
+proc monotone_fit {values} {
+    set blocks {}
+    foreach value $values {
+        lappend blocks [list $value 1]
+        while {[llength $blocks] > 1} {
+            lassign [lindex $blocks end-1] sum0 count0
+            lassign [lindex $blocks end] sum1 count1
+            if {$sum0 / $count0 <= $sum1 / $count1} break
+            set blocks [lreplace $blocks end-1 end [list [expr {$sum0 + $sum1}] [expr {$count0 + $count1}]]]
         }
     }
+    set fit {}
+    foreach block $blocks {
+        lassign $block sum count
+        lappend fit {*}[lrepeat $count [expr {$sum / $count}]]
+    }
+    return $fit
+}
+
+# A lane's registers as columns of $rows registers, in the band's top rows right under the
+# partition. Consecutive pins share a column, so the columns keep the pins' order and each wire
+# drops nearly straight from its pin. Global placement spread the same registers over eight rows of
+# an 8 um band, and left the request and retire registers at the lane's west end, 70 um from their
+# pins, pulled by the nets that reach the west region.
+proc place_lane_registers {lane rows} {
+    set block [ord::get_db_block]
+    lassign [region_outline u_stage$lane] x0 y0 x1 y1
+    set lo [dbu_of $x0]
+    set hi [dbu_of $x1]
+    set ceiling [dbu_of [expr {$y0 - $::env(MACRO_HALO)}]]
+
+    # Band rows under the halo, nearest the partition first
+    set heights {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > $ceiling || [$box xMax] < $hi || [$box xMin] > $lo} continue
+        set row_of([$box yMin]) $row
+        lappend heights [$box yMin]
+    }
+    set heights [lrange [lsort -integer -decreasing -unique $heights] 0 $rows-1]
+    if {[llength $heights] < $rows} { error "lane $lane: band has [llength $heights] rows for $rows register rows" }
+    set site [[$row_of([lindex $heights 0]) getSite] getWidth]
+    set origin [lindex [$row_of([lindex $heights 0]) getOrigin] 0]
+
+    # Taps and end caps already stand in those rows
+    set bottom [lindex $heights end]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $bottom || [$box yMin] > [lindex $heights 0]} continue
+        if {[$box xMax] < $lo || [$box xMin] > $hi} continue
+        lappend blocked [list [$box xMin] [$box xMax]]
+    }
+    set blocked [lsort -integer -index 0 $blocked]
+
+    set registers [lane_registers $lane]
+    set width 0
+    foreach entry $registers {
+        set width [expr {max($width, [[[lindex $entry 1] getMaster] getWidth])}]
+    }
+
+    # Columns of consecutive pins, each aimed at the mean of its pins
+    set columns {}
+    set targets {}
+    for {set first 0} {$first < [llength $registers]} {incr first $rows} {
+        set members [lrange $registers $first [expr {$first + $rows - 1}]]
+        set sum 0
+        foreach entry $members { incr sum [lindex $entry 0] }
+        lappend columns $members
+        lappend targets [expr {double($sum) / [llength $members] - $width / 2.0}]
+    }
+
+    # Column pitch: a gap of up to four sites where the lane has room, less a flop's width for
+    # each tap that a column must step over
+    set count [llength $columns]
+    set room [expr {$hi - $lo - $width * ($count + [llength $blocked])}]
+    set gap [expr {min(4, max(0, int(floor($room / double($count) / $site))))}]
+    set pitch [expr {$width + $gap * $site}]
+
+    # Least-squares displacement with the columns in order, then kept inside the partition
+    set shifted {}
+    for {set j 0} {$j < $count} {incr j} { lappend shifted [expr {[lindex $targets $j] - $j * $pitch}] }
+    set last [expr {$hi - $width - ($count - 1) * $pitch}]
+
+    # On the site grid, stepping past taps
+    set next $lo
+    set j 0
+    foreach members $columns value [monotone_fit $shifted] {
+        set x [expr {min(max($value, $lo), $last) + $j * $pitch}]
+        set x [expr {max($x, $next)}]
+        set x [expr {$origin + int(ceil(($x - $origin) / double($site))) * $site}]
+        foreach span $blocked {
+            lassign $span b0 b1
+            if {$x < $b1 && $x + $width > $b0} {
+                set x [expr {$origin + int(ceil(($b1 - $origin) / double($site))) * $site}]
+            }
+        }
+        if {$x + $width > $hi} { error "lane $lane: pool registers run past the partition's east edge" }
+        foreach entry $members y $heights {
+            if {$entry eq ""} continue
+            set inst [lindex $entry 1]
+            $inst setOrient [$row_of($y) getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend ::lane_placed $inst
+        }
+        set next [expr {$x + $pitch}]
+        incr j
+    }
+    puts [format "lanes: lane %d, %d registers in %d columns of %d rows, pitch %.3f um" \
+        $lane [llength $registers] $count $rows [um_of $pitch]]
+}
+
+proc place_guides_set {} {
+    set block [ord::get_db_block]
+    split_stage3_ties
+
+    # Pool registers first, fixed for global placement
+    set ::lane_placed {}
+    if {[info exists ::env(LANE_REGISTER_ROWS)]} {
+        for {set lane 0} {$lane < 4} {incr lane} {
+            place_lane_registers $lane $::env(LANE_REGISTER_ROWS)
+        }
+    }
+
+    set die [$block getDieArea]
+    set height [um_of [$die yMax]]
+    set boxes(west) {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        lassign [region_outline u_stage$lane] x0 y0 x1 y1
+        set boxes(lane$lane) [list [region_box $x0 0 $x1 $y0]]
+        if {$boxes(west) eq {}} {
+            set boxes(west) [list [region_box 0 0 [expr {$x0 - $::env(MACRO_HALO)}] $height]]
+        }
+    }
+    set boxes(east) [list [region_box [expr {$x1 + $::env(MACRO_HALO)}] 0 [um_of [$die xMax]] $height]]
+
+    # Lane registers with their logic
+    foreach lane {0 1 2 3} {
+        foreach inst [region_members "^u_pool${lane}\\."] { region_claim lane$lane $inst }
+    }
+
+    # The logic in front of each partition's own pool inputs joins its lane too. Left to the west
+    # region, the inverter before a partition's retire input stood 500 um from its register and pin.
+    foreach lane {0 1 2 3} {
+        foreach iterm [[$block findInst u_stage$lane] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {![string match pool_* [[$iterm getMTerm] getName]]} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal]} { region_claim lane$lane [$driver getInst] }
+            }
+        }
+    }
+
     # Port buffers and the logic in front of outputs go with their lane or the west region
     foreach term [$block getBTerms] {
         if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
         set part [expr {[regexp {^pool([0-3])_} [$term getName] -> lane] ? "lane$lane" : "west"}]
         foreach iterm [[$term getNet] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && ![guide_sequential $inst]} { lappend parts [list $part $inst] }
-        }
-    }
-    foreach order {lane0 lane1 lane2 lane3 west} {
-        foreach entry $parts {
-            lassign $entry part inst
-            if {$part eq $order} { guide_claim $part $inst }
+            if {[$iterm isOutputSignal] && ![region_sequential $inst]} { region_claim $part $inst }
         }
     }
 
-    # The last partition's east inputs have no lane to feed them, and take their ties from the strip
-    # east of it: from the west region those wires could not cross the row
+    # The rest of the top's registers with their logic
+    foreach inst [region_members .] {
+        if {[[$inst getMaster] getName] ne "esp_stage"} { region_claim west $inst }
+    }
+
+    # The last partition's own ties stand in a column east of it, each beside its pin. Only wires
+    # from the east reach those pins, since M7, the one layer over the partition, runs north to south.
     foreach inst [$block getInsts] {
-        if {[info exists guide_part($inst)] || ![string match TIE* [[$inst getMaster] getName]]} continue
-        set east 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {$load ne $iterm && [[$load getInst] getName] ne "u_stage3"} { set east 0 }
-            }
-        }
-        if {$east} { set guide_part($inst) east }
+        if {[string match stage3_tie_* [$inst getName]]} { region_claim east $inst }
     }
 
     # Whatever is left and free to move joins the west region
     foreach inst [$block getInsts] {
-        if {[info exists guide_part($inst)] || [[$inst getMaster] isBlock]} continue
+        if {[region_claimed $inst] || [[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         if {[string match TAP* [[$inst getMaster] getName]]} continue
-        set guide_part($inst) west
+        region_claim west $inst
     }
 
     foreach part {lane0 lane1 lane2 lane3 west east} {
-        set region [odb::dbRegion_create $block guide_$part]
-        $region setRegionType EXCLUSIVE
-        set free 0.0
-        foreach box $boxes($part) {
-            odb::dbBox_create $region {*}$box
-            lassign $box x0 y0 x1 y1
-            set free [expr {$free + [um_of [expr {$x1 - $x0}]] * [um_of [expr {$y1 - $y0}]]}]
-        }
-        set group [odb::dbGroup_create $region guide_$part]
-        set count 0
-        set area 0.0
-        foreach inst [array names guide_part] {
-            if {$guide_part($inst) ne $part || [[$inst getMaster] isBlock]} continue
-            $group addInst $inst
-            incr count
-            set master [$inst getMaster]
-            set area [expr {$area + [um_of [$master getWidth]] * [um_of [$master getHeight]]}]
-        }
-        puts [format "guides: %-6s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" \
-            $part $count $area $free [expr {100.0 * $area / $free}]]
+        region_create $part $boxes($part)
     }
+}
+
+# The pool registers go back to detailed placement with the rest
+proc place_guides_clear {} {
+    region_clear
+    foreach inst $::lane_placed { $inst setPlacementStatus PLACED }
 }
