@@ -27,8 +27,23 @@ synth-stage: $(STAGE)/synth.v
 floorplan-stage: $(STAGE)/1_floorplan.odb
 place-stage: $(STAGE)/4_place.odb
 
-$(STAGE)/synth.v: $(call by_content,$(STAGE_FILES) $(wildcard constraints/esp_stage_*.sdc) tools/synth.tcl)
-	$(call synthesize,esp_stage,$(STAGE_FILES),constraints/esp_stage_func.sdc,,)
+# Register names of a level's RTL as sign-off's reader gives them, for synthesis to keep: $(1) top,
+# $(2) sources, $(3) black boxes
+REGISTER_LIST_SCRIPTS := scripts/rtl_registers.tcl scripts/register_list.tcl
+define list_registers
+rm -rf $(@D)/registers && mkdir -p $(@D)/registers
+REGISTERS_TOP=$(1) REGISTERS_OUT=$(@D)/registers REGISTERS_FILES="$(2)" REGISTERS_BLACKBOXES="$(3)" \
+REGISTERS_LIBS="$(LIBS_SS) $(MACRO_LIBS)" yosys -c scripts/rtl_registers.tcl > $(@D)/registers.log 2>&1 \
+    || { grep -E "ERROR|rror:" $(@D)/registers.log | head -20; tail -5 $(@D)/registers.log; exit 1; }
+tclsh scripts/register_list.tcl $(@D)/registers $(1) $@
+endef
+
+$(STAGE)/registers.txt: $(call by_content,$(STAGE_FILES) $(REGISTER_LIST_SCRIPTS))
+	$(call list_registers,esp_stage,$(STAGE_FILES),)
+
+$(STAGE)/synth.v: $(call by_content,$(STAGE_FILES) $(wildcard constraints/esp_stage_*.sdc) tools/synth.tcl \
+    $(STAGE)/registers.txt)
+	$(call synthesize,esp_stage,$(STAGE_FILES),constraints/esp_stage_func.sdc,,,$(STAGE)/registers.txt)
 
 $(STAGE)/1_floorplan.odb: $(call by_content,$(STAGE)/synth.v flow/stage_floorplan.tcl flow/setup.tcl $(PNR_HOOK))
 	$(call lay_out,flow/stage_floorplan.tcl,1_floorplan)
@@ -93,8 +108,12 @@ $(STAGE)/esp_stage_final_%.lib: $(call by_content,$(STAGE)/final.spef flow/stage
 # Top level, with the partition as a black box until its views exist
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.v: $(call by_content,$(TOP_FILES) $(wildcard constraints/esp_top_*.sdc) tools/synth.tcl)
-	$(call synthesize,esp_top,$(TOP_FILES),constraints/esp_top_func.sdc,esp_stage,)
+$(TOP)/registers.txt: $(call by_content,$(TOP_FILES) $(REGISTER_LIST_SCRIPTS))
+	$(call list_registers,esp_top,$(TOP_FILES),esp_stage)
+
+$(TOP)/synth.v: $(call by_content,$(TOP_FILES) $(wildcard constraints/esp_top_*.sdc) tools/synth.tcl \
+    $(TOP)/registers.txt)
+	$(call synthesize,esp_top,$(TOP_FILES),constraints/esp_top_func.sdc,esp_stage,,$(TOP)/registers.txt)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
