@@ -18,15 +18,17 @@ read_lef [env_list SYNTH_LEFS]
 set_dont_use [env_list SYNTH_DONT_USE]
 
 # Sources
-set rtl_options [list -top $top]
+set rtl_options [list -top $top -arrays bits]
 foreach dir [env_list SYNTH_INCLUDES] { lappend rtl_options -include $dir }
 foreach box [env_list SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $box }
 foreach parameter [env_list SYNTH_PARAMETERS] { lappend rtl_options -parameter $parameter }
 read_rtl {*}$rtl_options [env_list SYNTH_FILES]
 
-# Registers keep the names and values of the RTL, for sign-off's register pairing
+# Registers keep the names and values of the RTL, for sign-off's register pairing. The list gives each
+# bit the name that sign-off's RTL reader gives it, which for an unpacked array that is not a memory
+# counts over the whole array with element 0 in the top bits.
 set_design_rules -same_polarity
-set_register_policy keep
+set_register_policy -like $::env(SYNTH_REGISTERS) keep
 set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

@@ -12,10 +12,11 @@ export THREADS
 # Settings that the layout stages read from the tools' side
 export PNR_HOOK := tools/laypnr_hook.tcl
 
-# Synthesis of one level into $(@D): $(1) top, $(2) sources, $(3) constraints, $(4) black boxes, $(5) more Liberty
+# Synthesis of one level into $(@D): $(1) top, $(2) sources, $(3) constraints, $(4) black boxes, $(5) more Liberty,
+# $(6) register list
 define synthesize
 mkdir -p $(@D)
-SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
+SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" SYNTH_REGISTERS=$(6) \
 SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(5)" \
 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE) SDF*" \
 SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 \
@@ -62,7 +63,7 @@ comma := ,
 define prove_stage
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net $(1)/gold $(1)/placed
 cp -r $(STAGE)/stages $(1)/stages
-$(SYNTHESIS) ref --top esp_stage $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+$(SYNTHESIS) ref --top esp_stage --names slang $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
     -o $(1)/ref/ref.v --findings $(1)/ref/findings.txt $(STAGE_FILES) > $(1)/ref.log 2>&1 \
     || { tail -5 $(1)/ref.log; exit 1; }
 tclsh tools/drop_ports.tcl $(STAGE)/synth.v $(1)/net/net.v scan_out
