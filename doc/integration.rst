@@ -9,57 +9,129 @@ port and register behaviour is specified in "Chasmophyte-ESP interface", and
 the design, floorplan and budgets in "Chasmophyte-ESP plan". These notes give
 what chip integration needs on top of them.
 
-Outline and pins
-----------------
+Layout figures are read from the final runs, F5 for the partition and K for
+the top, and each names its run. Budgets and clock figures without a run are
+the plan's.
 
-The block is about 602 x 114.5 um (an estimate until the first placement). Its
-core is 600 x 112.5 um, and x below is measured from the core's west edge.
+Outline
+-------
 
-=======================  ==========  ==================================================
-pins                     edge        place
-=======================  ==========  ==================================================
-``m_axi_*`` (673)        north       x = 0 to 40 um, on every other M5 and M7 track
-``s_axis_*``, TAP,       west
-``scan_*``,
-``test_mode``
-``clk``, ``rst_n``       west        south end
-``pool0_*``              south       x = 43 to 180 um
-``pool1_*``              south       x = 183 to 320 um
-``pool2_*``              south       x = 323 to 460 um
-``pool3_*``              south       x = 463 to 600 um
-=======================  ==========  ==================================================
+The block is a rectangle of 648.432 x 119.070 um, and its core is its outline
+(run K). Positions here are in um from the die's south-west corner. The west
+region holds the top's own logic and the scanner's two register files. East of
+it the four partitions stand in one row, all in R0, each 146.88 x 114.48 um
+(run F5).
 
-The block routes signals up to M7. M8 and M9 carry only the supply mesh, and the
-block's supply pins are its M9 straps. The chip's bumps must sit on a 50 um array
-for each rail, with VDD and VSS offset by 25 um, over the block's M9 straps.
+==================  ======================  ======================
+part                x                       y
+==================  ======================  ======================
+west region         0 to 48.384             0 to 119.070
+``u_stage0``        48.384 to 195.264       3.648 to 118.128
+``u_stage1``        198.288 to 345.168      3.648 to 118.128
+``u_stage2``        348.192 to 495.072      3.648 to 118.128
+``u_stage3``        498.096 to 644.976      3.648 to 118.128
+south band          48.384 to 644.976       0 to 3.648
+east strip          644.976 to 648.432      0 to 119.070
+==================  ======================  ======================
+
+Pins
+----
+
+Every pin sits on the die edge with at least one free track beside it. The
+table gives each group's span along its edge (run K), and the LEF abstract
+gives every pin's exact place.
+
+===================================================  =====  =====  ======  ======================
+pins                                                 count  edge   layers  span (um)
+===================================================  =====  =====  ======  ======================
+``clk``                                              1      west   M6      y = 0.528
+``rst_n``                                            1      west   M4      y = 0.588
+``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``       5      west   M4, M6  y = 0.656 to 0.876
+``scan_en``, ``test_mode``                           2      west   M4, M6  y = 0.912 to 0.972
+``scan_in[7:0]``                                     8      west   M4, M6  y = 1.040 to 1.424
+``scan_out[7:0]``                                    8      west   M4, M6  y = 1.452 to 1.836
+``s_axis_t{valid,ready,last,user}``                  4      west   M4, M6  y = 1.932 to 2.064
+``s_axis_tkeep[31:0]``                               32     west   M4, M6  y = 2.124 to 3.852
+``s_axis_tdata[255:0]``                              256    west   M4, M6  y = 3.856 to 17.868
+``m_axi_ar*``                                        83     north  M5, M7  x = 0.528 to 5.136
+``m_axi_r*``                                         590    north  M5, M7  x = 5.196 to 39.948
+``pool0_*``                                          535    south  M5      x = 58.188 to 190.908
+``pool1_*``                                          535    south  M5      x = 208.092 to 341.100
+``pool2_*``                                          535    south  M5      x = 357.996 to 490.716
+``pool3_*``                                          535    south  M5      x = 507.708 to 640.620
+===================================================  =====  =====  ======  ======================
+
+The west pins fill the lowest 18 um of the west edge from the south end up,
+clock and reset first. The 673 fabric pins take every other M5 track (0.096 um)
+and every other M7 track (0.128 um) above the west region. A place that would
+lie under one of the top's M5 supply straps moves on by one track, because the
+pin would otherwise stop that strap short of the top rail. Seven M5 places do
+so in K.
+
+Each pool pin stands straight under the partition's own pin of the same bit,
+so that the lane registers in the south band need no wire along the band.
+Within a lane, words 0 to 3 of ``poolN_data`` come first from the west, then
+the request, retire and data control, then words 4 to 7. A pool pin that would
+lie under one of the top's M5 straps moves along the edge by at most 0.432 um
+(in K, 63, 121, 35 and 123 pins of lanes 0 to 3 moved).
+
+Layers and keep-outs
+--------------------
+
+The block routes signals on M2 to M7. The partitions route up to M6, and the
+top's wiring over a partition is on M7 alone, north to south. M8 and M9 carry
+only the supply mesh. The abstract covers every layer that the block uses with
+an obstruction over the whole block, so the chip routes nothing across it.
+
+Inside the block the floorplan keeps these rules. The project's floorplan
+check holds the channels, the band, the halo and the pin sides on the placed
+and the finished top.
+
+====================  ================================  ======================================
+rule                  value (run K)                    use
+====================  ================================  ======================================
+partition channel     3.024 um, wires only (3 um        wires from one partition's east pins
+                      rounded up to the 0.432 um        straight to the next one's west pins
+                      width step), at most 12 um
+macro halo            1.08 um around the partitions     kept free of cells
+                      and the two register files
+south band            13 rows (3.51 um) in the          lane registers in columns of six under
+                      floorplan, the partitions         their pins, their inverters and port
+                      placed at y = 3.648 um, which     buffers, and the clock tree to the
+                      leaves nine rows of cells         partitions
+                      under the halo
+east strip            3.456 um, the halo and a          ties of partition 3's unused east
+                      2.376 um piece of row             inputs, each beside its pin, and the
+                                                        loop from its scan outputs into its
+                                                        return lanes
+north margin          0.942 um above the partitions     inside the partitions' halo, free of
+                                                        cells
+====================  ================================  ======================================
+
+Power
+-----
+
+The block's supply pins are its M9 straps. M9 runs north to south and M8 east
+to west, both 1.2 um wide, with a strap of each net every 10 um. VDD straps lie
+at 5 + 10i um and VSS straps at 10 + 10i um, in x on M9 and in y on M8 (run
+K). M7 straps, 0.544 um wide on the same places, land on the partitions' M6
+supply pins.
+
+The bumps must sit on a 50 um array for each rail, VDD at
+(25 + 50i, 25 + 50j) um and VSS 25 um off in both directions, at (50i, 50j) um.
+Every bump then stands on a crossing of its own net's M8 and M9 straps, and
+those crossings are the sources of the block's IR analysis. Over the die that
+gives 26 VDD bumps (13 columns in 2 rows) and 24 VSS bumps (12 columns in 2
+rows). The mesh width comes from the plan's power estimate of 2.3 W/mm2 at
+0.7 V with half a percent of drop for the mesh, which the grid of K reports as
+3.29 uA/um2 and 1.2 um straps.
+
 The block meets its static IR limit (3% at 1.25 times peak power) from the
-bumps down to the cells, and takes the supply at the bumps as ideal.
-
-Resets
-------
-
-``rst_n`` is the core reset. It is asserted asynchronously, and the block
-releases it internally through its own synchronizer, so the release may come
-at any time relative to ``clk``. The memory fabric and the four pooling lanes
-must be reset with ``rst_n``, from the same reset, because the block forgets
-everything it had in flight:
-
-* Prefetches issued and not yet returned are lost. The fabric must drop its
-  outstanding reads to this block, or their beats arrive later as stray fill
-  beats (dropped and counted, never stored).
-* Rows delivered and not yet retired are lost. The lanes must forget them and
-  send no retire for them.
-* Indices accepted and not yet looked up are lost. Software resends the batch.
-
-From the moment ``rst_n`` falls every valid and ready output of the block is 0,
-so no transfer happens at the first edge of reset. After release each
-partition clears its directory in 128 cycles. ``s_axis_tready``,
-``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until every partition has
-finished, about 130 cycles after the release. No port of the block is ready
-while the logic behind it is in reset or clearing.
-
-``trst_n`` resets the TAP alone. It aborts a running BIST and leaves the core
-running. Tie it low in functional use if the TAP is not wired.
+bumps down to the cells and takes the supply at the bumps as ideal, so the
+chip's own drop above the bumps is not part of it. The limit is split as 0.5%
+for a partition and 2.5% for the top, which sign-off checks at the workload's
+power as 0.4% and 2.0%. The plan estimates the block at about 180 mW at TT,
+with the macros at their estimated figures.
 
 Clocks and modes
 ----------------
@@ -82,33 +154,122 @@ bist       1.176 ns   20 ns     0            0              memory BIST
 Every mode is timed with 35 ps setup and 8 ps hold uncertainty and 5% OCV, at
 SS (0.63 V, 100 C) for setup and hold and at FF for hold.
 
-The block's clock tree reaches its registers at most 595 ps after the ``clk``
-pin (about 450 ps at SS as planned), with at most 100 ps of skew across the
-whole block. The fabric's and the lanes' registers must be clocked from the
-same spine, so that they see the same edge as the block's port registers.
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters at the south end of the west edge (y = 0.528 um, M6) and
+``tck`` just above it (y = 0.656 um, M6). The top's tree takes ``clk`` to the
+fabric, stream and scanner registers in the west region, to the lane
+registers in the south band, and to the partitions' clock pins, which sit at
+the middle of each partition's south edge (x = 121.836, 271.740, 421.644 and
+571.548 um, y = 3.648 um, from F5's pin and K's placement). The top's own
+registers are balanced to arrive as late as the partitions' flops. The SRAM
+clock pins of both levels are fed one buffer earlier than the flops (about
+60 ps at SS), which covers the SRAMs' hold.
+
+====================================  ==========  ============
+clock arrival                         limit       plan, at SS
+====================================  ==========  ============
+``clk`` pin to a partition clock pin              250 ps
+partition clock pin to its flops                  200 ps
+``clk`` pin to any register           595 ps      about 450 ps
+skew, SRAM clock pins included        100 ps      about 80 ps
+====================================  ==========  ============
+
+The project's clock insertion check measures both on the finished top, flat
+with the partitions' sinks, at SS, FF and TT. The fabric's and the lanes'
+registers must be clocked from the same spine as the block, so that they see
+the same edge as its port registers. The budgets below count from the mean
+clock arrival at those registers, so a chip register that faces a port must
+be clocked one insertion delay after the edge at the ``clk`` pin, or take the
+difference out of its own side of the budget.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets count from the mean clock arrival at the block's port registers,
-not from the ``clk`` pin. A budget is the part of the cycle that belongs to the
-chip outside the block. For an input, the data may reach the pin up to the
-budget after that arrival. For an output, the chip may use up to the budget
-from the pin to its own register, setup included. The minimum delays are 0.
+A budget is the part of the cycle that belongs to the chip outside the block.
+For an input, the data may reach the pin up to the budget after the mean clock
+arrival. For an output, the chip may use up to the budget from the pin to its
+own register, setup included. Every minimum delay is 0. The at-speed modes are
+``func``, ``capture`` and ``bist``. The functional budgets stand in ``shift``
+as well, against its 10 ns period, and sign-off holds them in the three
+at-speed modes.
 
-===============  =======  ==========================================================
-ports            budget   left inside the block, of 1,141 ps
-===============  =======  ==========================================================
-``m_axi_*``      640 ps   501 ps
-``s_axis_*``     530 ps   611 ps
-``pool*``        470 ps   671 ps
-===============  =======  ==========================================================
+============================================  ====  ==============  ======  =====  ===========
+ports                                         dir   at speed (ps)   shift   clock  left at
+                                                                    (ps)           speed
+============================================  ====  ==============  ======  =====  ===========
+``m_axi_*``                                   both  640             640     clk    501 ps
+``s_axis_*``                                  both  530             530     clk    611 ps
+``pool*``                                     both  470             470     clk    671 ps
+``scan_in[7:0]``, ``scan_en``, ``test_mode``  in    400, hold only  4,000   clk
+``scan_out[7:0]``                             out   400, hold only  3,000   clk
+``tms``, ``tdi``                              in    4,000           4,000   tck
+``tdo``                                       out   4,000           4,000   tck
+============================================  ====  ==============  ======  =====  ===========
 
-The budgets hold in ``func``, ``capture`` and ``bist``. The TAP pins are timed
-against ``tck`` with a quarter of its period (5 ns) on each side, ``tdi`` and
-``tms`` sampled on the rising edge and ``tdo`` launched on the falling edge.
-``rst_n`` and ``trst_n`` are asynchronous. ``scan_en`` and ``test_mode`` are
-static within a mode.
+The last column is what the block keeps of the 1,141 ps that remain of the
+period after the setup uncertainty.
+
+``scan_en`` and ``test_mode`` are set by case analysis in every mode, so they
+must be static within a mode. At speed the chains carry no data, so the scan
+paths are checked for hold only (see Scan). ``tms`` and ``tdi`` are sampled on
+the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
+
+``rst_n`` and ``trst_n`` are asynchronous and have no hold check. Every path
+from ``rst_n`` is bounded at 1,816 ps, so its fall forces the valid and ready
+outputs within one period inside the block and leaves the chip the fabric's
+640 ps after them. ``trst_n`` clears the TAP within 20 ns.
+
+Resets
+------
+
+``rst_n`` is the core reset. It is asserted asynchronously, and the block
+releases it internally through its own two-flop synchronizer, so the release
+may come at any time relative to ``clk``. The flops themselves reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so
+``clk`` must run while ``rst_n`` is low (the testbench holds it low for 40
+cycles). The memory fabric and the four pooling lanes must be reset with
+``rst_n``, from the same reset, because the block forgets everything it had in
+flight:
+
+* Prefetches issued and not yet returned are lost. The fabric must drop its
+  outstanding reads to this block, or their beats arrive later as stray fill
+  beats (dropped and counted, never stored).
+* Rows delivered and not yet retired are lost. The lanes must forget them and
+  send no retire for them.
+* Indices accepted and not yet looked up are lost. Software resends the batch.
+
+From the moment ``rst_n`` falls every valid and ready output of the block is 0,
+so no transfer happens at the first edge of reset. After release each
+partition clears its directory in 128 cycles. ``s_axis_tready``,
+``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until every partition has
+finished, about 130 cycles after the release. No port of the block is ready
+while the logic behind it is in reset or clearing.
+
+``trst_n`` resets the TAP alone. It aborts a running BIST and leaves the core
+running. Release it with ``tms`` at 1, so the TAP stays in Test-Logic-Reset at
+the first ``tck`` edge. Tie it low in functional use if the TAP is not wired.
+
+=========================  ==============================================  ==========================
+event                      order                                           then
+=========================  ==============================================  ==========================
+power-on                   ``rst_n`` and ``trst_n`` low with ``clk``       ports ready about 130
+                           running, ``trst_n`` released (``tms`` at 1),    cycles after ``rst_n``
+                           ``rst_n`` released with the fabric's and the    rises
+                           lanes' resets
+core reset in traffic      ``rst_n`` with the fabric and the lanes         in-flight transfers lost,
+                                                                           directory cleared
+before BIST                ``rst_n`` and ``trst_n`` pulsed, every valid    start through the TAP
+                           input held at 0 until BIST ends                 once ``s_axis_tready``
+                                                                           rises
+``rst_n`` during BIST      ends the run and clears its status              start again with a new
+                                                                           rising edge of start
+``trst_n`` during BIST     aborts the run (aborted set), core goes on      directory clear, then
+                                                                           ports ready
+after scan test            ``rst_n`` with ``test_mode`` at 0               directory clear, then
+                                                                           functional use
+=========================  ==============================================  ==========================
 
 Index stream and configuration
 ------------------------------
@@ -205,10 +366,26 @@ Scan
 ----
 
 The block has full scan with eight chains, from ``scan_in[k]`` to
-``scan_out[k]``. Each chain runs through the top's own segment and then through
-chain k of every partition, and comes back through return lanes, about 3,880
-cells in all. Lockup latches sit wherever a chain leaves a partition or crosses
-clock branches, so the chains shift safely at 100 MHz.
+``scan_out[k]``. Chain k runs in this order:
+
+#. from ``scan_in[k]`` on the west edge into chain k of ``u_stage0``, then
+   through chain k of ``u_stage1``, ``u_stage2`` and ``u_stage3``, each
+   partition's ``scan_out[k]`` feeding the next one's ``scan_in[k]``,
+#. from ``u_stage3``'s ``scan_out[k]`` through the east strip into its own
+   ``scan_ret_in[k]``, and back west along the return lanes of partitions 3 to
+   0, which hold only buffers and repair inverters,
+#. from ``u_stage0``'s ``scan_ret_out[k]`` through the top's own segment k,
+   which ends in a lockup latch,
+#. to ``scan_out[k]`` on the west edge.
+
+Every partition chain ends in a lockup latch, and one more stands wherever a
+chain changes clock branch, so the chains shift safely at up to 100 MHz. The
+way back from partition 3 to the top's segment takes more than one ``clk``
+period, so the at-speed modes time the return lanes and the partitions' scan
+inputs for hold only. Each chain's length, order, lockup latches and inversion
+parity are in the hand-off chain files (``esp_top.chains`` and
+``esp_top.scandef``), and the shift and capture protocol is in
+"Chasmophyte-ESP production test".
 
 * Shift: ``scan_en`` = 1 and ``test_mode`` = 1, ``clk`` at up to 100 MHz.
 * Capture: ``scan_en`` = 0 and ``test_mode`` = 1, ``clk`` at speed.
@@ -216,8 +393,7 @@ clock branches, so the chains shift safely at 100 MHz.
   and the TAP are not in the chains.
 
 The SRAMs are not written while ``scan_en`` is 1. After scan test, assert
-``rst_n`` before functional use. The exact order and length of every chain is
-in the scan chain definitions.
+``rst_n`` with ``test_mode`` at 0 before functional use.
 
 Hand-off views
 --------------

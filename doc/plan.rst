@@ -381,32 +381,63 @@ flat figure by about 1.3 points.
 As built
 ~~~~~~~~
 
-The first routed layouts (runs G1 to R2 in ``runs/first_route.rst``) changed
-the floorplan in four places. Each change is held by the flow, not by hand.
+Both floorplans were redrawn to bring the levels to their outline goals, and
+``runs/closure.rst`` records the attempts. Every change below is made by the
+flow's scripts, not by hand. Utilization of both levels is given in the
+README's target table.
 
-* The partition is 161.6 x 114.5 um, not 137 x 109 um. Its placed logic is
-  about 5,300 um2 rather than 4,360 um2, and 65% of it is the slot allocator,
-  directory, order queue and fill register, so the west logic column is
-  46 um wide. Global placement holds each part in its region (west logic,
-  each bank pair's channel with the band under it, the check bank's east
-  strip), which took the partition's global route from 54,430 overflowing
-  edges to none. Utilization is 46.7% by the project's count, under the 54%
-  target.
-* The partition's pool pins are spread over the south edge on every fourth M5
-  track between the grid's M5 straps, words 0 to 3 on the side of the first
-  bank pair and words 4 to 7 on the side of the second, with the clock and
-  lane control at the middle. The partition's M5 straps come every 2.7 um
-  rather than 5.4 um, for the static drop.
-* The top's south band is 8 um, not 3.5 um, and each lane's registers and
-  the logic in front of them are held under their own partition during global
-  placement. At 3 um the lane registers could not sit under their pins beside
-  the clock spine.
-* The top has a 6.48 um strip east of partition 3 that holds the ties of its
-  unused east inputs, and the east register file's pin edge is moved 24 nm so
-  that it lies between M5 tracks, as the partition's register files do.
+The partition is 146.88 x 114.48 um (run F5). Its height is the south band
+(the banks stand at y = 10.272 um), the 84 um bank row and the 20.208 um
+corridor above it. Its width is what the cells need at 54%, which F5's
+floorplan put at 146.88 um against the 142.56 um that the macro rows need at
+least. From west to east the partition holds:
 
-The die is 702.0 x 123.7 um, and the top's flat utilization is 43.7% against
-52%, its own density 37.3% (run R2).
+==================  ==================  ==================================================
+part                x (um)              contents
+==================  ==================  ==================================================
+west region         0 to 52.112         allocator, directory logic, order queue and fill
+                                        register, over the directory row
+directory row       1.08 to 41.038      way 0 (MY) and way 1 (R0) facing each other
+                                        across a 6.48 um channel, then the check bank (MY)
+                                        back to back with way 1, its pins facing the
+                                        logic beside bank 0
+banks 0 and 1       52.112 to 96.352    bank 0 (MY) and bank 1 (R0) facing a 10.8 um
+                                        channel with the SEC-DED slices and write taps
+banks 2 and 3       97.232 to 141.472   the same, 0.88 um east of bank 1
+east margin         141.472 to 146.88   5.4 um
+==================  ==================  ==================================================
+
+The ways reach y = 43.872 um and the check bank 52.272 um, and the pins of the
+west edge start at y = 49.836 um, so no pin lies beside a way and the logic
+over the row is one piece. The pool pins take every fourth M5 track of the
+south edge (0.192 um), and a pin that would lie under an M5 strap moves on to
+the next track clear of it. Words 0 to 3 of the data lie on the side of the first bank pair's channel
+(x = 9.804 to 72.348 um), the clock at the middle of the edge (73.452 um), the
+lane's control next to it, and words 4 to 7 on the side of the second pair
+(80.028 to 142.524 um). The partition's M5 straps come every 2.7 um for each
+net, for the static drop, and its M6 straps, which are its supply pins, every
+5.4 um.
+
+The top is 648.432 x 119.070 um (run K). Its west region is 48.384 um wide.
+The 673 fabric pins need only 40 um of it (they end at x = 39.948 um), and the
+floorplan widens the region to what the flat utilization target asks for. The
+partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
+
+* The band under the partitions is 13 rows (3.51 um). Four rows lie under the
+  partitions' halo, six hold each lane's registers in columns of six straight
+  under their pins, in pin order, and three hold their inverters and the port
+  buffers. The lane registers are placed by a script and held through global
+  placement, and the request and retire registers go by pin as well.
+* The 3.456 um strip east of partition 3 is the 1.08 um halo and a 2.376 um
+  piece of row for the ties of its unused east inputs, each beside its pin.
+  Those inputs can only be reached from the east, because the top's wiring
+  over a partition runs north to south.
+* The north fabric pins, on every other M5 and M7 track, step past the top's
+  M5 straps (0.12 um wide, every 5.4 um for each net), so that every strap
+  reaches the top rail (seven steps in K). The top's pool pins step past the
+  same straps, at most 0.432 um from the partition's own pin.
+* The scanner's two register files stand as a facing pair low in the west
+  region, and the east file's pin edge lies between M5 tracks.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -699,9 +730,12 @@ chains.
 
 Each partition has eight chains of about 813 flops, each ending in a lockup
 latch. The top has eight chains. Top chain k runs from ``scan_in[k]`` through
-the top's own segment k (about 625 flops) and a lockup latch, then through
-chain k of each partition in turn, and back through the return lanes of all
-four partitions to ``scan_out[k]``, about 3,880 cells in all. A lockup latch
+chain k of each partition in turn, back through the return lanes of all four
+partitions, and then through the top's own segment k (about 625 flops) and a
+lockup latch to ``scan_out[k]``, about 3,880 cells in all. The partitions'
+scan inputs are thus wired as the RTL wires them, and stitching rewires only
+the top's own flops and ``scan_out``. (The first full pass put the top's
+segment first, which left the partitions' scan inputs rewired.) A lockup latch
 also goes wherever a chain crosses from one clock branch to another. Chains
 are ordered by placement, and every chain of a level is within 5% of that
 level's mean length. A load at 100 MHz takes about 39 us.

@@ -127,16 +127,20 @@ buffer or inverter.
 =====================  ===================================================================
 file                   content
 =====================  ===================================================================
-``LEVEL.chains``       one line a chain: ``chain k flops latches inversions
-                       return_inversions``, the last being the return lane's own
+``LEVEL.chains``       the chain definitions: a ``chain`` line for each chain (ports,
+                       length, latches, inversions, parity at ``scan_out``), a ``cell``
+                       line for each cell in shift order (position, flop or lockup,
+                       parity of the bit held there against ``scan_in``), and in the
+                       partition a ``return`` line for each return lane; the file's
+                       header explains the columns
 ``LEVEL.scandef``      the chains as a DEF SCANCHAINS section, every element in order from
                        ``scan_in[k]``; at the top each partition chain is one element with
                        its length in BITS
 =====================  ===================================================================
 
-Chain lengths are taken from these files. In the first full pass a partition
-chain held 789 or 790 flops and a top segment 777 or 778, so a top chain held
-about 3,940 and one load took about 39 us at 100 MHz. ``make scan-balance``
+Chain lengths are taken from these files. In runs F5 and K a partition chain
+holds 789 or 790 flops and a top chain 3,933 to 3,937, so one load takes about
+39 us at 100 MHz. ``make scan-balance``
 holds every chain of a level within 5% of that level's mean, and
 ``make scan-shift-stage`` and ``make scan-shift-top`` shift a random stream
 through every chain of the final netlist and compare it at ``scan_out`` with
@@ -312,23 +316,24 @@ coverage figure yet.
 Measured figures
 ----------------
 
-The figures come from the layouts of the first full pass. Those layouts put
-the top's segment at the head of each top chain, ahead of the partitions, and
-their chain files record that order. The BIST figures do not depend on the
-chain order.
+The figures come from the final layouts, runs F5 (partition) and K (top),
+whose chains are in the order above.
 
-==========================================  ============  ==================================
-figure                                      value         run
-==========================================  ============  ==================================
-scan flops, partition and top's own         6,313, 6,221  final netlists
-flops outside the chains, top               88            final netlist
-``bist_cycles``, RTL                        3,758         testbench, bist run
-``bist_cycles``, final netlists             3,750         ``make gate-bist``
-macros passing, final netlists              30 of 30      ``make gate-bist``
-macros reported failing with a cell fault   30 of 30      ``make gate-bist-bad``
+==========================================  ==============  ==================================
+figure                                      value           run
+==========================================  ==============  ==================================
+scan flops, partition and top's own         6,313, 6,221    final netlists
+partition chain length                      789 to 790      ``make scan-chains-stage``, F5
+top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K
+top's own segment                           777 to 778      ``make check-top-final``, K
+flops outside the chains, top               88              final netlist
+``bist_cycles``, RTL                        3,758           testbench, bist run
+``bist_cycles``, final netlists             3,750           ``make gate-bist``, F5 and K
+macros passing, final netlists              30 of 30        ``make gate-bist``, F5 and K
+macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``
 in every macro
-``bist_cycles`` limit                       50,000        requirement
-==========================================  ============  ==================================
+``bist_cycles`` limit                       50,000          requirement
+==========================================  ==============  ==================================
 
 ``bist_cycles`` counts ``clk`` cycles from the first TAP cycle after reset to
 the last status bit read. ``make gate-bist`` runs ``scripts/gate_tb.sv`` on the
