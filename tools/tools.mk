@@ -52,6 +52,13 @@ $(LAYOUT) --no-guess -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2
     grep -E "^(FAIL|ERROR|\[ERROR)" $(2); tail -2 $(2); exit $$status
 endef
 
+# The same at the top, whose ties on the last partition's unused inputs the timer reports as tied pins
+# into the partition's model (STA-3793); every other message still stops the session
+define lay_out_strict_top
+$(LAYOUT) --no-guess --allow STA-3793 -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
+    grep -E "^(FAIL|ERROR|\[ERROR)" $(2); tail -2 $(2); exit $$status
+endef
+
 # Equivalence of the partition's placed netlist with its RTL, in two proofs: the RTL against the
 # synthesized netlist, guided by synthesis's stages, then that netlist against the placed one.
 EQUIVALENCE_JOBS := tools/eqcheck_stage.yaml tools/eqcheck_stage_layout.yaml
