@@ -450,9 +450,23 @@ $(TOP)/esp_top_%.lib: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) f
 	$(call lay_out,flow/top_views.tcl,views_$*)
 
 HANDOFF := $(BUILD)/handoff
+
+# Each mode's constraints read against each level's final layout, stopping on anything unmatched
+HANDOFF_SDC_CHECKS := $(foreach mode,$(CI_MODES),$(STAGE)/handoff_$(mode).ok $(TOP)/handoff_$(mode).ok)
+$(STAGE)/handoff_%.ok: $(call by_content,$(STAGE)/9_eco.odb flow/ci_checks.tcl constraints/esp_stage_%.sdc \
+    constraints/esp_stage_shared.sdc)
+	START=$(STAGE)/9_eco.odb SDC=constraints/esp_stage_$*.sdc \
+	    $(call lay_out_strict,flow/ci_checks.tcl,$(STAGE)/handoff_$*.log)
+	touch $@
+$(TOP)/handoff_%.ok: $(call by_content,$(TOP)/9_eco.odb $(STAGE)/esp_stage_final_SS.lib flow/ci_checks.tcl \
+    constraints/esp_top_%.sdc constraints/esp_top_shared.sdc)
+	START=$(TOP)/9_eco.odb SDC=constraints/esp_top_$*.sdc BLOCK_LIBS=$(STAGE)/esp_stage_final_SS.lib \
+	    $(call lay_out_strict_top,flow/ci_checks.tcl,$(TOP)/handoff_$*.log)
+	touch $@
+
 .PHONY: handoff
 handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/esp_stage.chains \
-    $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.spef $(TOP)/esp_top.chains
+    $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.spef $(TOP)/esp_top.chains $(HANDOFF_SDC_CHECKS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
 	cp $(STAGE)/final.gds $(HANDOFF)/esp_stage/esp_stage.gds
 	cp $(STAGE)/esp_stage_final.lef $(HANDOFF)/esp_stage/esp_stage.lef
@@ -468,6 +482,7 @@ handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/es
 	cp $(TOP)/final.spef $(HANDOFF)/esp_top/esp_top.spef
 	cp constraints/esp_top_*.sdc $(HANDOFF)/esp_top/
 	cp $(TOP)/esp_top.chains $(TOP)/esp_top.scandef $(HANDOFF)/esp_top/
+	for view in $(HANDOFF)/*/*; do test -s $$view || { echo "empty view $$view"; exit 1; }; done
 	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
 
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on the partition and then on

@@ -11,12 +11,15 @@ proc fail {text} {
 
 # Every endpoint constrained, one clock to each, no loops
 set report $::env(RESULTS)/ci_[file rootname [file tail $::env(SDC)]]
+# Tool messages in the report are judged by the session's own strict mode, not here
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report.setup.txt
-if {[file size $report.setup.txt] > 0} {
-    set file [open $report.setup.txt r]
-    fail "check_setup: [gets $file]"
-    close $file
+set file [open $report.setup.txt r]
+foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match {\[*} $line]} continue
+    fail "check_setup: $line"
+    break
 }
+close $file
 
 # Macros placed, fixed, inside the core and apart
 set core [$block getCoreArea]
