@@ -186,3 +186,35 @@ every register under the reader's name, from a list that a Yosys read of the
 RTL writes. On the synthesized partition the check then passed 7 of 7 (the
 top 6 of 6), and the project's own proof of the RTL passes with the
 reference named the same way.
+
+Final runs F5 and K
+-------------------
+
+F5 is F4's floorplan on the synthesis that keeps the RTL reader's register
+names, and K the top on F5, both built from an empty build folder. The new
+netlist is 0.5% smaller and repaired with far less effort: global route read
+-45.3 ps (TNS -391 ps, against F4's -5,303), and the partition came out at
+146.88 x 114.48 um (16,815 um2), since its width follows the synthesized cell
+area at the target.
+
+==================================  ==========================  ==========================
+figure                              F5 (esp_stage)              K (esp_top)
+==================================  ==========================  ==========================
+die                                 146.88 x 114.48 um,         648.432 x 119.070 um,
+                                    16,815 um2 (goal 16,940)    77,209 um2 (goal 78,650)
+utilization, own check              53.9% (54 +- 1)             52.8% flat (52 +- 1), own
+                                                                density 48.0%
+gcell edges over adjusted capacity  3,399, all with free        42, all with free tracks
+at global route                     tracks
+router and antenna violations       0 and 0                     0 and 0
+flow timing, final (WNS / hold)     +3.4 / +10.8 ps             +14.9 / +7.0 ps
+cells (fill, decap, taps aside)     38,667                      29,580
+SLVT share                          7.6%                        4.0%, 7.0% flat
+==================================  ==========================  ==========================
+
+The clock now reaches every sink of the die within 81.7 ps at SS (insertion
+444.7 ps at partition 3), 59.6 ps at FF and 67.1 ps at TT, against 93.1 ps at
+SS in R2, so 18 ps of the 100 ps limit are left (``make clock-insertion-top``).
+Flat timing across the hierarchy ran all eight mode and corner runs to an end:
+setup +16.7 ps and hold +27.2 ps at SS in func, capture and bist, and at FF
+hold +7.0 ps, above the 5 ps that the partition's own hold margin allows for.

@@ -31,6 +31,11 @@ G1     esp_stage  global rt.  -76.5     -3,844     -9.6       0         n/a    n
 R1     esp_stage  final       -22.5     -308       +9.6       0         0      12,311       39,570  `first_route`_
 T8     esp_top    global rt.  -115.6    -275       -6.9       1         n/a    n/a          n/a     `first_route`_
 R2     esp_top    final       +24.2     0          +5.7       1         0      79,121       30,347  `first_route`_
+F1     esp_stage  global rt.  -138.8    -19,674    n/a        0         n/a    n/a          n/a     `closure`_
+F4     esp_stage  global rt.  -49.8     -5,303     -34.0      0         0      12,489       n/a     `closure`_
+F5     esp_stage  final       +3.4      0          +10.8      0         0      12,234       38,667  `closure`_
+J      esp_top    final       +30.0     0          +2.7       0         0      n/a          n/a     `closure`_
+K      esp_top    final       +14.9     0          +7.0       0         0      72,330       29,580  `closure`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
@@ -39,7 +44,11 @@ it is the count of gcell edges short of free tracks at global route. R rows
 give the ECO database's timing on its final extraction, and their area is the
 router's design area with macros.
 
-P2 counts taps among its instances; later rows do not. P6 is the partition with
+F rows are the redrawn partition (F1 and F4 as attempts, F5 from the
+synthesis that keeps the RTL reader's register names), J the top's last
+attempt on the first pass's partitions, and K the top on F5; F4's DRC and area
+are those of its routed and repaired database. P2 counts taps among its
+instances; later rows do not. P6 is the partition with
 ``SLOTS`` = 96, the value the design now uses.
 
 .. _first_synthesis: first_synthesis.rst
@@ -48,3 +57,4 @@ P2 counts taps among its instances; later rows do not. P6 is the partition with
 .. _slots: slots.rst
 .. _partition_route: partition_route.rst
 .. _first_route: first_route.rst
+.. _closure: closure.rst
