@@ -104,3 +104,15 @@ proc align_output_budgets {} {
     puts [format "output budgets: %d moved by %.1f ps, the gap at %s" \
         [dict size $::output_budgets] $gap [get_full_name $pin]]
 }
+
+# A port's bits in index order, or the port itself where it has one bit
+proc port_bits {name} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set term_name [$term getName]
+        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
+            lappend found $term_name
+        }
+    }
+    return [lsort -dictionary $found]
+}

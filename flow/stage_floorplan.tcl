@@ -123,17 +123,6 @@ foreach inst [concat $banks [list $check] $ways] {
 
 # Edge pins. Each west pin and its partner on the east edge share a height, so that the top's wires
 # cross the channels straight; a lane that leaves one edge one place lower is shifted inside.
-proc port_bits {name} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        set term_name [$term getName]
-        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
-            lappend found $term_name
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
 proc lane_bits {name width lane} {
     set found {}
     for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {

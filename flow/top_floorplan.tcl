@@ -39,21 +39,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The partition's own cells and memories, from its placed views
+# The partition's own cells and memories, from its routed layout
 set file [open $::env(BLOCK_AREA) r]
 set stage_area [dict create {*}[read $file]]
 close $file
-
-proc port_bits {name} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        set term_name [$term getName]
-        if {$term_name eq $name || [string match "${name}\\\[*\\\]" $term_name]} {
-            lappend found $term_name
-        }
-    }
-    return [lsort -dictionary $found]
-}
 
 # Whether a track lies within 0.15 um of a strap of either net (straps as width, spacing, pitch and
 # offset)
