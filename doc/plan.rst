@@ -721,6 +721,16 @@ widest below the width at which the kit asks for two via cuts, and their pitch
 is the result. With M7 and its vias the top totals about 9 mV of 14 mV. The
 power grid script takes these widths and pitches from this estimate.
 
+As built (runs F5 and K), the partition's M5 straps come every 2.7 um per pair
+rather than 2.16 um, and the grid script derives the top's mesh from a power
+density of 2.3 W/mm2 at 0.7 V: M8 and M9 straps 1.2 um wide every 10 um for
+each rail, with M7 straps of 0.544 um over the partitions, fed from 26 VDD and
+24 VSS bumps on the 50 um array counted from the die's south-west corner.
+Sign-off read 0.34% (VDD) and 0.35% (VSS) in the partition and 0.95% and
+1.15% at the top, at the workload's power. At 1.25 times that power the rails
+drop 0.43% and 0.44% in the partition and 1.19% and 1.44% at the top, 1.62%
+and 1.88% in all against the 3% of the requirement.
+
 Test
 ----
 

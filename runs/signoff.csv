@@ -21,3 +21,25 @@ esp_stage,setup_slack_ns,0.003863
 esp_stage,synth_cells,30375
 esp_stage,timed_endpoints,59979
 esp_stage,wire_length_um,487789
+esp_top,bench_bist_cycles,3758
+esp_top,bench_cycles,3371
+esp_top,bench_delivery_latency,7
+esp_top,bench_lookups_per_cycle,1
+esp_top,bench_prefetch_latency,9
+esp_top,bench_prefetch_latency_burst,15
+esp_top,bench_rows_per_cycle,0.25
+esp_top,bench_steady_end_ns,2603
+esp_top,bench_steady_start_ns,722
+esp_top,cell_area_um2,4433.91
+esp_top,core_area_um2,77208.8
+esp_top,die_area_um2,77208.8
+esp_top,excepted_endpoints,3788
+esp_top,exceptions,25
+esp_top,hold_slack_ns,0.006671
+esp_top,max_delays_ns,22.992
+esp_top,period_ns,1.176
+esp_top,power_mw,267.414
+esp_top,setup_slack_ns,0.035089
+esp_top,synth_cells,19494
+esp_top,timed_endpoints,70074
+esp_top,wire_length_um,214875

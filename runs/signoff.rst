@@ -1,5 +1,132 @@
-Whole sign-off of R1 and R2
-===========================
+Whole sign-off of F5 and K
+==========================
+
+The partition of run F5 and the top of run K were built from a clean build
+folder on the committed flow (``runs/closure.rst``), and the sign-off command
+ran whole on each, the partition first, both with ``--record``:
+``signoff run signoff/esp_stage.toml --record`` and then the same for
+``esp_top`` (from a clean clone of the same commit). The partition passed;
+the top failed drc alone. The project's own checks ran on the same databases (the targets
+that ``make signoff`` lists, four at a time).
+
+Partition, F5
+-------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 88 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 328 s
+    PASS  parasitics   3 of 3 items passed, 348 s
+    PASS  bench        13 of 13 items passed, 352 s
+    PASS  electrical   25 of 25 items passed, 356 s
+    PASS  corners      17 of 17 items passed, 366 s
+    PASS  slack        72 of 72 items passed, 366 s
+    PASS  crossings    6 of 6 items passed, 395 s
+    PASS  macros       15 of 15 items passed, 397 s
+    PASS  lvs          7 of 7 items passed, 427 s
+    PASS  coverage     3 of 3 items passed, 788 s
+    PASS  routing      6 of 6 items passed, 1012 s
+    PASS  gatesim      20 of 20 items passed, 1016 s
+    PASS  drc          3 of 3 items passed, 1050 s
+    PASS  rtl          7 of 7 items passed, 1115 s
+    PASS  mutants      2 of 2 items passed, 1170 s
+    PASS  power        3 of 3 items passed, 1172 s
+    PASS  ir           2 of 2 items passed, 1269 s
+    PASS  exceptions   3 of 3 items passed, 2588 s
+    PASS  clocks       20 of 20 items passed, 2590 s
+    PASS  constrained  33 of 33 items passed, 2591 s
+    PASS  sdc          38 of 38 items passed, 2602 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esp_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's figures line, in part::
+
+    figures: synth_cells=30375 die_area_um2=16815 cell_area_um2=5249.7 power_mw=60.79 period_ns=1.176 setup_slack_ns=0.003863 hold_slack_ns=0.010392
+
+The static drop read 0.34% on VDD and 0.35% on VSS against 0.4% (``ir``), and
+the mutants check left five survivors under its bars
+(``mutants/mutants.csv``): two in the slot allocator, one in its reset, one in
+the directory's hit stall and one in a BIST collar's write enable.
+
+Top, K
+------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  design       14 of 14 items passed, 172 s
+    PASS  parasitics   3 of 3 items passed, 341 s
+    PASS  macros       11 of 11 items passed, 342 s
+    PASS  electrical   25 of 25 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  slack        84 of 84 items passed, 376 s
+    PASS  corners      17 of 17 items passed, 376 s
+    PASS  crossings    12 of 12 items passed, 472 s
+    PASS  coverage     3 of 3 items passed, 485 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  bench        14 of 14 items passed, 640 s
+    PASS  rtl          6 of 6 items passed, 825 s
+    PASS  gatesim      20 of 20 items passed, 884 s
+    PASS  power        4 of 4 items passed, 1136 s
+    PASS  ir           2 of 2 items passed, 1468 s
+    PASS  lvs          7 of 7 items passed, 1482 s
+    PASS  exceptions   3 of 3 items passed, 1594 s
+    PASS  clocks       32 of 32 items passed, 1595 s
+    PASS  constrained  33 of 33 items passed, 1597 s
+    PASS  sdc          39 of 39 items passed, 1612 s
+    PASS  mutants      2 of 2 items passed, 1684 s
+    FAIL  drc          3 of 4 items passed, 2714 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL esp_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failing rule, and the run's figures line in part::
+
+    fail rule/M4.S.2: 50 of 'Min. horizontal spacing between M4 : 40nm' at (312.18, 35.86) in esp_top,
+        (312.18, 38.17) in esp_top, (312.22, 38.17) in esp_top and 47 more; stock blocks have none
+    figures: synth_cells=19494 die_area_um2=77209 cell_area_um2=4433.9 power_mw=267.41 setup_slack_ns=0.035089 hold_slack_ns=0.006671
+
+Every marker lies inside a partition copy, at local x = 113.891 um (the pin
+edge of bank 2, 113.952 um, turned MY) or 40.977 um (the check bank's pin
+edge, 41.038 um), in runs of four 2.304 um apart. Reading the partition's GDS
+there shows the cause: an M5 supply strap pair of the partition's grid lies
+just inside the pin edge, and its VIA45 down to the bank's own M4 supply pin
+(at x = 113.868 um, its M4 pad reaching 113.891 um) stands 37 nm from the
+signal pin and its wire (from 113.928 um), against 40 nm. The partition's own
+run passed drc because the deck ran there on 36 of 180 windows and drew none
+of these; the top's run drew 156 of 780. The fault is the same in the
+partition, so its pass does not clear it. The mend is a floorplan that keeps
+each macro's pin edge clear of the M5 strap pairs as well as between M5
+tracks; until a layout with it passes, the item stays open
+(``signoff/pending``).
+
+The static drop read 0.95% on VDD and 1.15% on VSS against 2.0%, levels passed
+on the partition's run above, and the mutants check caught 26 of 30 and 18 of
+20 (survivors listed in ``mutants/mutants.csv``).
+
+
+Whole sign-off of R1 and R2 (first full pass)
+=============================================
 
 The sign-off command ran whole on the partition of R1 (``signoff run
 signoff/esp_stage.toml``) and then on the top of R2, on the layouts of the
