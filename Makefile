@@ -359,6 +359,17 @@ scan-return-proof-bad: $(TOP)/final.def scripts/scan_in_proof.tcl
 	    echo "the proof passed the pool data"; exit 1; \
 	else grep -m2 MISS $(TOP)/scan_return_proof_bad.log; echo "the proof failed on the pool data, as it must"; fi
 
+# Supply vias clear of the memories' pin edges on both levels, and a clearance of 3 um that no
+# layout meets, which the check must fail
+.PHONY: strap-clearance strap-clearance-bad
+strap-clearance: $(STAGE)/final.def $(TOP)/final.def scripts/strap_clearance.py
+	python3 scripts/strap_clearance.py $(STAGE)/final.def
+	python3 scripts/strap_clearance.py $(TOP)/final.def
+strap-clearance-bad: $(STAGE)/final.def scripts/strap_clearance.py
+	if python3 scripts/strap_clearance.py $(STAGE)/final.def 3.0 > $(STAGE)/strap_clearance_bad.log; then \
+	    echo "the clearance check passed 3 um"; exit 1; \
+	else grep -m2 MISS $(STAGE)/strap_clearance_bad.log; echo "the clearance check failed on 3 um, as it must"; fi
+
 # Gate-level simulations: outputs known after reset, and BIST through the TAP
 include scripts/gate_sims.mk
 
@@ -490,7 +501,7 @@ handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/es
 # fails the target.
 SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
-    clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
+    clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad strap-clearance strap-clearance-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
     flat-timing flat-timing-bad vt-share vt-share-bad
 # After a layout change that moves the figures, run it as make signoff SIGNOFF_RECORD=--record and
 # commit runs/signoff.csv, which sign-off's record check compares later runs with

@@ -69,14 +69,21 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
     -site $::env(PLACE_SITE)
 source $::env(TRACKS_FILE)
 
-# A macro's pin edge on an M5 track leaves the router no clean way onto its pins, so each macro
-# is moved west until its pin edges, given from its left side, sit between tracks
+# A macro's pin edge on an M5 track leaves the router no clean way onto its pins, and an M5 strap
+# pair close inside the pin edge drops its vias onto the macro's M4 supply pins 37 nm from the signal
+# pins (sign-off's drc read M4.S.2 there at the top, run K). Each macro is moved west until its pin
+# edges, given from its left side, sit between tracks and 0.15 um clear of every strap pair.
+lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+set m5_band [expr {2 * $m5_width + $m5_spacing}]
 proc between_tracks {x edges} {
+    upvar #0 m5_band band m5_pitch pitch m5_offset offset
     while {1} {
         set clear 1
         foreach edge $edges {
             set into [expr {fmod($x + $edge - 0.012, 0.048) / 0.048}]
             if {$into < 0.25 || $into > 0.75} { set clear 0 }
+            set past [expr {fmod($x + $edge - $offset + 0.15, $pitch)}]
+            if {$past < $band + 0.3} { set clear 0 }
         }
         if {$clear} { return $x }
         set x [expr {$x - 0.004}]
@@ -112,7 +119,10 @@ place_macro -macro_name [$way0 getName] -location [list $x $bank_y] -orientation
 set x [expr {$x + [width_of $way0] + $::env(DIRECTORY_CHANNEL)}]
 set x [between_tracks $x [list 0 [width_of $way1]]]
 place_macro -macro_name [$way1 getName] -location [list $x $bank_y] -orientation R0
-set x [between_tracks [expr {$x + [width_of $way1] + 0.05}] [width_of $check]]
+set start [expr {$x + [width_of $way1] + 0.05}]
+set x $start
+while {[between_tracks $x [width_of $check]] < $start} { set x [expr {$x + 0.048}] }
+set x [between_tracks $x [width_of $check]]
 place_macro -macro_name [$check getName] -location [list $x $bank_y] -orientation MY
 if {$x + [width_of $check] + $::env(DIRECTORY_POCKET) > $west_region} {
     error "west region of $west_region um is too narrow for the directory row"
