@@ -269,7 +269,7 @@ signoff-function-top:
 signoff-early: signoff-early-stage signoff-early-top
 signoff-early-stage: $(STAGE)/4_place.odb
 	$(SIGNOFF) run signoff/esp_stage.toml --early $(STAGE)/4_place.def
-signoff-early-top: $(TOP)/4_place.odb
+signoff-early-top: $(TOP)/4_place.odb $(STAGE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/esp_top.toml --early $(TOP)/4_place.def
 
 # The layout part of CI, one stage after another
