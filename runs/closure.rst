@@ -218,3 +218,43 @@ SS in R2, so 18 ps of the 100 ps limit are left (``make clock-insertion-top``).
 Flat timing across the hierarchy ran all eight mode and corner runs to an end:
 setup +16.7 ps and hold +27.2 ps at SS in func, capture and bist, and at FF
 hold +7.0 ps, above the 5 ps that the partition's own hold margin allows for.
+
+Strap clearance, runs F6 and K2
+-------------------------------
+
+The top's whole sign-off on K failed drc alone, on 50 markers of M4.S.2 (37
+nm against 40 nm), all inside the partition copies at the MY pin edges of
+bank 2 and the check bank. The partition's GDS there shows an M5 supply strap
+pair of the partition's grid just inside the pin edge, and its VIA45 onto the
+bank's M4 supply pin (at x = 113.868 um, its pad reaching 113.891 um) 37 nm
+from a signal pin and its wire (from 113.928 um). The partition's own run had
+passed drc on 36 of its 180 windows, none of them there. The floorplan now
+moves each memory west until its pin edges sit between M5 tracks and 0.15 um
+clear of every strap pair (under 0.5 um for each), and a new own check
+(``make strap-clearance``) reads each final DEF for supply vias inside that
+clearance: 161 at bank 2 and 185 at the check bank of F5, none on F6 and K2,
+and it fails on a 3 um clearance.
+
+==================================  ==========================  ==========================
+figure                              F6 (esp_stage)              K2 (esp_top)
+==================================  ==========================  ==========================
+die                                 146.88 x 114.48 um,         651.456 x 119.070 um,
+                                    16,815 um2                  77,569 um2 (west region
+                                                                51.408 um)
+utilization, own check              54.3%                       52.6% flat, own density
+                                                                45.7%
+global route, WNS and gcell edges   -19.6 ps, 3,409 over        +9.6 ps, 27 over adjusted
+over adjusted capacity              adjusted capacity           capacity
+router and antenna violations       0 and 0                     0 and 0
+flow timing, final (WNS / hold)     +7.9 / +10.9 ps             +18.2 / +7.6 ps
+cells (fill, decap, taps aside)     39,439                      29,000
+SLVT share                          7.5%                        2.8%, 6.8% flat
+clock insertion and skew, flat      n/a                         440.6 / 88.4 ps SS,
+                                                                291.5 / 55.5 FF,
+                                                                340.7 / 64.8 TT
+==================================  ==========================  ==========================
+
+Every edge of the gcell overflow had free tracks. The wider west region of K2
+follows from the partition's routed cell area (5,396 um2 against F5's 5,352),
+which the top's floorplan now reads. The skew across the die rose from 81.7 ps
+(K) to 88.4 ps at SS, which leaves 11.6 ps of the 100 ps limit.

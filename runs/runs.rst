@@ -36,6 +36,8 @@ F4     esp_stage  global rt.  -49.8     -5,303     -34.0      0         0      1
 F5     esp_stage  final       +3.4      0          +10.8      0         0      12,234       38,667  `closure`_
 J      esp_top    final       +30.0     0          +2.7       0         0      n/a          n/a     `closure`_
 K      esp_top    final       +14.9     0          +7.0       0         0      72,330       29,580  `closure`_
+F6     esp_stage  final       +7.9      0          +10.9      0         0      12,278       39,439  `closure`_
+K2     esp_top    final       +18.2     0          +7.6       0         0      72,280       29,000  `closure`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
@@ -46,7 +48,8 @@ router's design area with macros.
 
 F rows are the redrawn partition (F1 and F4 as attempts, F5 from the
 synthesis that keeps the RTL reader's register names), J the top's last
-attempt on the first pass's partitions, and K the top on F5; F4's DRC and area
+attempt on the first pass's partitions, K the top on F5, and F6 and K2 the
+same with the memories clear of the partition's M5 strap pairs; F4's DRC and area
 are those of its routed and repaired database. P2 counts taps among its
 instances; later rows do not. P6 is the partition with
 ``SLOTS`` = 96, the value the design now uses.
