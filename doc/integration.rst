@@ -9,36 +9,36 @@ port and register behaviour is specified in "Chasmophyte-ESP interface", and
 the design, floorplan and budgets in "Chasmophyte-ESP plan". These notes give
 what chip integration needs on top of them.
 
-Layout figures are read from the final runs, F5 for the partition and K for
+Layout figures are read from the final runs, F6 for the partition and K2 for
 the top, and each names its run. Budgets and clock figures without a run are
 the plan's.
 
 Outline
 -------
 
-The block is a rectangle of 648.432 x 119.070 um, and its core is its outline
-(run K). Positions here are in um from the die's south-west corner. The west
+The block is a rectangle of 651.456 x 119.070 um, and its core is its outline
+(run K2). Positions here are in um from the die's south-west corner. The west
 region holds the top's own logic and the scanner's two register files. East of
 it the four partitions stand in one row, all in R0, each 146.88 x 114.48 um
-(run F5).
+(run F6).
 
 ==================  ======================  ======================
 part                x                       y
 ==================  ======================  ======================
-west region         0 to 48.384             0 to 119.070
-``u_stage0``        48.384 to 195.264       3.648 to 118.128
-``u_stage1``        198.288 to 345.168      3.648 to 118.128
-``u_stage2``        348.192 to 495.072      3.648 to 118.128
-``u_stage3``        498.096 to 644.976      3.648 to 118.128
-south band          48.384 to 644.976       0 to 3.648
-east strip          644.976 to 648.432      0 to 119.070
+west region         0 to 51.408             0 to 119.070
+``u_stage0``        51.408 to 198.288       3.648 to 118.128
+``u_stage1``        201.312 to 348.192      3.648 to 118.128
+``u_stage2``        351.216 to 498.096      3.648 to 118.128
+``u_stage3``        501.120 to 648.000      3.648 to 118.128
+south band          51.408 to 648.000       0 to 3.648
+east strip          648.000 to 651.456      0 to 119.070
 ==================  ======================  ======================
 
 Pins
 ----
 
 Every pin sits on the die edge with at least one free track beside it. The
-table gives each group's span along its edge (run K), and the LEF abstract
+table gives each group's span along its edge (run K2), and the LEF abstract
 gives every pin's exact place.
 
 ===================================================  =====  =====  ======  ======================
@@ -55,10 +55,10 @@ pins                                                 count  edge   layers  span 
 ``s_axis_tdata[255:0]``                              256    west   M4, M6  y = 3.856 to 17.868
 ``m_axi_ar*``                                        83     north  M5, M7  x = 0.528 to 5.136
 ``m_axi_r*``                                         590    north  M5, M7  x = 5.196 to 39.948
-``pool0_*``                                          535    south  M5      x = 58.188 to 190.908
-``pool1_*``                                          535    south  M5      x = 208.092 to 341.100
-``pool2_*``                                          535    south  M5      x = 357.996 to 490.716
-``pool3_*``                                          535    south  M5      x = 507.708 to 640.620
+``pool0_*``                                          535    south  M5      x = 61.212 to 193.932
+``pool1_*``                                          535    south  M5      x = 211.404 to 343.836
+``pool2_*``                                          535    south  M5      x = 361.020 to 493.740
+``pool3_*``                                          535    south  M5      x = 510.924 to 643.692
 ===================================================  =====  =====  ======  ======================
 
 The west pins fill the lowest 18 um of the west edge from the south end up,
@@ -66,14 +66,14 @@ clock and reset first. The 673 fabric pins take every other M5 track (0.096 um)
 and every other M7 track (0.128 um) above the west region. A place that would
 lie under one of the top's M5 supply straps moves on by one track, because the
 pin would otherwise stop that strap short of the top rail. Seven M5 places do
-so in K.
+so in K2.
 
 Each pool pin stands straight under the partition's own pin of the same bit,
 so that the lane registers in the south band need no wire along the band.
 Within a lane, words 0 to 3 of ``poolN_data`` come first from the west, then
 the request, retire and data control, then words 4 to 7. A pool pin that would
 lie under one of the top's M5 straps moves along the edge by at most 0.432 um
-(in K, 63, 121, 35 and 123 pins of lanes 0 to 3 moved).
+(in K2, none of lane 0 and 145, 25 and 113 pins of lanes 1 to 3 moved).
 
 Layers and keep-outs
 --------------------
@@ -88,7 +88,7 @@ check holds the channels, the band, the halo and the pin sides on the placed
 and the finished top.
 
 ====================  ================================  ======================================
-rule                  value (run K)                    use
+rule                  value (run K2)                    use
 ====================  ================================  ======================================
 partition channel     3.024 um, wires only (3 um        wires from one partition's east pins
                       rounded up to the 0.432 um        straight to the next one's west pins
@@ -114,16 +114,16 @@ Power
 The block's supply pins are its M9 straps. M9 runs north to south and M8 east
 to west, both 1.2 um wide, with a strap of each net every 10 um. VDD straps lie
 at 5 + 10i um and VSS straps at 10 + 10i um, in x on M9 and in y on M8 (run
-K). M7 straps, 0.544 um wide on the same places, land on the partitions' M6
+K2). M7 straps, 0.544 um wide on the same places, land on the partitions' M6
 supply pins.
 
 The bumps must sit on a 50 um array for each rail, VDD at
 (25 + 50i, 25 + 50j) um and VSS 25 um off in both directions, at (50i, 50j) um.
 Every bump then stands on a crossing of its own net's M8 and M9 straps, and
 those crossings are the sources of the block's IR analysis. Over the die that
-gives 26 VDD bumps (13 columns in 2 rows) and 24 VSS bumps (12 columns in 2
+gives 26 VDD bumps (13 columns in 2 rows) and 26 VSS bumps (13 columns in 2
 rows). The mesh width comes from the plan's power estimate of 2.3 W/mm2 at
-0.7 V with half a percent of drop for the mesh, which the grid of K reports as
+0.7 V with half a percent of drop for the mesh, which the grid of K2 reports as
 3.29 uA/um2 and 1.2 um straps.
 
 The block meets its static IR limit (3% at 1.25 times peak power) from the
@@ -161,8 +161,8 @@ Clock entry
 ``tck`` just above it (y = 0.656 um, M6). The top's tree takes ``clk`` to the
 fabric, stream and scanner registers in the west region, to the lane
 registers in the south band, and to the partitions' clock pins, which sit at
-the middle of each partition's south edge (x = 121.836, 271.740, 421.644 and
-571.548 um, y = 3.648 um, from F5's pin and K's placement). The top's own
+the middle of each partition's south edge (x = 124.860, 274.764, 424.668 and
+574.572 um, y = 3.648 um, from F6's pin and K2's placement). The top's own
 registers are balanced to arrive as late as the partitions' flops. The SRAM
 clock pins of both levels are fed one buffer earlier than the flops (about
 60 ps at SS), which covers the SRAMs' hold.

@@ -386,25 +386,25 @@ Both floorplans were redrawn to bring the levels to their outline goals, and
 flow's scripts, not by hand. Utilization of both levels is given in the
 README's target table.
 
-The partition is 146.88 x 114.48 um (run F5). Its height is the south band
+The partition is 146.88 x 114.48 um (run F6). Its height is the south band
 (the banks stand at y = 10.272 um), the 84 um bank row and the 20.208 um
-corridor above it. Its width is what the cells need at 54%, which F5's
+corridor above it. Its width is what the cells need at 54%, which F6's
 floorplan put at 146.88 um against the 142.56 um that the macro rows need at
 least. From west to east the partition holds:
 
 ==================  ==================  ==================================================
 part                x (um)              contents
 ==================  ==================  ==================================================
-west region         0 to 52.112         allocator, directory logic, order queue and fill
+west region         0 to 51.724         allocator, directory logic, order queue and fill
                                         register, over the directory row
-directory row       1.08 to 41.038      way 0 (MY) and way 1 (R0) facing each other
+directory row       1.08 to 41.278      way 0 (MY) and way 1 (R0) facing each other
                                         across a 6.48 um channel, then the check bank (MY)
                                         back to back with way 1, its pins facing the
                                         logic beside bank 0
-banks 0 and 1       52.112 to 96.352    bank 0 (MY) and bank 1 (R0) facing a 10.8 um
+banks 0 and 1       51.724 to 95.964    bank 0 (MY) and bank 1 (R0) facing a 10.8 um
                                         channel with the SEC-DED slices and write taps
-banks 2 and 3       97.232 to 141.472   the same, 0.88 um east of bank 1
-east margin         141.472 to 146.88   5.4 um
+banks 2 and 3       96.828 to 141.068   the same, 0.864 um east of bank 1
+east margin         141.068 to 146.88   5.812 um
 ==================  ==================  ==================================================
 
 The ways reach y = 43.872 um and the check bank 52.272 um, and the pins of the
@@ -418,7 +418,7 @@ lane's control next to it, and words 4 to 7 on the side of the second pair
 net, for the static drop, and its M6 straps, which are its supply pins, every
 5.4 um.
 
-The top is 648.432 x 119.070 um (run K). Its west region is 48.384 um wide.
+The top is 651.456 x 119.070 um (run K2). Its west region is 51.408 um wide.
 The 673 fabric pins need only 40 um of it (they end at x = 39.948 um), and the
 floorplan widens the region to what the flat utilization target asks for. The
 partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
@@ -434,7 +434,7 @@ partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
   over a partition runs north to south.
 * The north fabric pins, on every other M5 and M7 track, step past the top's
   M5 straps (0.12 um wide, every 5.4 um for each net), so that every strap
-  reaches the top rail (seven steps in K). The top's pool pins step past the
+  reaches the top rail (seven steps in K2). The top's pool pins step past the
   same straps, at most 0.432 um from the partition's own pin.
 * The scanner's two register files stand as a facing pair low in the west
   region, and the east file's pin edge lies between M5 tracks.
@@ -721,15 +721,15 @@ widest below the width at which the kit asks for two via cuts, and their pitch
 is the result. With M7 and its vias the top totals about 9 mV of 14 mV. The
 power grid script takes these widths and pitches from this estimate.
 
-As built (runs F5 and K), the partition's M5 straps come every 2.7 um per pair
+As built (runs F6 and K2), the partition's M5 straps come every 2.7 um per pair
 rather than 2.16 um, and the grid script derives the top's mesh from a power
 density of 2.3 W/mm2 at 0.7 V: M8 and M9 straps 1.2 um wide every 10 um for
-each rail, with M7 straps of 0.544 um over the partitions, fed from 26 VDD and
-24 VSS bumps on the 50 um array counted from the die's south-west corner.
+each rail, with M7 straps of 0.544 um over the partitions, fed from bumps on
+the 50 um array of each rail counted from the die's south-west corner.
 Sign-off read 0.34% (VDD) and 0.35% (VSS) in the partition and 0.95% and
-1.15% at the top, at the workload's power. At 1.25 times that power the rails
-drop 0.43% and 0.44% in the partition and 1.19% and 1.44% at the top, 1.62%
-and 1.88% in all against the 3% of the requirement.
+1.59% at the top, at the workload's power. At 1.25 times that power the rails
+drop 0.43% and 0.44% in the partition and 1.19% and 1.99% at the top, 1.61%
+and 2.43% in all against the 3% of the requirement.
 
 Test
 ----

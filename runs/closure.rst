@@ -229,8 +229,8 @@ pair of the partition's grid just inside the pin edge, and its VIA45 onto the
 bank's M4 supply pin (at x = 113.868 um, its pad reaching 113.891 um) 37 nm
 from a signal pin and its wire (from 113.928 um). The partition's own run had
 passed drc on 36 of its 180 windows, none of them there. The floorplan now
-moves each memory west until its pin edges sit between M5 tracks and 0.15 um
-clear of every strap pair (under 0.5 um for each), and a new own check
+moves each memory, by under 0.5 um, until its pin edges sit between M5 tracks
+and 0.15 um clear of every strap pair, and a new own check
 (``make strap-clearance``) reads each final DEF for supply vias inside that
 clearance: 161 at bank 2 and 185 at the check bank of F5, none on F6 and K2,
 and it fails on a 3 um clearance.
@@ -257,4 +257,7 @@ clock insertion and skew, flat      n/a                         440.6 / 88.4 ps 
 Every edge of the gcell overflow had free tracks. The wider west region of K2
 follows from the partition's routed cell area (5,396 um2 against F5's 5,352),
 which the top's floorplan now reads. The skew across the die rose from 81.7 ps
-(K) to 88.4 ps at SS, which leaves 11.6 ps of the 100 ps limit.
+(K) to 88.4 ps at SS, which leaves 11.6 ps of the 100 ps limit. Flat timing
+ran all eight mode and corner runs to an end on F6 and K2: setup +19.1 ps and
+hold +25.6 ps at SS in func, capture and bist, +321.2 ps of setup in shift,
+and at FF hold +7.6 ps.

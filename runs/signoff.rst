@@ -1,3 +1,103 @@
+Whole sign-off of F6 and K2
+===========================
+
+Runs F6 and K2 are F5 and K with the memories moved clear of the partition's
+M5 strap pairs (``runs/closure.rst``), built from an empty build folder at
+commit ``0cb73b4``. The sign-off command ran whole on the partition and then on
+the top, both with ``--record`` (the top from a clean clone of the same
+commit), and the project's own checks ran on the same databases.
+
+Partition, F6
+-------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  size         2 of 2 items passed, 89 s
+    PASS  structure    7 of 7 items passed, 99 s
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  parasitics   3 of 3 items passed, 386 s
+    PASS  electrical   25 of 25 items passed, 390 s
+    PASS  corners      17 of 17 items passed, 394 s
+    PASS  slack        72 of 72 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 416 s
+    PASS  crossings    6 of 6 items passed, 721 s
+    PASS  bench        13 of 13 items passed, 1048 s
+    PASS  coverage     3 of 3 items passed, 1270 s
+    PASS  macros       15 of 15 items passed, 1276 s
+    PASS  gatesim      20 of 20 items passed, 1318 s
+    PASS  drc          3 of 3 items passed, 1347 s
+    PASS  rtl          7 of 7 items passed, 1486 s
+    PASS  routing      6 of 6 items passed, 1500 s
+    PASS  power        3 of 3 items passed, 1511 s
+    PASS  mutants      2 of 2 items passed, 1593 s
+    PASS  ir           2 of 2 items passed, 1621 s
+    PASS  exceptions   3 of 3 items passed, 3072 s
+    PASS  clocks       20 of 20 items passed, 3073 s
+    PASS  constrained  33 of 33 items passed, 3074 s
+    PASS  sdc          38 of 38 items passed, 3081 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esp_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+::
+
+    figures: synth_cells=30375 die_area_um2=16815 cell_area_um2=5293.7 power_mw=60.838 setup_slack_ns=0.005666 hold_slack_ns=0.010301
+
+Top, K2
+-------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  size         2 of 2 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 316 s
+    PASS  parasitics   3 of 3 items passed, 346 s
+    PASS  electrical   25 of 25 items passed, 356 s
+    PASS  slack        84 of 84 items passed, 370 s
+    PASS  corners      17 of 17 items passed, 372 s
+    PASS  crossings    12 of 12 items passed, 432 s
+    PASS  routing      6 of 6 items passed, 485 s
+    PASS  bench        14 of 14 items passed, 692 s
+    PASS  macros       11 of 11 items passed, 777 s
+    PASS  gatesim      20 of 20 items passed, 801 s
+    PASS  coverage     3 of 3 items passed, 816 s
+    PASS  rtl          6 of 6 items passed, 831 s
+    PASS  power        4 of 4 items passed, 1021 s
+    PASS  lvs          7 of 7 items passed, 1300 s
+    PASS  mutants      2 of 2 items passed, 1317 s
+    PASS  ir           2 of 2 items passed, 1319 s
+    PASS  exceptions   3 of 3 items passed, 1391 s
+    PASS  clocks       32 of 32 items passed, 1391 s
+    PASS  constrained  33 of 33 items passed, 1393 s
+    PASS  sdc          39 of 39 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 2366 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+::
+
+    figures: synth_cells=19494 die_area_um2=77569 cell_area_um2=4379.6 power_mw=267.4 setup_slack_ns=0.024451 hold_slack_ns=0.007234
+
+
 Whole sign-off of F5 and K
 ==========================
 
@@ -115,10 +215,9 @@ just inside the pin edge, and its VIA45 down to the bank's own M4 supply pin
 signal pin and its wire (from 113.928 um), against 40 nm. The partition's own
 run passed drc because the deck ran there on 36 of 180 windows and drew none
 of these; the top's run drew 156 of 780. The fault is the same in the
-partition, so its pass does not clear it. The mend is a floorplan that keeps
-each macro's pin edge clear of the M5 strap pairs as well as between M5
-tracks; until a layout with it passes, the item stays open
-(``signoff/pending``).
+partition, so its pass does not clear it. The mend, a floorplan that keeps each
+macro's pin edge clear of the M5 strap pairs as well as between M5 tracks,
+passed drc at both levels in runs F6 and K2 above.
 
 The static drop read 0.95% on VDD and 1.15% on VSS against 2.0%, levels passed
 on the partition's run above, and the mutants check caught 26 of 30 and 18 of
