@@ -1,5 +1,4 @@
-# Staging partition constraints shared by every mode, in ps and fF
-# The mode file sets clk_period and the case analysis before sourcing this one.
+# Staging partition, all modes (ps, fF)
 
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -12,13 +11,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical view only, so they take 10% where cells take 5%.
+# Memories have only a typical view, so they take 10% where cells take 5%.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Drivers and loads. The timing views are written without drivers, which the model would otherwise
-# count into every arc, so that the top's own drivers are not counted twice.
+# Drivers and loads. Timing views are written without drivers, because the model would count them
+# into every arc and the top's own drivers would be counted twice.
 if {![info exists ::timing_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
@@ -26,17 +25,17 @@ if {![info exists ::timing_views]} {
 set_load 4 [all_outputs]
 set_max_transition 150 [all_outputs]
 
-# Neighbouring partitions meet across a channel too narrow for cells, so each input must present a
-# buffer at the pin rather than a wire across the partition.
+# Each input must present a buffer at its pin rather than a wire across the partition, because the
+# channels between partitions are too narrow for cells.
 set_max_capacitance 5 [all_inputs -no_clocks]
 
-# Budgets count from the mean clock arrival at the partition's registers.
+# Budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets from the top floorplan (the plan's partition port budgets). A path from the west
-# region to partition 3 crosses three feedthroughs in one cycle, and its segments add up to exactly
-# the period less the setup uncertainty, so no margin is counted twice.
+# Port budgets from the top floorplan. A path from the west region to partition 3 crosses three
+# feedthroughs in one cycle, and its segments add up to exactly the period less the setup
+# uncertainty, so no margin is counted twice.
 set available [expr {$clk_period - 35}]
 set top_launch 250
 set feedthrough 160
@@ -45,6 +44,7 @@ set own_reach 351
 set fill_launch 500
 set hop [expr {$feedthrough + $channel}]
 
+# Lane port lists
 proc lane {lane args} {
     set ports {}
     foreach {bus width} $args {
@@ -59,23 +59,22 @@ proc arrive {outside time ports} {
     set_input_delay {*}$outside -max $time $ports
 }
 
-# Output budgets are kept by port as well, for the flow's timing to read again (setup.tcl)
+# Output budgets are also kept by port, because the flow moves them once the wires are known.
 proc budget_out {outside value ports} {
     set_output_delay {*}$outside -max $value $ports
     foreach port $ports { dict set ::output_budgets [get_full_name $port] $value }
 }
 
-# Outputs are given as the latest arrival at the pin
+# Outputs by latest pin arrival
 proc leave {outside time ports} {
     budget_out $outside [expr {$::available - $time}] $ports
 }
 
-# Fill chain, registered once a partition: own register to east pin, channel, west pin to register
+# Fill chain, registered per partition
 arrive $outside [expr {$fill_launch + $channel}] [get_ports -filter "direction == input" fill_in_*]
 leave $outside $fill_launch [get_ports -filter "direction == output" fill_out_*]
 
-# Eastward lanes: lane j entering the west edge may have made 3-j hops, and lane 0 is ours.
-# Index lanes and the prefetch credits from the arbiter.
+# Eastward lanes and credits
 for {set j 0} {$j < 4} {incr j} {
     arrive $outside [expr {$top_launch + (3 - $j) * $hop}] \
         [concat [lane $j idx_in_valid 1 idx_in_row 32 idx_in_set0 7 idx_in_set1 7 idx_in_clear 1] \
@@ -87,8 +86,7 @@ for {set j 0} {$j < 3} {incr j} {
             [lane $j pf_in_credit 1]]
 }
 
-# Westward lanes: lane j leaving the west edge comes from the partition j places east.
-# Prefetch lanes, index credits, BIST status and the status lanes.
+# Westward lanes and status
 for {set j 0} {$j < 4} {incr j} {
     leave $outside [expr {$own_reach + $j * $hop}] \
         [concat [lane $j pf_out_valid 1 pf_out_row 32 pf_out_slot 7] [lane $j idx_in_credit 1] \
@@ -102,21 +100,21 @@ for {set j 0} {$j < 3} {incr j} {
             [lane $j stat_in_idle 1 stat_in_drop_fill 8 stat_in_drop_retire 8]]
 }
 
-# BIST command, the same wires through every partition: the latest arrival is at partition 3, and the
-# output only bounds the feedthrough
+# The BIST command runs on the same wires through every partition. Its input takes the latest
+# arrival (partition 3), and its output only bounds the feedthrough.
 set bist_arrival [expr {$top_launch + 3 * $hop}]
 arrive $outside $bist_arrival [get_ports {bist_in_run bist_in_step bist_in_elem[*]}]
 leave $outside [expr {$bist_arrival + $feedthrough}] [get_ports {bist_out_run bist_out_step bist_out_elem[*]}]
 
-# Pooling lane, to and from the top's lane registers in the south band
+# Pooling lane
 arrive $outside 300 [get_ports -filter "direction == input" pool_*]
 
-# The top forms pool_data_ready from its port through one gate, so it arrives with the port budget
-# (470 ps) plus the south band, 299 ps in the placed top (run P5)
+# The top forms pool_data_ready from its port through one gate, so it arrives after the port
+# budget (470 ps) plus 299 ps along the south band, as measured on the placed top in run P5.
 arrive $outside 770 [get_ports pool_data_ready]
 budget_out $outside 300 [get_ports -filter "direction == output" pool_*]
 
-# Reset along the south band from the synchronizer in the west region; strap and test controls
+# Reset, straps and test controls
 arrive $outside 450 [get_ports rst_n]
 arrive $outside 250 [get_ports {stage_id[*] scan_en test_mode}]
 
@@ -126,13 +124,13 @@ set scan_delay [expr {$clk_period > 5000 ? 4000 : 400}]
 set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[*] scan_ret_in[*]}]
 budget_out $outside $scan_delay [get_ports {scan_out[*] scan_ret_out[*]}]
 
-# Hold: every port may change right after the edge
+# Minimum delays for hold
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The reset falls asynchronously and forces the partition's valid and ready outputs low at once.
-# Those paths get a plain bound and no hold check; the release is timed as data above. The bound
-# also counts the reset's input delay and each output's external delay, so a period on top of them
-# leaves the forcing gates 500 ps or more inside the partition.
+# Those paths get a plain bound and no hold check, while the release is timed as data above. The
+# bound also counts the reset's input delay and each output's external delay, so a period on top of
+# them leaves the forcing gates 500 ps or more inside the partition.
 set_max_delay [expr {$clk_period + 600}] -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 set_false_path -hold -from [get_ports rst_n] -to [all_outputs]

@@ -1,4 +1,4 @@
-# Staging partition, scan shift at 100 MHz
+# Staging partition, scan shift
 
 set clk_period 10000
 
@@ -6,4 +6,5 @@ set clk_period 10000
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shared constraints
 source constraints/esp_stage_shared.sdc

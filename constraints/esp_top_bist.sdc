@@ -1,11 +1,13 @@
-# Top level, memory BIST at speed
+# Top level, memory BIST
 
 set clk_period 1176
 
-# BIST runs through the collars with scan and test logic off; the TAP starts it, not a port.
+# BIST runs through the collars with scan and test logic off. The TAP starts it, so no port selects
+# the mode.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Shared constraints
 source constraints/esp_top_shared.sdc
 
 # scan_out carries a chain's tail only in shift, where the tester strobes it. Here scan_en is 0 and

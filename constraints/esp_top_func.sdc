@@ -6,6 +6,7 @@ set clk_period 1176
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Shared constraints
 source constraints/esp_top_shared.sdc
 
 # scan_out carries a chain's tail only in shift, where the tester strobes it. Here scan_en is 0 and

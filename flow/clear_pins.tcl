@@ -1,6 +1,7 @@
-# Edge pins that the grid's straps cover are moved along the edge to the nearest free track of their
-# layer, since the router has no way into a pin under a strap of the same layer
+# Edge pins off the straps
 
+# A pin under a strap of its own layer moves along the edge to the nearest free track, because the
+# router has no way into it.
 proc clear_pins_of_straps {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -20,7 +21,7 @@ proc clear_pins_of_straps {} {
         }
     }
 
-    # Pins by layer, and the places they take
+    # Pins and taken places
     set pins {}
     array set taken {}
     foreach term [$block getBTerms] {
@@ -35,6 +36,7 @@ proc clear_pins_of_straps {} {
         }
     }
 
+    # Move covered pins
     set moved 0
     foreach entry $pins {
         lassign $entry term layer rect
@@ -76,6 +78,7 @@ proc clear_pins_of_straps {} {
     puts "pins: $moved edge pins moved off the straps"
 }
 
+# Rectangle clear of boxes
 proc clear_of {rect boxes gap} {
     lassign $rect x0 y0 x1 y1
     foreach box $boxes {

@@ -1,10 +1,10 @@
-# Clock tree for either level, with the SRAM clocks on an early branch, then setup and hold repair
+# Clock tree and repair
 
 source flow/setup.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The net at the root of a buffer's branch, above every buffer of the tree but below any clock gate
+# Branch root below clock gates
 proc branch_root {net} {
     while 1 {
         set above $net
@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
 
+# Build the tree
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
@@ -50,6 +51,7 @@ proc driver_input {net} {
     return $net
 }
 
+# Leaf buffers that drive flops
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -73,8 +75,9 @@ if {[llength $sram_pins] && ![llength $leaves]} {
 }
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
-# Only leaves of the SRAM's own clock qualify: a leaf of a gated branch would stop the SRAM's clock
-# with its gate
+
+# Only leaves of the SRAM's own clock qualify, because a leaf of a gated branch would stop the SRAM
+# clock with its gate.
 foreach entry $sram_pins {
     lassign $entry iterm source
     set box [$iterm getBBox]
@@ -101,13 +104,14 @@ foreach entry $sram_pins {
 }
 detailed_placement
 
-# Port budgets follow the tree from here on
+# Constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
 set_wire_rc -clock -layer M5
 
+# Setup and hold repair
 estimate_parasitics -placement
 align_output_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -115,6 +119,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 
+# Stage reports
 estimate_parasitics -placement
 set reports $::env(RESULTS)/6_clock_tree
 report_worst_slack -max > $reports.slack.txt

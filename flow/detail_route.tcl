@@ -1,5 +1,6 @@
-# Detailed route of either level, fill, and the router's own rule check
+# Detailed route and fill
 
+# Session on the built tree
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
@@ -8,13 +9,14 @@ foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# The guides of the last stage are not kept in the database, so the global route is made again
+# Global route runs again, because the last stage's route guides are not kept in the database.
 global_route
 set layers [split $::env(ROUTING_LAYERS) -]
 set reports $::env(RESULTS)/8_route
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -output_drc $reports.drc.rpt
 
+# Antennas and fill
 check_antennas -report_file $reports.antenna.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement

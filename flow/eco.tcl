@@ -1,6 +1,6 @@
-# ECO on the routed database: the last setup and hold fixes against extracted wires, then only the
-# nets that the fixes touched are routed again
+# ECO on extracted wires
 
+# Session on the built tree
 set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -10,19 +10,20 @@ foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# Wires extracted from the routed database in a session of their own, the same RC at both corners
+# One extraction for both corners
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 align_output_budgets
 
+# Timing before the ECO
 set reports $::env(RESULTS)/9_eco
 report_worst_slack -max > $reports.before.txt
 report_tns >> $reports.before.txt
 report_worst_slack -min >> $reports.before.txt
 report_tns -min >> $reports.before.txt
 
-# Each net's pins with their cells, places and masters, to find the nets that the fixes touch
+# Pins of every net
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -39,19 +40,20 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# Incremental repair
 remove_fillers
 global_route -start_incremental
-# The scan enable and test mode trees are constants under the mode's case analysis, so their slews
-# go unseen there; sign-off holds them to the limit all the same (an INVx1 drove 22 fF of the scan
-# enable tree at 335 ps), so the loads are repaired with both ports free.
+# Loads are repaired with scan_en and test_mode free. Under the mode's case analysis their trees are
+# constants and their slews go unseen, but sign-off holds them to the limit all the same (an INVx1
+# drove 22 fF of the scan enable tree at 335 ps).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Ports that buffer_ports leaves out, and whose placement buffer timing repair takes away again, get
-# their buffer here (the top's rst_n, which reaches only asynchronous pins and their gates)
+# A port that buffer_ports leaves out, and whose buffer timing repair takes away again, gets its
+# buffer here. At the top this is rst_n, which reaches only asynchronous pins and their gates.
 foreach name [env_list ECO_BUFFER_PORTS] {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set bare 0
@@ -66,6 +68,7 @@ foreach name [env_list ECO_BUFFER_PORTS] {
 detailed_placement
 check_placement
 
+# Reroute changed nets only
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -88,6 +91,7 @@ foreach net [$block getNets] {
 puts "eco: wires of $rerouted changed nets taken up"
 global_route -end_incremental
 
+# Route and fill
 set layers [split $::env(ROUTING_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -output_drc $reports.drc.rpt

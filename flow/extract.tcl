@@ -1,6 +1,7 @@
-# Parasitics of a routed database, written as SPEF; the database itself is not written again, since
-# extraction drops the router's patches from it
+# SPEF of a routed database
 
 source flow/setup.tcl
+
+# Only the SPEF is written, because extraction drops the router's patches from the database.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF_OUT)

@@ -1,5 +1,6 @@
-# Timing of the finished database on its extracted wires, at both corners
+# Final timing, both corners
 
+# Session on the built tree
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
@@ -8,6 +9,7 @@ foreach corner {slow fast} {
 }
 align_output_budgets
 
+# Stage reports
 set reports $::env(RESULTS)/final
 report_worst_slack -max > $reports.slack.txt
 report_tns >> $reports.slack.txt

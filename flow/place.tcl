@@ -1,18 +1,21 @@
-# Placement for either level: port buffers, timing-driven global placement, repair, legal rows
+# Placement of either level
 
 source flow/setup.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Port buffers
 buffer_ports
-# The partition's parts are held in their regions for global placement only, so that the buffers
-# that repair and the clock tree add later are free to go where they are needed
+
+# Guides hold only for global placement, so that the buffers that repair and the clock tree add
+# later are free to go where they are needed.
 if {[env_list PLACE_GUIDES] ne ""} {
     source $::env(PLACE_GUIDES)
     place_guides_set
 }
-# A gated clock with hundreds of sinks pulls them all toward its gate in global placement, which
-# at the top piled each lane's pool registers up beside their gate, tens of um from their pins. The
-# sinks of such nets are let go for global placement and joined again after it.
+
+# Sinks of large gated clocks are let go for global placement and joined again after it. Such a net
+# pulls all its sinks toward the gate, which at the top piled each lane's pool registers up tens of
+# um from their pins.
 set held_sinks {}
 if {[env_list PLACE_FREE_GATED_CLOCKS] ne ""} {
     foreach net [[ord::get_db_block] getNets] {
@@ -31,8 +34,8 @@ if {[env_list PLACE_FREE_GATED_CLOCKS] ne ""} {
     }
     puts "placement: [llength $held_sinks] sinks of gated clocks let go for global placement"
 }
-# Where the wires, not the cells, fill the die, global placement spreads the cells by the router's
-# estimate of demand, with the lower layers' shares held back as global route holds them
+
+# Optional routability mode
 set routability {}
 if {[env_list PLACE_ROUTABILITY] ne ""} {
     foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
@@ -41,6 +44,8 @@ if {[env_list PLACE_ROUTABILITY] ne ""} {
     set routability [list -routability_driven]
 }
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
+
+# Sinks and guides back
 foreach entry $held_sinks {
     lassign $entry iterm net
     $iterm connect $net
@@ -49,18 +54,19 @@ if {[env_list PLACE_GUIDES] ne ""} {
     place_guides_clear
 }
 
-# Slew, load and fan-out first, then setup against ideal clocks
+# Design repair, then setup
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Timing repair may take out port buffers; the limits on port loads bring them back. A second round
-# of timing repair upsizes them past those limits again, so the limits have the last word here.
+# A second design repair puts back the port buffers that timing repair took out. It comes last,
+# because another round of timing repair would upsize them past the port load limits again.
 repair_design
 detailed_placement
 
+# Stage reports
 estimate_parasitics -placement
 set reports $::env(RESULTS)/4_place
 report_worst_slack -max > $reports.slack.txt
@@ -70,7 +76,7 @@ report_checks -path_delay max -format end -group_path_count 200 > $reports.ends.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
 report_design_area > $reports.area.txt
 
-# Worst path of each kind, for the RTL's owners
+# Worst paths by group
 group_path -name reg2reg -from [all_registers] -to [all_registers]
 group_path -name in2reg -from [all_inputs] -to [all_registers]
 group_path -name reg2out -from [all_registers] -to [all_outputs]

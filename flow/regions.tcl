@@ -1,14 +1,15 @@
-# Placement regions of either level: parts claimed by instance, each held in its own boxes
+# Placement regions for guides
 
+# Unit conversions
 proc dbu_of {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc um_of {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
-# A box in um, as database units for a region
+# Region box from um
 proc region_box {x0 y0 x1 y1} {
     return [list [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of $y1]]
 }
 
-# Outline of a placed instance in um
+# Instance outline in um
 proc region_outline {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "regions: no instance $name" }
@@ -16,14 +17,14 @@ proc region_outline {name} {
     return [list [um_of [$box xMin]] [um_of [$box yMin]] [um_of [$box xMax]] [um_of [$box yMax]]]
 }
 
-# Registers, latches, clock gates, taps and macros end a walk back through the logic
+# Ends of a logic walk
 proc region_sequential {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} { return 1 }
     return [regexp {^(DFF|SDF|DLL|DHL|ICG|TAP|ASYNC)} [$master getName]]
 }
 
-# Sequential instances whose names match a regular expression, in name order
+# Sequential instances by name
 proc region_members {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -32,6 +33,7 @@ proc region_members {pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Signal inputs of an instance
 proc region_inputs {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -61,12 +63,13 @@ proc region_claim {part inst} {
     }
 }
 
+# Whether already claimed
 proc region_claimed {inst} {
     global region_part
     return [info exists region_part($inst)]
 }
 
-# One exclusive region for a part, from its boxes, holding every instance claimed for it
+# Exclusive region per part
 proc region_create {part boxes} {
     global region_part
     set block [ord::get_db_block]
@@ -93,7 +96,7 @@ proc region_create {part boxes} {
         $part $count $area $free [expr {100.0 * $area / $free}]]
 }
 
-# Regions and their groups off again, and every claim forgotten
+# Remove regions and claims
 proc region_clear {} {
     global region_part
     array unset region_part

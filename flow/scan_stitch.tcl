@@ -1,4 +1,4 @@
-# Scan chains stitched by placement, with lockup latches between clock branches and at chain ends
+# Scan chains stitched by placement
 
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -9,8 +9,8 @@ if {$lockup eq "NULL"} {
     error "no lockup latch cell $::env(LOCKUP_CELL)"
 }
 
-# The TAP's flops and the reset synchronizer's were never swapped, so only scan flops are collected
-# here. The TAP runs on tck and the synchronizer's clear is the raw reset port, so neither could
+# Only scan flops are collected, because the TAP's flops and the reset synchronizer's were never
+# swapped. The TAP runs on tck and the synchronizer's clear is the raw reset port, so neither could
 # shift with the core's flops.
 set flops {}
 foreach inst [$block getInsts] {
@@ -27,6 +27,7 @@ if {$count < $chains} {
     error "$count scan flops for $chains chains"
 }
 
+# Port net, made if missing
 proc port_net {name} {
     set term [[ord::get_db_block] findBTerm $name]
     if {$term eq "NULL"} { error "no port $name" }
@@ -72,7 +73,7 @@ for {set k 0} {$k < $chains} {incr k} {
         set head [$return getNet]
         if {$head eq "NULL"} { error "$first_stage/scan_ret_out\[$k\] is open" }
 
-        # Back from the port through its buffers to the return lane
+        # Back through the port buffers
         set net [port_net "scan_out\[$k\]"]
         set tail [list net $net]
         while {$net ne $head} {
@@ -87,7 +88,7 @@ for {set k 0} {$k < $chains} {incr k} {
             set net [$tail getNet]
         }
 
-        # Port straight on the return lane: the lane moves to a net of its own
+        # Return lane on own net
         if {[lindex $tail 0] eq "net"} {
             set head [odb::dbNet_create $block scan_return_$k]
             $return disconnect
@@ -98,9 +99,9 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend tails $tail
 }
 
-# Bands of equal flop count from south to north, given to the chains in the order of the ports at
-# their west ends (scan_in in the partition, scan_out at the top), so that no chain reaches across
-# another to its ports.
+# Bands of equal flop count from south to north go to the chains in the order of the ports at their
+# west ends (scan_in in the partition, scan_out at the top), so that no chain reaches across another
+# to its ports.
 set end_port [expr {$first_stage eq "" ? "scan_in" : "scan_out"}]
 set pin_order {}
 for {set k 0} {$k < $chains} {incr k} {
@@ -140,6 +141,7 @@ proc chain_order {flops column} {
     return $ordered
 }
 
+# Lockup latch after a flop
 proc add_lockup {name clock data site} {
     set block [ord::get_db_block]
     set latch [odb::dbInst_create $block $::lockup $name]
@@ -162,6 +164,7 @@ for {set index 0} {$index < $chains} {incr index} {
     set members [chain_order [lrange $flops $start [expr {$stop - 1}]] $column]
     set start $stop
 
+    # Stitch the band's flops
     set net [lindex $heads $k]
     set branch ""
     set crossing 0
@@ -184,7 +187,7 @@ for {set index 0} {$index < $chains} {incr index} {
         }
     }
 
-    # Every segment leaves through a latch
+    # Closing latch
     set net [add_lockup scan_lockup_${k}_end [[$previous findITerm CLK] getNet] $net [$previous getLocation]]
     set tail [lindex $tails $k]
     if {[lindex $tail 0] eq "net"} {
@@ -201,7 +204,7 @@ for {set index 0} {$index < $chains} {incr index} {
 }
 puts "scan stitch: $count flops in $chains chains, $latches lockup latches"
 
-# Ties that fed scan_out before the chains
+# Unused scan_out ties
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
@@ -223,7 +226,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan stitch: $removed unused ties removed"
 
-# Latches into rows, then slew and load on the new scan nets
+# Legalize and repair
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_placement
 estimate_parasitics -placement

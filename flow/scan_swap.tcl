@@ -1,14 +1,16 @@
-# Scan flops in place of the plain ones; chains are stitched once the cells are placed
+# Scan flop swap
 
 source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Scan enable net
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
     error "no scan_en net to drive the scan enables"
 }
 
+# Flops left out by name
 proc excluded {name} {
     foreach pattern [env_list SCAN_EXCLUDE] {
         if {[string match $pattern $name]} { return 1 }

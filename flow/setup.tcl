@@ -1,18 +1,19 @@
-# Session set-up for every layout stage: views, design, constraints and wire values
+# Layout session set-up
 
 proc env_list {name} {
     if {[info exists ::env($name)]} { return $::env($name) }
     return {}
 }
 
+# Session threads
 set_thread_count $::env(THREADS)
 
-# Views of the session's corner, memories and hardened blocks after the cells
+# Physical and timing views
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
     read_lef $lef
 }
-# Stages from the clock tree on repair hold at the fast corner too, so they load both corners
+# Both corners for hold repair
 if {[info exists ::env(HOLD_CORNER)]} {
     define_corners slow fast
     foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS) [env_list BLOCK_LIBS]] {
@@ -27,7 +28,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
     }
 }
 
-# Design: the netlist for the first stage, the last stage's database after that
+# Netlist or last database
 if {$::env(START) eq "netlist"} {
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN)
@@ -35,25 +36,29 @@ if {$::env(START) eq "netlist"} {
     read_db $::env(START)
 }
 
+# Mode constraints
 read_sdc $::env(SDC)
 
-# Wire values of the kit; clock wires run on M5, whose resistance is far below the kit's clock figure.
+# Clock wires take M5's values, because the kit's clock figure is far above M5's resistance.
 source $::env(RC_FILE)
 set_wire_rc -clock -layer M5
 
+# Cells kept out
 set_dont_use $::env(DONT_USE)
 
+# Layout tool hook
 if {[info exists ::env(PNR_HOOK)]} {
     source $::env(PNR_HOOK)
 }
 
-# Cells added after the grid (latches, tree, repair and fill) take their supplies here
+# Save with supplies connected
 proc save_stage {name} {
     global_connect
     write_db $::env(RESULTS)/$name.odb
     write_def $::env(RESULTS)/$name.def
 }
 
+# Unit conversions
 proc um {value} {
     return [ord::microns_to_dbu $value]
 }
@@ -62,7 +67,7 @@ proc dbu {value} {
     return [ord::dbu_to_microns $value]
 }
 
-# Cell and macro area of the level as the utilization counts it: fill and decap out
+# Cell and macro areas
 proc write_cell_area {path} {
     set cells 0.0
     set macros 0.0
@@ -81,10 +86,10 @@ proc write_cell_area {path} {
     close $file
 }
 
-# Sign-off's timer takes the reference pin's late arrival for both edges of a port budget, while this
-# timer captures an output budget on the pin's early arrival, which read every feedthrough of the
-# partition about 30 ps worse than sign-off (run R1). Once the wires are known, each output budget
-# moves by that gap at the slow corner, so that repair aims at sign-off's figure.
+# Once the wires are known, each output budget moves by the gap between the reference pin's late and
+# early arrival at the slow corner, so that repair aims at sign-off's figure. Sign-off's timer takes
+# the late arrival for both edges of a port budget, while this timer captures an output budget on
+# the early one, which read every feedthrough of the partition about 30 ps worse (run R1).
 proc align_output_budgets {} {
     if {![info exists ::output_budgets] || [lsearch $::outside -reference_pin] < 0} { return }
     set pin [lindex $::outside [lsearch $::outside -reference_pin]+1]
@@ -105,7 +110,7 @@ proc align_output_budgets {} {
         [dict size $::output_budgets] $gap [get_full_name $pin]]
 }
 
-# A port's bits in index order, or the port itself where it has one bit
+# Port bits in index order
 proc port_bits {name} {
     set found {}
     foreach term [[ord::get_db_block] getBTerms] {

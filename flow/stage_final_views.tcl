@@ -1,12 +1,13 @@
-# Views of the finished partition, one corner a session, for the top's tree and timing and for hand-off,
-# and the routed cell area that the top's flat utilization counts
+# Final partition views per corner
 
 set ::clock_tree_built 1
+# The SDC leaves out its drivers for timing views.
 set timing_views 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# Timing model, abstract at SS
 set corner $::env(CORNER)
 write_timing_model -library_name esp_stage_final_$corner $::env(RESULTS)/esp_stage_final_$corner.lib
 if {$corner eq "SS"} {

@@ -1,11 +1,10 @@
-# Partition floorplan: a macro-free corridor along the north side, the banks in a row under it,
-# the directory at the west end where the lanes enter, and a band of logic along the south edge
+# Partition floorplan
 
 source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Cell area, counting each plain flip-flop as the scan flop that replaces it
+# Plain flops count as the scan flops that replace them later.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,6 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Macros by master
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -32,6 +32,7 @@ proc macros_of {master} {
 proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
 proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
 
+# Banks and directory ways
 set banks [macros_of fakeram_256x128]
 set check [lindex [macros_of fakeram_256x64] 0]
 set ways [macros_of fakeregfile_128x64]
@@ -39,7 +40,7 @@ if {[llength $banks] != 4 || $check eq "" || [llength $ways] != 2} {
     error "expected four data banks, one check bank and two directory ways"
 }
 
-# Die: rows of 0.27 um; widths on 0.432 um, a common step of the sites and the M5 tracks
+# Die height. Widths are multiples of 0.432 um, which suits both the sites and the M5 tracks.
 set row 0.27
 set step 0.432
 set south $::env(SOUTH_BAND)
@@ -48,13 +49,12 @@ set bank_height [height_of [lindex $banks 0]]
 set bank_y [expr {ceil($south / $row) * $row}]
 set height [expr {ceil(($bank_y + $bank_height + $corridor) / $row) * $row}]
 
-# Free area for the cells at the target utilization, with room for taps, buffers and the clock tree
+# Width by area
 set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set needed [expr {$cell_area * $::env(CELL_GROWTH) / $util + $macro_area}]
 set width [expr {ceil($needed / $height / $step) * $step}]
 
-# The row of banks and the directory row under the west region set a least width, whatever the
-# cells need
+# Least width of macro rows
 set directory_row [expr {$::env(MACRO_HALO) + 2 * [width_of [lindex $ways 0]] + $::env(DIRECTORY_CHANNEL) \
     + [width_of $check] + $::env(DIRECTORY_POCKET)}]
 set row_width [expr {2 * $::env(BANK_CHANNEL) + $::env(MACRO_GAP) + $::env(EAST_MARGIN)}]
@@ -65,14 +65,15 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.3f um wide by area, 
 set width [expr {max($width, $least)}]
 puts [format "floorplan: die %.3f x %.3f um, %.0f um2" $width $height [expr {$width * $height}]]
 
+# Die and tracks
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site $::env(PLACE_SITE)
 source $::env(TRACKS_FILE)
 
-# A macro's pin edge on an M5 track leaves the router no clean way onto its pins, and an M5 strap
-# pair close inside the pin edge drops its vias onto the macro's M4 supply pins 37 nm from the signal
-# pins (sign-off's drc read M4.S.2 there at the top, run K). Each macro is moved west until its pin
-# edges, given from its left side, sit between tracks and 0.15 um clear of every strap pair.
+# Each macro is moved west until its pin edges (given from its left side) sit between M5 tracks and
+# 0.15 um clear of every strap pair. A pin edge on a track leaves the router no clean way onto the
+# pins, and a strap pair just inside the edge drops its vias onto the macro's M4 supply pins 37 nm
+# from the signal pins (sign-off's DRC read M4.S.2 there at the top in run K).
 lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
 set m5_band [expr {2 * $m5_width + $m5_spacing}]
 proc between_tracks {x edges} {
@@ -108,11 +109,12 @@ set x [expr {$x - $channel - [width_of $bank0]}]
 set x [between_tracks $x [width_of $bank0]]
 place_macro -macro_name [$bank0 getName] -location [list $x $bank_y] -orientation MY
 
+# West region edge
 set west_region $x
 
-# Directory row along the bottom of the west region, under the lane pins: the two ways as a facing
-# pair, then the check bank back to back with the east way, its pins facing the logic beside bank 0.
-# The lane pins on the west edge start above the row, at about 50 um.
+# Directory row along the bottom of the west region. The two ways face each other, and the check
+# bank stands back to back with the east way, its pins facing the logic beside bank 0. The lane pins
+# on the west edge start above the row, at about 50 um.
 lassign $ways way0 way1
 set x [between_tracks $::env(MACRO_HALO) [width_of $way0]]
 place_macro -macro_name [$way0 getName] -location [list $x $bank_y] -orientation MY
@@ -124,6 +126,7 @@ set x $start
 while {[between_tracks $x [width_of $check]] < $start} { set x [expr {$x + 0.048}] }
 set x [between_tracks $x [width_of $check]]
 place_macro -macro_name [$check getName] -location [list $x $bank_y] -orientation MY
+
 if {$x + [width_of $check] + $::env(DIRECTORY_POCKET) > $west_region} {
     error "west region of $west_region um is too narrow for the directory row"
 }
@@ -131,8 +134,9 @@ foreach inst [concat $banks [list $check] $ways] {
     $inst setPlacementStatus FIRM
 }
 
-# Edge pins. Each west pin and its partner on the east edge share a height, so that the top's wires
-# cross the channels straight; a lane that leaves one edge one place lower is shifted inside.
+# Edge pins. Each west pin and its east partner share a height, so that the top's wires cross the
+# channels straight. A lane that leaves one place lower is shifted inside the partition.
+# Bits of one lane
 proc lane_bits {name width lane} {
     set found {}
     for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
@@ -141,7 +145,7 @@ proc lane_bits {name width lane} {
     return $found
 }
 
-# Rows of {west east} pairs, from the north edge down
+# Pin pairs, north first
 set rows {}
 proc pair {west east} {
     upvar rows rows
@@ -188,8 +192,8 @@ foreach name {rst_n stage_id scan_en test_mode} {
     pair [port_bits $name] {}
 }
 
-# Slots on every other M4 and M6 track, merged by height. M6 slots under the grid's straps would
-# leave the router no way into the pin, so they are skipped.
+# Slots on every other M4 and M6 track. An M6 slot under a grid strap is skipped, because the
+# router has no way into a pin there.
 lassign $::env(M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 set strap_band [expr {2 * $strap_width + $strap_spacing}]
 proc under_strap {y} {
@@ -219,22 +223,25 @@ foreach entry $rows slot [lrange $slots 0 [llength $rows]-1] {
     }
 }
 
-# Pooling lane on every fourth M5 track of the south edge. Words 0 to 3 of the data leave on the side
-# of the channel of banks 0 and 1, where they are read and corrected, and words 4 to 7 on the side of
-# that of banks 2 and 3; the clock is at the middle of the edge, and the lane's control next to it.
-# The pins are spread wide because the top's lane registers sit in its narrow band right under them:
-# packed on every other track, the registers spread sideways and the band overflowed. They also keep
-# clear of the grid's M5 straps, which would otherwise stop short of the edge and leave the bottom
-# rail without vias (sign-off read 0.73% of drop on VSS there).
+# Pooling lane on every fourth M5 track of the south edge. The top's lane registers sit in a narrow
+# band right under these pins, and with the pins on every other track the registers spread sideways
+# and the band overflowed.
 set pitch 0.192
+
+# The pins keep clear of the M5 straps. A strap stopped short of the edge leaves the bottom rail
+# without vias (sign-off read 0.73% of drop on VSS there).
 lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
 set m5_band [expr {2 * $m5_width + $m5_spacing}]
 proc under_m5_strap {x} {
     upvar #0 m5_band band m5_pitch pitch m5_offset offset
     return [expr {fmod($x - $offset + 0.15, $pitch) < $band + 0.3}]
 }
+
+# Clock pin at mid-edge
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+
+# Pool pin helpers
 proc channel_middle {west east} {
     set west_box [[[ord::get_db_block] findInst $west] getBBox]
     set east_box [[[ord::get_db_block] findInst $east] getBBox]
@@ -242,7 +249,7 @@ proc channel_middle {west east} {
 }
 proc on_track {x} { return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] }
 
-# Places of a run of pins from a first track on, stepping past the straps
+# Pin runs past the straps
 proc pool_slots {count first pitch} {
     set slots {}
     set x [on_track $first]
@@ -261,12 +268,17 @@ proc place_pool_run {names slots} {
         place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
     }
 }
+
+# Each half of the data leaves beside the channel of the banks that read and correct it (banks 0
+# and 1 for words 0 to 3, banks 2 and 3 for words 4 to 7). The lane's control sits just east of the
+# clock.
 set data [port_bits pool_data]
 set words_low [lrange $data 0 255]
 set words_high [lrange $data 256 511]
 set low_middle [channel_middle [$bank0 getName] [$bank1 getName]]
 set high_middle [channel_middle [$bank2 getName] [$bank3 getName]]
 
+# Words 0 to 3
 set slots [pool_slots 256 [expr {$low_middle - 128 * $pitch * 1.3}] $pitch]
 if {[lindex $slots end] > $middle - 1.0} {
     set span [expr {[lindex $slots end] - [lindex $slots 0]}]
@@ -274,6 +286,8 @@ if {[lindex $slots end] > $middle - 1.0} {
 }
 if {[lindex $slots 0] < 0.5} { error "pool pins of words 0 to 3 pass the west edge" }
 place_pool_run $words_low $slots
+
+# Lane control
 set control {}
 foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready pool_retire_slot
               pool_data_valid pool_data_ready pool_data_last pool_data_err pool_data_slot} {
@@ -282,6 +296,8 @@ foreach name {pool_req_valid pool_req_ready pool_retire_valid pool_retire_ready 
 set slots [pool_slots [llength $control] [expr {$middle + 1.0}] $pitch]
 place_pool_run $control $slots
 set control_end [lindex $slots end]
+
+# Words 4 to 7
 set slots [pool_slots 256 [expr {max($high_middle - 128 * $pitch * 1.3, $control_end + $pitch)}] $pitch]
 if {[lindex $slots end] > $width - 0.5} {
     set slots [pool_slots 256 [expr {$control_end + $pitch}] $pitch]
@@ -289,7 +305,7 @@ if {[lindex $slots end] > $width - 0.5} {
 if {[lindex $slots end] > $width - 0.5} { error "pool pins of words 4 to 7 pass the east edge" }
 place_pool_run $words_high $slots
 
-# Rows stop short of the macros, and taps keep every well within reach
+# Taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -row_min_width $::env(ROW_MIN_WIDTH) \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

@@ -1,9 +1,11 @@
-# Views of the placed partition for the top: an abstract and a timing model of this session's corner
+# Placed partition views
 
+# The SDC leaves out its drivers for timing views.
 set timing_views 1
 source flow/setup.tcl
 estimate_parasitics -placement
 
+# Timing model, abstract at SS
 set corner $::env(CORNER)
 write_timing_model -library_name esp_stage_$corner $::env(RESULTS)/esp_stage_$corner.lib
 

@@ -1,10 +1,10 @@
-# Top floorplan: the four partitions in one row from west to east, a west region for the top's own
-# logic and its two register files, and a band under the partitions for the pool registers
+# Top floorplan
 
 source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Macros by master
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -16,13 +16,14 @@ proc macros_of {master} {
 proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
 proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
 
+# Partitions and register files
 set stages [macros_of esp_stage]
 set ways [macros_of fakeregfile_128x64]
 if {[llength $stages] != 4 || [llength $ways] != 2} {
     error "expected four partitions and two register files"
 }
 
-# The top's own cells, counting each plain flip-flop as its scan flop
+# Plain flops count as the scan flops that replace them later.
 set top_cells 0.0
 set top_memories 0.0
 foreach inst [$block getInsts] {
@@ -39,13 +40,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The partition's own cells and memories, from its routed layout
+# Partition areas as routed
 set file [open $::env(BLOCK_AREA) r]
 set stage_area [dict create {*}[read $file]]
 close $file
 
-# Whether a track lies within 0.15 um of a strap of either net (straps as width, spacing, pitch and
-# offset)
+# Track near a strap
 proc under_strap {at straps} {
     if {$straps eq ""} { return 0 }
     lassign $straps width spacing pitch offset
@@ -55,9 +55,9 @@ proc under_strap {at straps} {
     return 0
 }
 
-# Slots on every other track of two layers, from a start point in one direction. A slot under one
-# of the grid's straps of its layer moves on by one track, because pdngen stops a strap short of an
-# edge pin in its way, and the cells under a short strap lose their last rail.
+# Slots on every other track of two layers. A slot under a strap of its layer moves on by one
+# track, because pdngen stops a strap short of an edge pin in its way and the cells under a short
+# strap lose their last rail.
 proc slots {layers from to} {
     set found {}
     foreach {layer pitch offset straps} $layers {
@@ -75,17 +75,18 @@ proc slots {layers from to} {
     return [lsort -real $order -index 0 $found]
 }
 
+# Pin layers by edge
 set horizontal {M4 0.096 0.012 {} M6 0.128 0.016 {}}
 set vertical [list M5 0.096 0.012 $::env(M5_STRAPS) M7 0.128 0.016 {}]
 
-# Memory fabric, read address channel first
+# Fabric pins, AR channel first
 set fabric {}
 foreach field {arvalid arready arid araddr arlen arsize arburst arcache arprot arqos
                rvalid rready rid rresp rlast rcheck rdata} {
     set fabric [concat $fabric [port_bits m_axi_$field]]
 }
 
-# Die: partitions on the row grid above the south band; widths on 0.432 um
+# Die height and steps
 set row 0.27
 set step 0.432
 set stage_width [width_of [lindex $stages 0]]
@@ -96,8 +97,9 @@ set north $::env(NORTH_MARGIN)
 set east $::env(EAST_MARGIN)
 set height [expr {ceil(($south + $stage_height + $north) / $row) * $row}]
 
-# The flat utilization counts every cell of the die over the core less the memories, and the
-# west region takes whatever width brings it to the target, but never under its least width.
+# The west region takes whatever width brings the flat utilization to its target, but never less
+# than its least width or the room that the fabric pins need. The flat figure counts every cell of
+# the die over the core less the memories.
 set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set all_cells [expr {4 * [dict get $stage_area cell_area] + $top_cells * $::env(CELL_GROWTH)}]
 set memories [expr {4 * [dict get $stage_area macro_area] + $top_memories}]
@@ -113,11 +115,12 @@ puts [format "floorplan: top cells %.0f um2, partitions' cells %.0f um2, memorie
     $top_cells [expr {4 * [dict get $stage_area cell_area]}] $memories]
 puts [format "floorplan: west region %.3f um, die %.3f x %.3f um" $west $width $height]
 
+# Die and tracks
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site $::env(PLACE_SITE)
 source $::env(TRACKS_FILE)
 
-# Partitions in R0, west to east
+# Partitions west to east
 set x $west
 foreach stage $stages {
     place_macro -macro_name [$stage getName] -location [list $x $south] -orientation R0
@@ -125,7 +128,7 @@ foreach stage $stages {
     set x [expr {$x + $stage_width + $gap}]
 }
 
-# Channels between partitions carry wires only
+# Blocked channels between partitions
 set x $west
 foreach stage [lrange $stages 0 end-1] {
     set x [expr {$x + $stage_width}]
@@ -133,7 +136,7 @@ foreach stage [lrange $stages 0 end-1] {
     set x [expr {$x + $gap}]
 }
 
-# Scanner register files as a facing pair low in the west region, clear of the stream pins
+# Scanner register files, facing pair
 lassign $ways way0 way1
 set halo $::env(MACRO_HALO)
 set way_y [expr {ceil(($south + $halo) / $row) * $row}]
@@ -148,6 +151,7 @@ if {$way_x + [width_of $way1] + $halo > $west} {
     error "west region of $west um is too narrow for the register files"
 }
 
+# Pins along one edge
 proc place_row {names slots edge} {
     if {[llength $names] > [llength $slots]} {
         error "[llength $names] pins for [llength $slots] slots on the $edge edge"
@@ -165,10 +169,10 @@ proc place_row {names slots edge} {
     }
 }
 
-# Memory fabric on the north edge above the west region
+# Fabric pins, north edge
 place_row $fabric [slots $vertical 0.5 [expr {$west - 0.5}]] north
 
-# West edge: clock and reset at the south end, then TAP, scan and the index stream northward
+# West edge, south to north
 set west_pins {}
 foreach name {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in scan_out
               s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tkeep s_axis_tdata} {
@@ -176,11 +180,11 @@ foreach name {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in scan_ou
 }
 place_row $west_pins [slots $horizontal 0.5 [expr {$height - 0.5}]] west
 
-# Each pooling lane on the south edge straight under the partition's own pin of the same bit, so
-# that the pool registers in the south band need no wire along the band. A pin that would stop one of
-# the grid's M5 straps short of the bottom rail moves along the edge to the nearest track clear of
-# the straps and two tracks from any other pin. The partition's pins clear its own straps, but the
-# top's stand on another phase, and with 36 of them cut the drop on VSS read 3.3% under partition 3.
+# Each lane pin goes straight under the partition's pin of the same bit, so that the pool registers
+# need no wire along the band. A pin that would stop an M5 strap short of the bottom rail moves to
+# the nearest track clear of the straps and two tracks from any other pin. The top's straps stand on
+# another phase than the partition's, and with 36 of them cut the drop on VSS read 3.3% under
+# partition 3.
 proc free_track {x} {
     global taken
     set track [expr {round(($x - 0.012) / 0.048)}]
@@ -209,6 +213,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
 }
 
+# Taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -row_min_width $::env(ROW_MIN_WIDTH) \
     -halo_width_x $halo -halo_width_y $halo

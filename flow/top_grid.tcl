@@ -1,17 +1,18 @@
-# Top power grid: rails, M5 and M6 straps for the top's own cells, M7 straps over everything to reach
-# the partitions' M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um array for each rail
+# Top power grid
 
 source flow/setup.tcl
 
+# Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Mesh widths from the power estimate. The bumps of one rail stand L apart and the other rail's sit
-# 25 um off in both directions, so straps of one net every p with p = 50/(2k+1) pass under all of
-# their net's bumps; we take p = 10 um. Along a strap fed at both ends of L and loaded by a band p
-# wide, the drop is J p L^2 Rs / (8 w); M8 and M9 share the load, and the bump's point feed doubles it.
+# 25 um off in both directions, so straps of one net every p = 50/(2k+1) um pass under all their
+# net's bumps, and we take p = 10 um. Along a strap fed at both ends of L and loaded by a band p
+# wide, the drop is J p L^2 Rs / (8 w). M8 and M9 share the load, and the bump's point feed doubles
+# it.
 set bump_pitch $::env(BUMP_PITCH)
 set strap_pitch $::env(MESH_PITCH)
 set current [expr {$::env(POWER_DENSITY) * 1e-6 / $::env(SUPPLY)}]
@@ -22,16 +23,18 @@ set mesh_width [expr {ceil($mesh_width / 0.08) * 0.08}]
 puts [format "grid: %.2f uA/um2, M8 and M9 straps %.2f um wide every %.1f um for each net" \
     [expr {$current * 1e6}] $mesh_width $strap_pitch]
 
-# VDD bumps at (25 + 50i, 25 + 50j) and VSS bumps 25 um off: straps of each net alternate every 5 um
+# VDD bumps sit at (25 + 50i, 25 + 50j) and VSS bumps 25 um off, so the two nets' straps alternate
+# every 5 um.
 set half [expr {$strap_pitch / 2.0}]
 set first [expr {fmod($::env(BUMP_OFFSET), $strap_pitch)}]
 
+# Core grid, pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 lassign $::env(M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-# M6 straps on the partitions' own heights, so that none ends against a partition's edge pin
+# M6 straps stand on the partitions' own heights, so that none ends against a partition's edge pin.
 lassign $::env(PARTITION_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 set stage_y [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_stage0] getBBox] yMin]]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
@@ -50,15 +53,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 pins meet the M7 straps
+# Partitions, M6 pins to M7
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells esp_stage -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Register files: M4 supply pins under the M5 straps
+# Register files, M4 to M5
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# Build and check
 pdngen
 source flow/clear_pins.tcl
 clear_pins_of_straps

@@ -1,13 +1,9 @@
-# Placement guides for the top, set for global placement and taken off after it. Without them the
-# fabric logic spread from the west region into the band under the partitions, and each lane's pool
-# registers were pushed tens of um east of their pins there (runs/first_route.rst). Each lane's
-# registers stand in columns under their pins, the logic around them goes to the band under their
-# own partition, and everything else of the top to the west region.
+# Top placement guides
 
 source flow/regions.tcl
 
-# Give each of the last partition's tied inputs a tie of its own, so that it can sit at that
-# partition's east end rather than in the west region, 650 um away
+# Each tied input of the last partition gets a tie of its own, so that the tie can sit at that
+# partition's east end rather than in the west region, 650 um away.
 proc split_stage3_ties {} {
     set block [ord::get_db_block]
     set split 0
@@ -32,8 +28,7 @@ proc split_stage3_ties {} {
     puts "guides: $split tied inputs of u_stage3 given their own ties"
 }
 
-# The x of the partition pin or port that a register reads or drives, through at most two
-# inverters or buffers after it; empty for a register that meets neither
+# Pin x seen by a register
 proc lane_pin_x {inst stage} {
     set nets {}
     foreach name {D QN Q} {
@@ -60,7 +55,7 @@ proc lane_pin_x {inst stage} {
     return {}
 }
 
-# A lane's registers that meet its partition's pins or its ports, each with the x of that pin
+# Lane registers with pin x
 proc lane_registers {lane} {
     set stage [[ord::get_db_block] findInst u_stage$lane]
     set found {}
@@ -72,7 +67,7 @@ proc lane_registers {lane} {
     return [lsort -integer -index 0 $found]
 }
 
-# Nondecreasing fit to a list, least squares (pool adjacent violators)
+# Least-squares nondecreasing fit
 proc monotone_fit {values} {
     set blocks {}
     foreach value $values {
@@ -92,11 +87,10 @@ proc monotone_fit {values} {
     return $fit
 }
 
-# A lane's registers as columns of $rows registers, in the band's top rows right under the
-# partition. Consecutive pins share a column, so the columns keep the pins' order and each wire
-# drops nearly straight from its pin. Global placement spread the same registers over eight rows of
-# an 8 um band, and left the request and retire registers at the lane's west end, 70 um from their
-# pins, pulled by the nets that reach the west region.
+# A lane's registers stand in columns in the band's top rows right under the partition, and
+# consecutive pins share a column, so each wire drops nearly straight from its pin. Global placement
+# spread the same registers over eight rows of an 8 um band, and left the request and retire
+# registers at the lane's west end, 70 um from their pins.
 proc place_lane_registers {lane rows} {
     set block [ord::get_db_block]
     lassign [region_outline u_stage$lane] x0 y0 x1 y1
@@ -104,7 +98,7 @@ proc place_lane_registers {lane rows} {
     set hi [dbu_of $x1]
     set ceiling [dbu_of [expr {$y0 - $::env(MACRO_HALO)}]]
 
-    # Band rows under the halo, nearest the partition first
+    # Band rows, nearest first
     set heights {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -117,7 +111,7 @@ proc place_lane_registers {lane rows} {
     set site [[$row_of([lindex $heights 0]) getSite] getWidth]
     set origin [lindex [$row_of([lindex $heights 0]) getOrigin] 0]
 
-    # Taps and end caps already stand in those rows
+    # Taps and end caps there
     set bottom [lindex $heights end]
     set blocked {}
     foreach inst [$block getInsts] {
@@ -129,13 +123,14 @@ proc place_lane_registers {lane rows} {
     }
     set blocked [lsort -integer -index 0 $blocked]
 
+    # Lane registers and width
     set registers [lane_registers $lane]
     set width 0
     foreach entry $registers {
         set width [expr {max($width, [[[lindex $entry 1] getMaster] getWidth])}]
     }
 
-    # Columns of consecutive pins, each aimed at the mean of its pins
+    # Columns aimed at their pins
     set columns {}
     set targets {}
     for {set first 0} {$first < [llength $registers]} {incr first $rows} {
@@ -146,19 +141,19 @@ proc place_lane_registers {lane rows} {
         lappend targets [expr {double($sum) / [llength $members] - $width / 2.0}]
     }
 
-    # Column pitch: a gap of up to four sites where the lane has room, less a flop's width for
-    # each tap that a column must step over
+    # Column pitch. The gap is up to four sites where the lane has room, after a flop's width for
+    # each tap that a column must step over.
     set count [llength $columns]
     set room [expr {$hi - $lo - $width * ($count + [llength $blocked])}]
     set gap [expr {min(4, max(0, int(floor($room / double($count) / $site))))}]
     set pitch [expr {$width + $gap * $site}]
 
-    # Least-squares displacement with the columns in order, then kept inside the partition
+    # Columns in order, least squares
     set shifted {}
     for {set j 0} {$j < $count} {incr j} { lappend shifted [expr {[lindex $targets $j] - $j * $pitch}] }
     set last [expr {$hi - $width - ($count - 1) * $pitch}]
 
-    # On the site grid, stepping past taps
+    # Site grid, past taps
     set next $lo
     set j 0
     foreach members $columns value [monotone_fit $shifted] {
@@ -187,11 +182,13 @@ proc place_lane_registers {lane rows} {
         $lane [llength $registers] $count $rows [um_of $pitch]]
 }
 
+# Without guides the fabric logic spread from the west region into the band under the partitions,
+# and the lane registers were pushed tens of um east of their pins.
 proc place_guides_set {} {
     set block [ord::get_db_block]
     split_stage3_ties
 
-    # Pool registers first, fixed for global placement
+    # Pool registers fixed first
     set ::lane_placed {}
     if {[info exists ::env(LANE_REGISTER_ROWS)]} {
         for {set lane 0} {$lane < 4} {incr lane} {
@@ -199,6 +196,7 @@ proc place_guides_set {} {
         }
     }
 
+    # Region boxes
     set die [$block getDieArea]
     set height [um_of [$die yMax]]
     set boxes(west) {}
@@ -211,13 +209,13 @@ proc place_guides_set {} {
     }
     set boxes(east) [list [region_box [expr {$x1 + $::env(MACRO_HALO)}] 0 [um_of [$die xMax]] $height]]
 
-    # Lane registers with their logic
+    # Lane registers and logic
     foreach lane {0 1 2 3} {
         foreach inst [region_members "^u_pool${lane}\\."] { region_claim lane$lane $inst }
     }
 
-    # The logic in front of each partition's own pool inputs joins its lane too. Left to the west
-    # region, the inverter before a partition's retire input stood 500 um from its register and pin.
+    # The logic in front of each partition's pool inputs joins its lane too. Left to the west region,
+    # the inverter before a partition's retire input stood 500 um from its register and pin.
     foreach lane {0 1 2 3} {
         foreach iterm [[$block findInst u_stage$lane] getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -228,7 +226,7 @@ proc place_guides_set {} {
         }
     }
 
-    # Port buffers and the logic in front of outputs go with their lane or the west region
+    # Output port logic
     foreach term [$block getBTerms] {
         if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
         set part [expr {[regexp {^pool([0-3])_} [$term getName] -> lane] ? "lane$lane" : "west"}]
@@ -238,18 +236,19 @@ proc place_guides_set {} {
         }
     }
 
-    # The rest of the top's registers with their logic
+    # Other top registers
     foreach inst [region_members .] {
         if {[[$inst getMaster] getName] ne "esp_stage"} { region_claim west $inst }
     }
 
     # The last partition's own ties stand in a column east of it, each beside its pin. Only wires
-    # from the east reach those pins, since M7, the one layer over the partition, runs north to south.
+    # from the east reach those pins, because M7, the one layer over the partition, runs north to
+    # south.
     foreach inst [$block getInsts] {
         if {[string match stage3_tie_* [$inst getName]]} { region_claim east $inst }
     }
 
-    # Whatever is left and free to move joins the west region
+    # Everything else west
     foreach inst [$block getInsts] {
         if {[region_claimed $inst] || [[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
@@ -257,12 +256,13 @@ proc place_guides_set {} {
         region_claim west $inst
     }
 
+    # Create the regions
     foreach part {lane0 lane1 lane2 lane3 west east} {
         region_create $part $boxes($part)
     }
 }
 
-# The pool registers go back to detailed placement with the rest
+# Guides off, registers free
 proc place_guides_clear {} {
     region_clear
     foreach inst $::lane_placed { $inst setPlacementStatus PLACED }

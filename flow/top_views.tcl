@@ -1,12 +1,13 @@
-# Views of the finished top for chip integration, one corner a session: a timing model read from the
-# extracted wires and the partitions' own views of that corner, and at SS the abstract
+# Final top views per corner
 
 set ::clock_tree_built 1
+# The SDC leaves out its drivers for timing views.
 set timing_views 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# Timing model, abstract at SS
 set corner $::env(CORNER)
 write_timing_model -library_name esp_top_$corner $::env(RESULTS)/esp_top_$corner.lib
 if {$corner eq "SS"} {

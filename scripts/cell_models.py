@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Writes plain Verilog models of the kit's cells from their Liberty, for the scan shift simulation.
+"""Verilog models of the kit's cells for the scan shift simulation.
 
-Combinational cells take their Liberty function with no delay. Flip-flops, latches and clock gates
-give their outputs 50 ps after the clock, so that a clock tree of zero-delay buffers cannot race
-the data. Cells without signal pins (taps, fill, decap) become empty modules.
-Cells that only the LEF has get empty modules too.
 Usage: cell_models.py OUT.v LIBERTY... [--lef LEF...]
 """
 
@@ -12,15 +8,19 @@ import gzip
 import re
 import sys
 
+# Sequential outputs change 50 ps after the clock, so that a tree of zero-delay buffers cannot race
+# the data.
 DELAY = "#0.05"
 
 
+# Liberty text, gzip or plain
 def read(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         return handle.read()
 
 
+# Cell bodies in Liberty
 def cells(text):
     for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
         start = match.end()
@@ -35,6 +35,7 @@ def cells(text):
         yield match.group(1), text[start:at]
 
 
+# Pins with direction and function
 def pins(body):
     found = []
     for match in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
@@ -48,11 +49,13 @@ def pins(body):
     return found
 
 
+# Liberty function as Verilog
 def expression(function):
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
     return re.sub(r"\)\s+\(", ") & (", text)
 
 
+# Behaviour of sequential cells
 def sequential(name, ports):
     names = {port for port, _, _ in ports}
     if name.startswith("SDFH") and {"CLK", "D", "SE", "SI", "QN"} <= names:
@@ -83,6 +86,7 @@ def sequential(name, ports):
     return None
 
 
+# Module text of one cell
 def model(name, body):
     ports = pins(body)
     if not ports:
@@ -103,6 +107,7 @@ def model(name, body):
     return "\n".join(lines)
 
 
+# Command line
 def main():
     if len(sys.argv) < 3:
         raise SystemExit("usage: cell_models.py OUT.v LIBERTY...")
@@ -118,6 +123,7 @@ def main():
                 continue
             written.add(name)
             out.append(model(name, body))
+    # Empty modules for LEF-only cells
     for path in lefs:
         for name in re.findall(r"^MACRO\s+(\S+)", read(path), re.MULTILINE):
             if name not in written:

@@ -1,4 +1,4 @@
-# Chain definitions of one level as SystemVerilog constants and cell taps for the shift testbench
+# Chain definitions as SystemVerilog for the shift testbench
 # Usage: tclsh scripts/chains_svh.tcl CHAINS OUT.svh
 
 proc fail {text} {
@@ -6,10 +6,12 @@ proc fail {text} {
     exit 1
 }
 
+# Check the arguments
 if {$argc != 2} { fail "usage: chains_svh.tcl CHAINS OUT.svh" }
 lassign $argv path out
 if {![file readable $path]} { fail "no chain definitions $path" }
 
+# Read the chain definitions
 set file [open $path r]
 set chains {}
 set returns {}
@@ -36,6 +38,7 @@ close $file
 if {[dict size $chains] != 8} { fail "$path has [dict size $chains] chains, 8 expected" }
 if {[llength $cells] == 0} { fail "$path lists no cells" }
 
+# Chain constants
 set lengths {}
 set inverted {}
 set return_inverted {}
@@ -47,7 +50,7 @@ for {set k 0} {$k < 8} {incr k} {
     lappend return_inverted [expr {[dict exists $returns $k] ? [dict get $returns $k] : 0}]
 }
 
-# A cell's name becomes a hierarchical reference below dut, one escaped name for each level
+# Escaped path below dut
 proc tap {name kind} {
     set path dut
     foreach part [split $name /] {
@@ -56,6 +59,7 @@ proc tap {name kind} {
     return "$path.[expr {$kind eq "flop" ? "QN" : "Q"}]"
 }
 
+# Cell tables and taps
 set chain_of {}
 set position_of {}
 set parity_of {}
@@ -72,6 +76,7 @@ foreach cell $cells {
     incr index
 }
 
+# Array items, 32 a line
 proc items {values} {
     set lines {}
     for {set start 0} {$start < [llength $values]} {incr start 32} {
@@ -80,6 +85,7 @@ proc items {values} {
     return [join $lines ",\n"]
 }
 
+# Write the header
 set file [open $out w]
 puts $file "// Written by scripts/chains_svh.tcl from $path"
 puts $file "localparam int LENGTH \[8\] = '{[join $lengths {, }]};"

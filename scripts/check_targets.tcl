@@ -1,11 +1,11 @@
-# Holds a placed level and the flow's settings to the floorplan and scan targets of the plan.
-# Run by the open tool on a DEF; every miss is printed and the exit status is the number of misses.
+# Floorplan and scan targets
 
 proc env_list {name} {
     if {[info exists ::env($name)]} { return $::env($name) }
     return {}
 }
 
+# Level and verdicts
 set level $::env(CHECK_LEVEL)
 set misses 0
 proc miss {text} {
@@ -19,6 +19,7 @@ proc judge {ok text} {
     if {$ok} { pass $text } else { miss $text }
 }
 
+# Read the layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
     read_lef $lef
@@ -28,6 +29,7 @@ set block [ord::get_db_block]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
+# Die and core area
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -51,12 +53,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Outline in um
 proc box_of {inst} {
     set box [$inst getBBox]
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Routing layers: the flow's setting, and no pin above its top layer
+# Routing layers and pins
 set top_layer $::env(TOP_LAYER)
 set setting [lindex [split $::env(ROUTING_LAYERS) -] end]
 judge [expr {$setting eq $top_layer}] "routing layers $::env(ROUTING_LAYERS) end on $top_layer"
@@ -73,7 +76,7 @@ foreach term [$block getBTerms] {
 }
 judge [expr {[llength $high] == 0}] "no signal pin above $top_layer ([llength $high] found)"
 
-# Macros inside the core, apart from each other, and turned only as the plan allows
+# Macro placement and orientation
 set bad {}
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -100,7 +103,7 @@ foreach a $macros {
 }
 judge [expr {[llength $bad] == 0}] "[llength $macros] macros legal and in R0 or MY [lrange $bad 0 5]"
 
-# Keep-outs: no cell within a macro's halo
+# Keep-outs around macros
 set halo $::env(MACRO_HALO)
 set crowded 0
 foreach inst $macros {
@@ -127,6 +130,7 @@ proc edge_of {term} {
     return [list inside $x $layer]
 }
 
+# Ports by pattern
 proc ports_like {patterns} {
     set found {}
     foreach term [[ord::get_db_block] getBTerms] {
@@ -138,6 +142,7 @@ proc ports_like {patterns} {
     return $found
 }
 
+# Pins on one edge
 proc side_check {patterns edge} {
     set wrong {}
     set terms [ports_like $patterns]
@@ -152,6 +157,7 @@ proc side_check {patterns edge} {
 # tree and the hold buffers, a few points, so UTIL_BELOW widens the window under the target there.
 set below [expr {[info exists ::env(UTIL_BELOW)] ? $::env(UTIL_BELOW) : 1.0}]
 
+# Partition targets
 if {$level eq "esp_stage"} {
     set util [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     set target $::env(CORE_UTILIZATION)
@@ -159,7 +165,7 @@ if {$level eq "esp_stage"} {
         [format "utilization %.1f%% against %s%% (cells %.0f um2 over %.0f um2 free)" \
             $util $target $cell_area [expr {$core_area - $macro_area}]]
 
-    # The corridor along the north side holds no macro
+    # Macro-free north corridor
     set corridor $::env(CORRIDOR)
     set intruders {}
     foreach inst $macros {
@@ -167,13 +173,14 @@ if {$level eq "esp_stage"} {
     }
     judge [expr {[llength $intruders] == 0}] "no macro in the $corridor um corridor [lrange $intruders 0 3]"
 
+    # Pin sides
     side_check {fill_in_* idx_in_* pf_out_* bist_in_run bist_in_step bist_in_elem* bist_out_done* bist_out_pass*
                 stat_out_* scan_in* scan_ret_out* rst_n stage_id* scan_en test_mode} west
     side_check {fill_out_* idx_out_* pf_in_* bist_out_run bist_out_step bist_out_elem* bist_in_done* bist_in_pass*
                 stat_in_* scan_out* scan_ret_in*} east
     side_check {pool_* clk} south
 
-    # Partners at the same height and layer, so that the top's wires cross the channels straight
+    # Pin partners aligned
     set pairs {fill_in_ fill_out_ idx_in_ idx_out_ pf_out_ pf_in_ bist_in_run bist_out_run bist_in_step bist_out_step
                bist_in_elem bist_out_elem bist_out_done bist_in_done bist_out_pass bist_in_pass stat_out_ stat_in_
                scan_in scan_out scan_ret_out scan_ret_in}
@@ -193,7 +200,7 @@ if {$level eq "esp_stage"} {
     judge [expr {$matched > 0 && [llength $apart] == 0}] \
         "$matched west pins at their east partner's height and layer [lrange $apart 0 3]"
 } else {
-    # The flat figure counts the partitions' own cells over the die less every memory
+    # Flat utilization
     set file [open $::env(BLOCK_AREA) r]
     set stage_area [dict create {*}[read $file]]
     close $file
@@ -213,7 +220,7 @@ if {$level eq "esp_stage"} {
     judge [expr {$util <= $target + 1.0 && $util >= $target - $below}] \
         [format "utilization %.1f%% over the die against %s%%; the top's own density %.1f%%" $util $target $own]
 
-    # Four partitions in one row, west to east, with narrow channels
+    # Partition row and channels
     judge [expr {[llength $stages] == 4}] "[llength $stages] partitions"
     set previous {}
     set gaps {}
@@ -234,10 +241,11 @@ if {$level eq "esp_stage"} {
     set band [lindex [box_of [lindex $stages 0]] 1]
     judge [expr {$band >= 2.5}] [format "south band %.3f um under the partitions" $band]
 
+    # Pin sides
     side_check {s_axis_* tck tms tdi tdo trst_n clk rst_n scan_in* scan_out* scan_en test_mode} west
     side_check {m_axi_*} north
 
-    # Fabric pins above the west region, never closer than two tracks on their layer
+    # Fabric pin spacing
     set spread 1
     set by_layer {}
     foreach term [ports_like {m_axi_*}] {
@@ -254,7 +262,7 @@ if {$level eq "esp_stage"} {
     }
     judge $spread "fabric pins above the west region on every other track of [dict keys $by_layer]"
 
-    # Each lane's pins on the south edge under its own partition
+    # Lane pins under partitions
     set lane 0
     foreach stage $stages {
         lassign [box_of $stage] x0 y0 x1 y1
@@ -268,9 +276,9 @@ if {$level eq "esp_stage"} {
     }
 }
 
-# Scan chains, once stitched: each runs from scan_in[k], or at the top from the first partition's
-# return lane, through SI pins and lockup latches, with buffers and inverters between them. A flop's output also feeds its logic, so the next element of
-# the chain is searched for through buffers and inverters only.
+# Chains are followed once stitched, from scan_in[k] or at the top from the first partition's return
+# lane, through SI pins and lockup latches. A flop's output also feeds its logic, so the next element
+# is searched for through buffers and inverters only.
 proc next_element {net seen depth} {
     if {$net eq "NULL" || $depth > 12} { return {} }
     foreach iterm [$net getITerms] {
@@ -294,6 +302,7 @@ proc next_element {net seen depth} {
     return {}
 }
 
+# Flops along one chain
 proc chain_length {start limit} {
     set length 0
     set net [$start getNet]
@@ -312,11 +321,13 @@ proc chain_length {start limit} {
     return $length
 }
 
+# Chain lengths and balance
 set scan_flops 0
 foreach cell $cells {
     if {[$cell findITerm SI] ne "NULL"} { incr scan_flops }
 }
-# The top's own segment k starts where the return lanes leave the first partition
+
+# Top segments start at u_stage0
 set lengths {}
 set first_stage [$block findInst u_stage0]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -341,5 +352,6 @@ if {$total == 0} {
     judge $even "chains of $lengths flops, each within 5% of their mean"
 }
 
+# Exit with verdict
 puts "$misses miss(es)"
 exit [expr {min($misses, 100)}]

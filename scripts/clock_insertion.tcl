@@ -1,12 +1,6 @@
-# Clock insertion delay and skew at every sink, one corner a session
-#
-# CHECK_DEF, CHECK_SDC and CHECK_CORNER (SS, FF or TT) name the layout, its constraints and the corner
-# whose cells (LIBS_CORNER) are read. CHECK_SPEF, with CORNER in its name for the corner, is read when
-# given, else wires are estimated from placement. At a partition the sinks'
-# spread is written to CHECK_OUT for the top. At the top, BLOCK_SINKS names those files, and each
-# partition's sinks count at its clock pin's arrival plus their own latency, so that the limits hold
-# flat from the clock port. Fails past MAX_INSERTION or MAX_SKEW (ps).
+# Clock insertion and skew
 
+# Required settings
 foreach name {CHECK_DEF CHECK_SDC CHECK_CORNER MAX_INSERTION MAX_SKEW} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
@@ -15,6 +9,7 @@ foreach name {CHECK_DEF CHECK_SDC CHECK_CORNER MAX_INSERTION MAX_SKEW} {
 }
 set corner $::env(CHECK_CORNER)
 
+# Layout, views and constraints
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
@@ -32,6 +27,8 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# CORNER in CHECK_SPEF stands for the corner. Without a SPEF the wires are estimated from placement.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set spef [string map [list CORNER $corner] $::env(CHECK_SPEF)]
     if {![file exists $spef]} {
@@ -45,7 +42,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Arrival of the rising edge at each clock pin of a register, latch, SRAM or partition, in ps
+# Rising-edge arrival in ps
 proc arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -54,6 +51,7 @@ proc arrival {pin} {
     return {}
 }
 
+# Clock pins of all sinks
 set sinks {}
 set blocks {}
 set pins [all_registers -clock_pins]
@@ -79,7 +77,8 @@ if {![dict size $sinks]} {
     exit 1
 }
 
-# Each partition's own spread: least and greatest latency of its sinks from its clock pin
+# A partition's sinks count at its clock pin's arrival plus their own least and greatest latency from
+# BLOCK_SINKS, so that the limits hold flat from the clock port.
 if {[dict size $blocks]} {
     if {![info exists ::env(BLOCK_SINKS)]} {
         puts "FAIL: partitions present but BLOCK_SINKS not given"
@@ -120,7 +119,7 @@ puts [format "corner %s: latest %.1f ps at %s" $corner [lindex $most 1] [lindex 
 puts [format "corner %s: insertion %.1f ps at %s (limit %s), skew %.1f ps (limit %s)" \
     $corner $insertion [lindex $latest 0] $::env(MAX_INSERTION) $skew $::env(MAX_SKEW)]
 
-# Spread by kind, for the record
+# Spread by kind
 foreach {kind pattern} {flops */CLK macros */clk macros */rclk macros */wclk} {
     set values {}
     dict for {name times} $sinks {
@@ -133,12 +132,14 @@ foreach {kind pattern} {flops */CLK macros */clk macros */rclk macros */wclk} {
     }
 }
 
+# Spread for the top
 if {[info exists ::env(CHECK_OUT)] && $::env(CHECK_OUT) ne ""} {
     set file [open $::env(CHECK_OUT) a]
     puts $file [format "%s {%.3f %.3f %.3f}" $corner [lindex $least 1] [lindex $most 1] $insertion]
     close $file
 }
 
+# Judge the limits
 set failed 0
 if {$insertion > $::env(MAX_INSERTION)} {
     puts "FAIL: insertion $insertion ps over $::env(MAX_INSERTION) ps at $corner"

@@ -1,6 +1,7 @@
-# Cell counts of a netlist (.v) or a placed level (.def): cells, registers, macros, taps and the share
-# of each threshold flavour. Usage: tclsh count_cells.tcl LABEL FILE [LABEL FILE ...]
+# Cell counts of a netlist or placed level
+# Usage: tclsh count_cells.tcl LABEL FILE [LABEL FILE ...]
 
+# Masters in DEF or netlist
 proc masters_of {path} {
     set file [open $path r]
     set masters {}
@@ -22,6 +23,7 @@ proc masters_of {path} {
     return $masters
 }
 
+# Counts by kind and flavour
 foreach {label path} $argv {
     set counts [dict create cells 0 registers 0 clock_gates 0 macros 0 blocks 0 taps 0 fill 0 L 0 R 0 SL 0]
     foreach master [masters_of $path] {

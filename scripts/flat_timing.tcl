@@ -1,5 +1,6 @@
-# Flat setup and hold of esp_top with every esp_stage copy, one corner and one mode a session
+# Flat timing of esp_top
 
+# Verdict helpers
 set misses 0
 proc miss {text} {
     puts "MISS  $text"
@@ -17,6 +18,7 @@ proc give_up {text} {
     exit 1
 }
 
+# Mode, corner and settings
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "?"}]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?"}]
 foreach name {FLAT_TOP_NETLIST FLAT_STAGE_NETLIST FLAT_TOP_SPEF FLAT_STAGE_SPEF FLAT_CORNER FLAT_SDC MACRO_LIBS} {
@@ -34,7 +36,7 @@ proc captured {command} {
     return $text
 }
 
-# Inputs, all present before anything is read
+# Inputs checked before reading
 set top_spef [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]
 set stage_spef [string map [list CORNER $corner] $::env(FLAT_STAGE_SPEF)]
 set libs [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)]
@@ -42,7 +44,7 @@ foreach path [concat $::env(FLAT_TOP_NETLIST) $::env(FLAT_STAGE_NETLIST) $top_sp
     if {![file readable $path]} { give_up "no file $path" }
 }
 
-# A swapped or foreign SPEF would annotate nothing of ours
+# Each SPEF names its level
 proc spef_design {path} {
     set file [open $path r]
     set design ""
@@ -57,7 +59,7 @@ foreach {path level} [list $top_spef esp_top $stage_spef esp_stage] {
     if {$design ne $level} { give_up "$path is parasitics of '$design', not $level" }
 }
 
-# Cells of this corner only; the memories have a typical view alone
+# Liberty of this corner
 foreach lib $libs {
     if {[catch {read_liberty $lib} message]} { give_up "cannot read $lib: $message" }
 }
@@ -76,12 +78,13 @@ foreach {- module} [regexp -all -inline {module (\S+) not found} $link_log] {
 }
 judge [expr {[llength $unknown] == 0}] "every cell has a timing model [lrange $unknown 0 5]"
 
+# Partition copies
 set stages [lsort [lmap cell [get_cells -quiet -filter "ref_name == esp_stage" *] { get_full_name $cell }]]
 judge [expr {$stages eq {u_stage0 u_stage1 u_stage2 u_stage3}}] "partitions $stages linked flat"
 if {![llength $stages]} { give_up "no esp_stage instance in esp_top" }
 
-# Parasitics: the top's nets, then the partition's nets once under each copy. A net that crosses a
-# partition pin is joined at that pin into one network.
+# Parasitics of the top, then the partition's once under each copy. A net that crosses a partition
+# pin is joined at that pin into one network.
 set before [captured {report_parasitic_annotation}]
 if {![regexp {Found (\d+) unannotated drivers} $before -> drivers]} { give_up "no driver count: $before" }
 if {[catch {captured {read_spef $top_spef}} spef_log]} { give_up "cannot read $top_spef: $spef_log" }
@@ -128,12 +131,12 @@ judge [expr {$counted > 0 && $annotated == $counted}] [format \
     $annotated $counted $share [llength $partial] $open]
 foreach name [lrange [concat $missing $partial] 0 9] { puts "      not annotated: $name" }
 
-# Constraints of the mode, clocks through the routed tree
+# Mode constraints, propagated clocks
 set ::clock_tree_built 1
 if {[catch {captured {read_sdc $::env(FLAT_SDC)}} sdc_log]} { give_up "cannot read $::env(FLAT_SDC): $sdc_log" }
 set_propagated_clock [all_clocks]
 
-# An exception on a partition pin that held on the partition's timing view may match nothing flat
+# An exception on a partition pin that held on the partition's timing view may match nothing flat.
 set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_log]
 judge [expr {[llength $sdc_warnings] == 0}] "constraints read without warnings ([llength $sdc_warnings])"
 foreach warning [lrange $sdc_warnings 0 4] { puts "      $warning" }
@@ -167,6 +170,7 @@ foreach line [split [read $file] \n] {
 close $file
 file delete $written
 
+# Derate of one memory
 proc derate_of {instance cell side edge role} {
     foreach key [list $instance $cell global] {
         if {[dict exists $::derates $key $side $edge $role]} { return [dict get $::derates $key $side $edge $role] }
@@ -202,7 +206,7 @@ foreach {kind side} {setup max hold min} {
         $kind $corner $mode $worst $tns $failing]
 }
 
-# Five worst paths of each kind
+# Five worst paths each
 foreach {kind side} {setup max hold min} {
     set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
     puts "worst $kind paths at $corner in $mode"
@@ -218,6 +222,7 @@ foreach side {max min} {
         -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
+# Result line
 puts [format "flat %-8s %-6s %s %s %8.2f%%  %s" $mode $corner {*}$figures $share [expr {$misses ? "MISS" : "PASS"}]]
 puts "$misses miss(es)"
 exit [expr {min($misses, 100)}]

@@ -4,6 +4,7 @@
 
 module gate_tb;
 
+  // Timing and bounds
   localparam real CLK_PERIOD = 1.176;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int RESET_CYCLES = 40;
@@ -14,6 +15,7 @@ module gate_tb;
   localparam int MACROS = 30;
   localparam int REPORT_LIMIT = 40;
 
+  // TAP instructions
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
 
@@ -26,6 +28,7 @@ module gate_tb;
   logic         tdi = 1'b0;
   wire          tdo;
 
+  // Index stream
   logic [255:0] s_axis_tdata = 'x;
   logic [31:0]  s_axis_tkeep = 'x;
   logic [0:0]   s_axis_tuser = 'x;
@@ -33,6 +36,7 @@ module gate_tb;
   logic         s_axis_tvalid = 1'b0;
   wire          s_axis_tready;
 
+  // Read address channel
   wire  [8:0]   m_axi_arid;
   wire  [47:0]  m_axi_araddr;
   wire  [7:0]   m_axi_arlen;
@@ -44,6 +48,7 @@ module gate_tb;
   wire          m_axi_arvalid;
   logic         m_axi_arready = 1'b0;
 
+  // Read data channel
   logic [8:0]   m_axi_rid = 'x;
   logic [511:0] m_axi_rdata = 'x;
   logic [63:0]  m_axi_rcheck = 'x;
@@ -52,6 +57,7 @@ module gate_tb;
   logic         m_axi_rvalid = 1'b0;
   wire          m_axi_rready;
 
+  // Pooling lanes
   logic         pool_req_valid [4] = '{4{1'b0}};
   wire          pool_req_ready [4];
   wire  [511:0] pool_data [4];
@@ -64,11 +70,13 @@ module gate_tb;
   logic [6:0]   pool_retire_slot [4] = '{4{7'bx}};
   wire          pool_retire_ready [4];
 
+  // Scan and test
   logic [7:0]   scan_in = 'x;
   wire  [7:0]   scan_out;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
 
+  // Design under test
   esp_top dut (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -150,7 +158,7 @@ module gate_tb;
     .test_mode          (test_mode)
   );
 
-  // Clocks, with tck out of phase with clk
+  // Clocks, tck offset from clk
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
   initial begin
@@ -158,10 +166,12 @@ module gate_tb;
     forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
+  // Edge count
   longint edge_number = 0;
 
   always @(posedge clk) edge_number <= edge_number + 1;
 
+  // Failure reporting
   int failures = 0;
 
   function automatic void fail(input string text);
@@ -202,6 +212,7 @@ module gate_tb;
     return values;
   endfunction
 
+  // Judged output names
   initial begin
     judged_name[0] = "s_axis_tready";
     judged_name[1] = "m_axi_arvalid";
@@ -223,7 +234,7 @@ module gate_tb;
     judged_name[33] = "m_axi_arqos";
   end
 
-  // Valid and ready outputs that reset forces low
+  // Outputs that reset forces low
   function automatic logic [14:0] forced_values();
     logic [14:0] values;
     values[0] = s_axis_tready;
@@ -313,7 +324,7 @@ module gate_tb;
       $display("PASS: %0d control outputs known in each of %0d cycles after reset", JUDGED, WATCH_CYCLES);
   endtask
 
-  // TAP
+  // TAP tasks
   function automatic void tap_fail(input string text);
     fail(text);
   endfunction
@@ -337,6 +348,7 @@ module gate_tb;
     int bist_cycles;
     int macros_failed;
 
+    // Reset and directory clear
     power_on(1'b1);
 
     opened = edge_number;
@@ -345,7 +357,7 @@ module gate_tb;
     if (s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready still %b %0d cycles after reset", s_axis_tready, OPEN_LIMIT));
 
-    // Count from the step out of Test-Logic-Reset
+    // Count from leaving Test-Logic-Reset
     @(negedge tck);
     first_cycle = edge_number;
     tap_idle();
@@ -354,6 +366,7 @@ module gate_tb;
     if (out[0] !== 1'b0)
       fail($sformatf("BIST_CTRL captured %b before the start, expected 0", out[0]));
 
+    // Poll BIST_STATUS until done
     tap_ir(IR_BIST_STATUS);
     status = '0;
     while (status[0] !== 1'b1 && tap_last_bit_edge - first_cycle <= BIST_CYCLES_BOUND) begin
@@ -363,6 +376,7 @@ module gate_tb;
     bist_cycles = int'(tap_last_bit_edge - first_cycle);
     $display("bist_cycles %0d", bist_cycles);
 
+    // Status and cycle count
     if (status[0] !== 1'b1)
       fail($sformatf("BIST not done after %0d cycles, status %b", bist_cycles, status));
     if (status[3:1] !== 3'b000)
@@ -372,6 +386,7 @@ module gate_tb;
     if (bist_cycles < MARCH_CYCLES)
       fail($sformatf("bist_cycles %0d, shorter than one March C- run of %0d", bist_cycles, MARCH_CYCLES));
 
+    // Pass bit per macro
     macros_failed = 0;
     if (status[0] === 1'b1)
       for (int macro = 0; macro < MACROS; macro++)
@@ -385,7 +400,7 @@ module gate_tb;
       $display("PASS: BIST done with every one of %0d macros passing in %0d cycles", MACROS, bist_cycles);
   endtask
 
-  // Well past the BIST bound of 50,000 cycles (59 us)
+  // Time limit past the bound
   localparam real TIME_LIMIT_NS = 100000.0;
 
   initial begin
@@ -395,7 +410,7 @@ module gate_tb;
     $finish;
   end
 
-  // Run
+  // Run the chosen check
   initial begin
     string check;
 

@@ -1,19 +1,18 @@
-# Flat timing across the hierarchy and the SLVT share, on the final layouts of both levels
+# Flat timing and SLVT share
 
 .PHONY: flat-timing flat-timing-bad vt-share vt-share-bad
 CHECKS := $(BUILD)/checks
 
-# Flat timing of esp_top with every partition copy, each mode at both corners. OpenSTA's own binary
-# runs it, because the layout database's hierarchical link leaves every net that crosses a partition
-# pin without parasitics. The router's own timer does a run in ten seconds where OpenSTA takes five
-# minutes or more, but its setup figures differ (func: 16.8 against 19.6 ps at SS, 249.5 against
-# 273.6 ps at FF), and one AO221 arc alone reads 4 ps slower there, so OpenSTA stays.
+# Flat timing runs in OpenSTA's own binary, because the layout database's hierarchical link leaves
+# every net that crosses a partition pin without parasitics. The router's timer takes ten seconds
+# where OpenSTA takes five minutes or more, but its setup figures differ (16.8 against 19.6 ps at SS
+# and 249.5 against 273.6 ps at FF in func), and one AO221 arc alone reads 4 ps slower there.
 FLAT_TIMER := timeout 3600 sta -threads 2 -no_init -no_splash -exit
 FLAT_MODES := func shift capture bist
 FLAT_CORNERS := SS FF
 FLAT_TOP_NETLIST ?= $(TOP)/$(TOP_FINAL).v
 FLAT_STAGE_NETLIST ?= $(STAGE)/$(STAGE_FINAL).v
-# CORNER in a name stands for the corner
+# CORNER in a name stands for the corner.
 FLAT_TOP_SPEF ?= $(or $(TOP_SPEF),$(TOP)/$(TOP_FINAL)_CORNER.spef)
 FLAT_STAGE_SPEF ?= $(or $(STAGE_SPEF),$(STAGE)/$(STAGE_FINAL)_CORNER.spef)
 flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) \
@@ -24,6 +23,7 @@ FLAT_HEADING := flat mode     corner  setup WNS   setup TNS   fail   hold WNS   
 # status 0 and a result line of PASS, which then becomes its target. Its log stays either way.
 FLAT_RESULTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).txt))
 
+# Rule of one run
 define flat_rule
 $(CHECKS)/flat_$(1)_$(2).txt: $$(call by_content,$$(FLAT_TOP_NETLIST) $$(FLAT_STAGE_NETLIST) \
     $$(subst CORNER,$(2),$$(FLAT_TOP_SPEF) $$(FLAT_STAGE_SPEF)) scripts/flat_timing.tcl \
@@ -48,8 +48,7 @@ flat-timing:
 	done; done; \
 	exit $$failed
 
-# Flat timing must fail without the partition's SPEF, and on the functional constraints with clk
-# at 300 ps
+# Flat timing failure cases
 flat-timing-bad: scripts/flat_timing.tcl tests/cases/flat_tight_clock.sdc
 	mkdir -p $(CHECKS)
 	if $(flat_env) FLAT_STAGE_SPEF=$(CHECKS)/missing_CORNER.spef FLAT_MODE=func FLAT_CORNER=SS \
@@ -65,12 +64,13 @@ flat-timing-bad: scripts/flat_timing.tcl tests/cases/flat_tight_clock.sdc
 	    echo "flat timing failed on clk at 300 ps, as it must"; \
 	else tail -3 $(CHECKS)/flat_tight_clock.log; echo "flat timing failed, but not on setup"; exit 1; fi
 
-# SLVT share of each level: the partition alone, then the top with each partition copy counted
+# SLVT share
 VT_STAGE_DEF ?= $(STAGE)/$(STAGE_FINAL).def
 VT_TOP_DEF ?= $(TOP)/$(TOP_FINAL).def
 VT_BLOCK_LEF ?= $(STAGE)/esp_stage.lef
 MAX_SLVT_PCT := 32
 
+# Both levels, partition first
 vt-share: scripts/vt_share.tcl
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/esp_stage.vt
@@ -79,7 +79,7 @@ vt-share: scripts/vt_share.tcl
 	VT_DEF=$(VT_TOP_DEF) VT_MAX_PCT=$(MAX_SLVT_PCT) BLOCK_LEFS=$(VT_BLOCK_LEF) VT_BLOCK_COUNTS=$(CHECKS)/esp_stage.vt \
 	    $(call open_check,scripts/vt_share.tcl,$(CHECKS)/vt_share_top.log)
 
-# The share check must fail on the partition against a limit of 1%, and without its DEF
+# SLVT share failure cases
 vt-share-bad: scripts/vt_share.tcl
 	mkdir -p $(CHECKS)
 	if VT_DEF=$(VT_STAGE_DEF) VT_MAX_PCT=1 BLOCK_LEFS= \

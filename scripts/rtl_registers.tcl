@@ -1,14 +1,15 @@
-# Register bits of one level's RTL, named as sign-off's RTL reader names them (yosys -c)
+# RTL register bits as sign-off names them
 
+# Settings from make
 set top $::env(REGISTERS_TOP)
 set out $::env(REGISTERS_OUT)
 set files $::env(REGISTERS_FILES)
 file mkdir $out
 
-# Kit cells and memories that the RTL instantiates
+# Kit cells and memories
 foreach lib $::env(REGISTERS_LIBS) { yosys read_liberty -lib $lib }
 
-# Sources
+# RTL sources
 set options [list --top $top --single-unit --keep-hierarchy --compat=vcs --timescale 1ns/1ps \
     --ignore-assertions --ignore-timing --unroll-limit 200000]
 foreach dir [lsort -unique [lmap file $files { file dirname $file }]] { lappend options -I$dir }
@@ -38,7 +39,7 @@ yosys dfflegalize -cell \$_DFFSR_PPP_ x -cell \$_DLATCHSR_PPP_ x
 yosys techmap
 yosys opt_clean
 
-# One wire a bit on every register output, then the registers and their names
+# Registers and their names
 proc list_registers {prefix} {
     yosys select -set flops t:\$_DFF* t:\$_DLATCH*
     yosys splitnets -ports @flops %co:+\[Q\] @flops %d
@@ -48,7 +49,7 @@ proc list_registers {prefix} {
 }
 list_registers $out/read
 
-# Registers that nothing reads once constants are folded, which synthesis drops anyway
+# Registers that nothing reads once constants are folded are dropped, as synthesis drops them.
 yosys opt_expr -keepdc
 yosys opt_clean
 list_registers $out/kept

@@ -11,6 +11,7 @@ if {![file readable $path]} {
     exit 1
 }
 
+# Chain lengths
 set file [open $path r]
 set lengths {}
 foreach line [split [read $file] \n] {
@@ -23,6 +24,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Chain count and mean
 if {[dict size $lengths] != $expected} {
     puts "FAIL: $path has [dict size $lengths] chains, $expected expected"
     exit 1
@@ -33,6 +35,7 @@ if {$mean <= 0} {
     exit 1
 }
 
+# Each chain against the mean
 set failed 0
 dict for {chain length} $lengths {
     set off [expr {100.0 * ($length - $mean) / $mean}]

@@ -1,8 +1,6 @@
-# Scan chain definitions traced from the layout, for hand-off and for the balance and shift checks
-#
-# A chain is followed back from scan_out[k] to scan_in[k], and anything on it but scan flops, lockup
-# latches, buffers, inverters and the partitions' scan pins fails the trace.
+# Scan chain definitions from layout
 
+# Required settings
 foreach name {CHECK_DEF CHAINS_OUT SCANDEF_OUT SCAN_CHAINS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
@@ -15,7 +13,7 @@ proc fail {text} {
     exit 1
 }
 
-# Partition definitions: chain and return lines, and each chain's cells
+# Partition chain definitions
 set partition {}
 if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
     if {![file readable $::env(PARTITION_CHAINS)]} { fail "no partition chains $::env(PARTITION_CHAINS)" }
@@ -41,6 +39,7 @@ if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
     close $file
 }
 
+# Read the layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
@@ -49,6 +48,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set design [$block getName]
 
+# Driver of a net
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [list pin $iterm] }
@@ -59,8 +59,9 @@ proc driver {net} {
     return {}
 }
 
-# Follows a net back to the given port. Returns the steps in shift order: {flop NAME}, {lockup NAME},
-# {invert}, {partition INSTANCE BIT} and {return INSTANCE BIT}.
+# Follows a net back to the given port, and fails on anything but scan flops, lockup latches,
+# buffers, inverters and the partitions' scan pins. Returns the steps in shift order: {flop NAME},
+# {lockup NAME}, {invert}, {partition INSTANCE BIT} and {return INSTANCE BIT}.
 proc trace {net port chain} {
     set steps {}
     set count 0
@@ -114,11 +115,12 @@ proc trace {net port chain} {
     return [lreverse $steps]
 }
 
-# Names as the Verilog netlist spells them, without the DEF escapes
+# Netlist names without DEF escapes
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
 
+# Chain file header
 set table [open $::env(CHAINS_OUT) w]
 puts $table "# Scan chain definitions of $design, traced by scripts/scan_chains.tcl from $::env(CHECK_DEF)"
 puts $table "#"
@@ -135,6 +137,7 @@ puts $table "#   INSTANCE/CELL."
 puts $table "# return K SCAN_RET_IN SCAN_RET_OUT INVERSIONS PARITY"
 puts $table "#   The partition's return lane K, a feedthrough with no scan cell."
 
+# SCANDEF header
 set scandef [open $::env(SCANDEF_OUT) w]
 puts $scandef "# Written by scripts/scan_chains.tcl from $::env(CHECK_DEF)"
 puts $scandef "VERSION 5.8 ;"
@@ -143,13 +146,14 @@ puts $scandef "BUSBITCHARS \"\[\]\" ;"
 puts $scandef "DESIGN $design ;"
 puts $scandef "SCANCHAINS $::env(SCAN_CHAINS) ;"
 
+# Trace each chain
 for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
     set in "scan_in\[$k\]"
     set out [$block findBTerm "scan_out\[$k\]"]
     if {$out eq "NULL"} { fail "no port scan_out\[$k\]" }
     set steps [trace [$out getNet] $in $k]
 
-    # Parity of every cell, walking forward from scan_in
+    # Cell parity from scan_in
     set cells {}
     set elements {}
     set position -1
@@ -211,7 +215,7 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
     puts [format "chain %d: %d flops, %d lockup latches, %d inversions, parity %d" $k $length $latches \
         $inversions $parity]
 
-    # The partition's return lane, a feedthrough that may hold repair inverters
+    # Return lane, inverters only
     set ret [$block findBTerm "scan_ret_out\[$k\]"]
     if {$ret ne "NULL"} {
         set lane_inversions 0
@@ -223,6 +227,7 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
             [expr {$lane_inversions % 2}]]
     }
 
+    # SCANDEF chain
     puts $scandef "- chain$k"
     puts $scandef "  + START PIN $in"
     puts $scandef "  + ORDERED"

@@ -1,8 +1,6 @@
-# The top's at-speed modes take no setup check into a partition's scan inputs or out of the return
-# lanes. That holds only if each such input reaches nothing but SI pins of scan flops whose SE pin is
-# the scan_en port, which this script checks on a final layout: PROOF_PORTS names ports, or pins of an
-# instance as INSTANCE/PIN. Exit status: the number of misses.
+# Scan inputs reach only SI
 
+# Read the layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
     read_lef $lef
@@ -11,11 +9,12 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set misses 0
 
+# Buffers by master name
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Loads past buffers and inverters, whose polarity does not matter to an SI pin
+# Loads past buffers and inverters
 proc loads_of {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -31,7 +30,7 @@ proc loads_of {net} {
     return $found
 }
 
-# The port behind a net, past buffers and inverters, with a trailing "~" for an odd count of inverters
+# Source port, ~ when inverted
 proc source_port {net {inverted 0}} {
     foreach term [$net getBTerms] { return "[$term getName][expr {$inverted ? "~" : ""}]" }
     foreach iterm [$net getITerms] {
@@ -46,6 +45,9 @@ proc source_port {net {inverted 0}} {
     return "nothing"
 }
 
+# The top's at-speed modes take no setup check into a partition's scan inputs or out of the return
+# lanes. That holds only if each such input reaches nothing but SI pins of scan flops whose SE is the
+# scan_en port. PROOF_PORTS names ports, or pins of an instance as INSTANCE/PIN.
 set enable $::env(SCAN_ENABLE)
 set checked 0
 set starts {}
@@ -63,6 +65,7 @@ if {[string first / $::env(PROOF_PORTS)] >= 0} {
         if {[string match $::env(PROOF_PORTS) [$term getName]]} { lappend starts [list [$term getName] [$term getNet]] }
     }
 }
+# Loads of each input
 foreach start $starts {
     lassign $start name net
     incr checked
@@ -89,6 +92,7 @@ foreach start $starts {
         puts "PASS  $name reaches only SI of [$inst getName], SE from $enable"
     }
 }
+# Verdict, misses as exit status
 if {$checked == 0} {
     puts "MISS  nothing matches $::env(PROOF_PORTS)"
     incr misses

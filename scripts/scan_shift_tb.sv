@@ -1,13 +1,14 @@
-// Scan shift through every chain of one level, checked at scan_out and at every cell of the chain
-// definitions
+// Scan shift through every chain
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
+  // Run length and snapshots
   localparam int MARGIN = 64;
   localparam int SNAPSHOTS [4] = '{0, 13, 37, MARGIN - 1};
 
+  // Ports and clock
   logic       clk = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
@@ -15,6 +16,7 @@ module scan_shift_tb;
 
   always #5 clk = ~clk;
 
+  // Top or partition
 `ifdef LEVEL_TOP
   esp_top dut (
     .clk       (clk),
@@ -41,8 +43,10 @@ module scan_shift_tb;
   );
 `endif
 
+  // Chain constants and taps
   `include "scan_chains.svh"
 
+  // Streams and counts
   int unsigned seed;
   int longest;
   bit stream [8][$];
@@ -50,18 +54,19 @@ module scan_shift_tb;
   int compared [8];
   int cells_compared [8];
 
+  // Shift and compare
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     longest = 0;
     foreach (LENGTH[k]) if (LENGTH[k] > longest) longest = LENGTH[k];
 
-    // Inputs change on the falling edge; each rising edge shifts
+    // Inputs change on falling edges
     for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
       @(negedge clk);
       #1;
       for (int k = 0; k < 8; k++) begin
-        // The chain's output one length after each bit went in, read in the low phase, where the
-        // last lockup latch is open
+        // The chain's output one length after each bit went in is read in the low phase, where the
+        // last lockup latch is open.
         if (stream[k].size() >= LENGTH[k]) begin
           bit expected;
           expected = stream[k][stream[k].size() - LENGTH[k]] ^ INVERTED[k];
@@ -98,6 +103,7 @@ module scan_shift_tb;
         end
       end
 
+      // Next input bits
       for (int k = 0; k < 8; k++) begin
         bit value;
         value = $urandom(seed + 8 * cycle + k) & 1;
@@ -106,6 +112,7 @@ module scan_shift_tb;
       end
     end
 
+    // Per-chain summary
     for (int k = 0; k < 8; k++) begin
       if (compared[k] < MARGIN / 2 || cells_compared[k] < LENGTH[k]) begin
         $display("chain %0d: only %0d bits and %0d cell states compared", k, compared[k], cells_compared[k]);

@@ -1,11 +1,12 @@
-# Stages by the content of their sources and settings, not by file dates
+# Stages rebuilt by content
 
+# Stamp folder and sources
 STAMPS := $(BUILD)/stamps
 stamps_default_goal := $(.DEFAULT_GOAL)
 SOURCE_DIRS := rtl constraints flow scripts tools tests tb model
 STAMPED_SOURCES :=
 
-# Prerequisites by content: each source becomes its stamp, and the rule gets a stamp of its input
+# Prerequisites by content. Each source becomes its stamp, and the rule gets a stamp of its input
 # list and, for a stage of either level, of its settings. A name with % stands for every match.
 is_source = $(filter $(addsuffix /%,$(SOURCE_DIRS)),$(1))
 by_content = $(foreach name,$(1),$(if $(call is_source,$(name)),$(call stamp_source,$(name)),$(name))) \
@@ -40,7 +41,7 @@ stamp-sources:
 $(STAMPS)/files/%: stamp-sources
 	+@:
 
-# Setting names by target or pattern, from the export lines of both levels' settings
+# Setting names by target
 SETTING_RULES := $(shell awk '/^[^\#]*:[ \t]*(override[ \t]+)?(private[ \t]+)?export[ \t]/ { \
     colon = index($$0, ":"); count = split(substr($$0, colon + 1), words, " "); \
     for (i = 1; i < count && words[i] != "export"; i++); \
@@ -68,5 +69,6 @@ settings_stamp = $(call write_stamp,$(STAMPS)/settings/$(patsubst $(BUILD)/%,%,$
 write_stamp = $(shell mkdir -p $(dir $(1)))$(file >$(1).$(STAMP_PID),$(2))$(shell \
     $(call replace_if_changed,$(1).$(STAMP_PID),$(1),-d @0))$(1)
 
+# Restore the default goal
 .SECONDEXPANSION:
 .DEFAULT_GOAL := $(stamps_default_goal)

@@ -1,13 +1,13 @@
-# Supply vias near the memories' pin edges, read from a level's final DEF
+# Strap vias and pin edges
 
 import re
 import sys
 
-# A via that drops from an M5 strap onto a memory's M4 supply pin close inside the pin edge stands
-# within M4 spacing of the signal pins there (M4.S.2 at sign-off), so each one must lie at least the
-# clearance inside that edge
+# Memory widths in um
 MACROS = {"fakeram_256x128": 16.72, "fakeram_256x64": 16.72, "fakeregfile_128x64": 8.36}
 
+# Every supply via from an M5 strap onto a memory's M4 pin must lie at least the clearance inside the
+# pin edge. Closer in, it stands within M4 spacing of the signal pins (M4.S.2 at sign-off).
 path = sys.argv[1]
 clearance = float(sys.argv[2]) if len(sys.argv) > 2 else 0.15
 try:
@@ -16,13 +16,14 @@ except OSError as error:
     print(f"MISS  no DEF: {error}")
     sys.exit(1)
 
+# DEF units
 units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
 if not units:
     print(f"MISS  {path} gives no units")
     sys.exit(1)
 scale = float(units.group(1))
 
-# Pin edges: R0 puts a memory's pins on its west side, MY on its east side
+# Pin edges. R0 puts a memory's pins on its west side and MY (FN in the DEF) on its east side.
 edges = []
 placed = re.compile(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
 for name, master, x, y, orient in placed.findall(text):
@@ -36,6 +37,7 @@ if not edges:
     print(f"MISS  no memory found in {path}")
     sys.exit(1)
 
+# Supply vias onto M4
 special = text[text.find("SPECIALNETS"):text.find("END SPECIALNETS")]
 if not special:
     print(f"MISS  no supply nets in {path}")
@@ -43,6 +45,7 @@ if not special:
 vias = [(int(x) / scale, int(y) / scale)
         for x, y in re.findall(r"\( (-?\d+) (-?\d+) \) VIA45", special)]
 
+# Vias close to an edge
 misses = 0
 for name, left, right, edge in edges:
     close = [(x, y) for x, y in vias if left <= x <= right and abs(x - edge) < clearance]

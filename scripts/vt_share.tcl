@@ -1,10 +1,11 @@
-# Share of SLVT cells in a level's layout, and over the whole die at the top
+# SLVT share of a level
 
 proc fail {text} {
     puts "MISS  $text"
     exit 1
 }
 
+# Settings and files
 foreach name {VT_DEF VT_MAX_PCT TECH_LEF CELL_LEFS MACRO_LEFS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
@@ -13,6 +14,7 @@ foreach path [concat $::env(VT_DEF) $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MA
     if {![file readable $path]} { fail "no file $path" }
 }
 
+# Read the layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $block_lefs] {
     read_lef $lef
@@ -21,7 +23,7 @@ read_def $::env(VT_DEF)
 set block [ord::get_db_block]
 set level [$block getName]
 
-# Partitions are the macros of the block LEFs. Memories count in neither.
+# Partition names from LEFs
 set block_names {}
 foreach lef $block_lefs {
     set file [open $lef r]
@@ -56,6 +58,7 @@ foreach inst [$block getInsts] {
 
 if {![dict get $counts cells]} { fail "no standard cells in $::env(VT_DEF)" }
 
+# Count line with share
 proc line {label counts} {
     set cells [dict get $counts cells]
     set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0.0}]
@@ -64,6 +67,7 @@ proc line {label counts} {
     return $share
 }
 
+# Level's own share
 set misses 0
 set limit $::env(VT_MAX_PCT)
 set share [line $level $counts]
@@ -73,14 +77,14 @@ if {[dict get $counts other]} {
     incr misses
 }
 
-# Counts for the top, which holds this level as a block
+# Counts for the top
 if {[info exists ::env(VT_COUNTS_OUT)] && $::env(VT_COUNTS_OUT) ne ""} {
     set file [open $::env(VT_COUNTS_OUT) w]
     puts $file [list $level $counts]
     close $file
 }
 
-# Flat: the top's own cells plus each partition's once per instance
+# Flat, partitions per instance
 set judged "$level"
 if {[dict size $partitions]} {
     set known {}
@@ -104,6 +108,7 @@ if {[dict size $partitions]} {
     set judged "$level flat"
 }
 
+# Share against the limit
 if {$share > $limit} {
     puts [format "MISS  SLVT share %.1f%% of %s over %s%%" $share $judged $limit]
     incr misses
