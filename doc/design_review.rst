@@ -7,8 +7,8 @@ corners, the clock and power plans, and the design's own hazards. Each row is
 a case that broke the plan, with the fix that "Chasmophyte-ESP plan" and
 "Chasmophyte-ESP interface" now carry and the test or run that covers it.
 Rows R1 to R17 come from the first review and rows S1 to S3 from a second
-review of the fixed plan. Rows S4 and S5 were found later, by the testbench's
-reference model and by the protocol models.
+review of the fixed plan. Rows S4 and S5 came later, from the testbench's
+reference model and from the protocol models.
 
 Testbench runs are named as in the top-level testbench. The slot protocol and
 directory pipeline models are run by ``make model``.
@@ -117,8 +117,8 @@ directory pipeline models are run by ``make model``.
      - A 20 um macro-free corridor on the north side carries the fill chain,
        each bank is written from a tap on the passing chain, and the lanes use
        M6 over the banks.
-     - global route of the partition with no overflow, congestion map in
-       ``runs/``
+     - global route of the partition with free tracks on every gcell edge
+       and detailed route with 0 violations (F6)
    * - R12
      - With scan flops (about 6,500 at 0.36 um2) and about 4,500 hold buffers
        on 914 SRAM inputs, the partition's cells exceed the planned area by a

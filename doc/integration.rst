@@ -99,7 +99,7 @@ south band            13 rows (3.51 um) in the          lane registers in column
                       floorplan, the partitions         their pins, their inverters and port
                       placed at y = 3.648 um, which     buffers, and the clock tree to the
                       leaves nine rows of cells         partitions
-                      under the halo
+                      below the halo
 east strip            3.456 um, the halo and a          ties of partition 3's unused east
                       2.376 um piece of row             inputs, each beside its pin, and the
                                                         loop from its scan outputs into its
@@ -119,19 +119,21 @@ supply pins.
 
 The bumps must sit on a 50 um array for each rail, VDD at
 (25 + 50i, 25 + 50j) um and VSS 25 um off in both directions, at (50i, 50j) um.
-Every bump then stands on a crossing of its own net's M8 and M9 straps, and
-those crossings are the sources of the block's IR analysis. Over the die that
-gives 26 VDD bumps (13 columns in 2 rows) and 26 VSS bumps (13 columns in 2
-rows). The mesh width comes from the plan's power estimate of 2.3 W/mm2 at
-0.7 V with half a percent of drop for the mesh, which the grid of K2 reports as
-3.29 uA/um2 and 1.2 um straps.
+Every bump then stands on a crossing of its own net's M8 and M9 straps. Over
+the die that gives 26 VDD bumps (i from 0 to 12, j 0 or 1) and 26 VSS bumps
+(i from 1 to 13, j 1 or 2), because no VSS strap runs along the die's west or
+south edge. The mesh width comes from the plan's power estimate of 2.3 W/mm2
+at 0.7 V with half a percent of drop for the mesh, which the grid of K2
+reports as 3.29 uA/um2 and 1.2 um straps.
 
-The block meets its static IR limit (3% at 1.25 times peak power) from the
-bumps down to the cells and takes the supply at the bumps as ideal, so the
-chip's own drop above the bumps is not part of it. The limit is split as 0.5%
-for a partition and 2.5% for the top, which sign-off checks at the workload's
-power as 0.4% and 2.0%. The plan estimates the block at about 180 mW at TT,
-with the macros at their estimated figures.
+The static IR limit is 3% at 1.25 times peak power, split as 0.5% for a
+partition and 2.5% for the top, which sign-off checks at the workload's power
+as 0.4% and 2.0%. Sign-off takes the supply as ideal over the top's M9 straps
+(65 of each net), so its figure covers the drop from M9 down to the cells.
+The drop along the M9 straps between the bumps, and the chip's own drop above
+them, are not part of it. Sign-off's power check reads 267.4 mW for the whole
+block at the workload, at TT (K2), against the plan's estimate of about
+180 mW.
 
 Clocks and modes
 ----------------
@@ -164,25 +166,28 @@ registers in the south band, and to the partitions' clock pins, which sit at
 the middle of each partition's south edge (x = 124.860, 274.764, 424.668 and
 574.572 um, y = 3.648 um, from F6's pin and K2's placement). The top's own
 registers are balanced to arrive as late as the partitions' flops. The SRAM
-clock pins of both levels are fed one buffer earlier than the flops (about
-60 ps at SS), which covers the SRAMs' hold.
+clock pins of both levels are fed one buffer level above the flops, so they
+arrive earlier, which covers the SRAMs' hold. In F6 at SS they arrive at 140
+to 154 ps against 161 to 194 ps for the flops.
 
-====================================  ==========  ============
-clock arrival                         limit       plan, at SS
-====================================  ==========  ============
+====================================  ==========  ============  ==================
+clock arrival                         limit       plan, at SS   measured, at SS
+====================================  ==========  ============  ==================
 ``clk`` pin to a partition clock pin              250 ps
-partition clock pin to its flops                  200 ps
-``clk`` pin to any register           595 ps      about 450 ps
-skew, SRAM clock pins included        100 ps      about 80 ps
-====================================  ==========  ============
+partition clock pin to its flops                  200 ps        209.7 ps (F6)
+``clk`` pin to any register           595 ps      about 450 ps  440.6 ps (K2)
+skew, SRAM clock pins included        100 ps      about 80 ps   88.4 ps (K2)
+====================================  ==========  ============  ==================
 
-The project's clock insertion check measures both on the finished top, flat
-with the partitions' sinks, at SS, FF and TT. The fabric's and the lanes'
-registers must be clocked from the same spine as the block, so that they see
-the same edge as its port registers. The budgets below count from the mean
-clock arrival at those registers, so a chip register that faces a port must
-be clocked one insertion delay after the edge at the ``clk`` pin, or take the
-difference out of its own side of the budget.
+The project's clock insertion check measures these on each finished level,
+and on the top flat with the partitions' sinks, at SS, FF and TT. The
+fabric's and the lanes' registers must be clocked from the same spine as the
+block, so that they see the same edge as its port registers. The budgets below
+count from the mean clock arrival at the block's registers, which sign-off
+reads in K2 as 371.5 ps at SS, 292.7 ps at TT and 251.2 ps at FF. A chip
+register that faces a port must therefore be clocked that much after the edge
+at the ``clk`` pin, or take the difference out of its own side of the
+budget.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -244,8 +249,9 @@ From the moment ``rst_n`` falls every valid and ready output of the block is 0,
 so no transfer happens at the first edge of reset. After release each
 partition clears its directory in 128 cycles. ``s_axis_tready``,
 ``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until every partition has
-finished, about 130 cycles after the release. No port of the block is ready
-while the logic behind it is in reset or clearing.
+finished. The simulation of the final netlists (gate-reset, F6 and K2) sees
+``s_axis_tready`` rise 135 cycles after the release. No port of the block is
+ready while the logic behind it is in reset or clearing.
 
 ``trst_n`` resets the TAP alone. It aborts a running BIST and leaves the core
 running. Release it with ``tms`` at 1, so the TAP stays in Test-Logic-Reset at
@@ -254,9 +260,9 @@ the first ``tck`` edge. Tie it low in functional use if the TAP is not wired.
 =========================  ==============================================  ==========================
 event                      order                                           then
 =========================  ==============================================  ==========================
-power-on                   ``rst_n`` and ``trst_n`` low with ``clk``       ports ready about 130
-                           running, ``trst_n`` released (``tms`` at 1),    cycles after ``rst_n``
-                           ``rst_n`` released with the fabric's and the    rises
+power-on                   ``rst_n`` and ``trst_n`` low with ``clk``       ports ready 135 cycles
+                           running, ``trst_n`` released (``tms`` at 1),    after ``rst_n`` rises
+                           ``rst_n`` released with the fabric's and the
                            lanes' resets
 core reset in traffic      ``rst_n`` with the fabric and the lanes         in-flight transfers lost,
                                                                            directory cleared
@@ -356,7 +362,7 @@ Step 5 covers the BIST itself, about 2,600 ``clk`` cycles (2,560 for the
 256-word macros and a few per March element), which is 3.1 us or about 153 TCK
 cycles. A passing run reads 0x3_FFFF_FFF1 in step 7: done (bit 0), neither
 running, refused nor aborted, and all 30 pass bits (33:4) set. If running is
-still 1, repeat step 7. The whole sequence takes about 229 TCK cycles, 4.6 us or
+still 1, repeat step 7. The whole sequence takes 231 TCK cycles, 4.6 us or
 about 3,900 ``clk`` cycles, against the 50,000-cycle limit.
 
 Afterwards write start = 0 (step 4 with TDI 0), so that a later BIST needs only
@@ -415,11 +421,23 @@ Liberty                     one timing view per corner (SS, FF and TT), each wri
 netlist                     final Verilog netlist with scan
 SPEF                        extracted parasitics; the kit has one set of
                             extraction rules, which serves every corner
-SDC                         one per mode, ``constraints/esp_top_MODE.sdc`` and
-                            ``constraints/esp_stage_MODE.sdc``
+SDC                         one file per mode (``esp_top_MODE.sdc`` and
+                            ``esp_stage_MODE.sdc``), self-contained, with the
+                            budgets counted from a named register clock pin
 scan chain definitions      for each chain the scan-in and scan-out ports, length,
                             order and lockup latches
 ==========================  ========================================================
+
+The hand-off SDC is the project's constraints for that mode with the shared
+part read in. Where the project's constraints find the register whose clock
+arrival lies nearest the mean of the final layout at run time, the hand-off
+file names that register's clock pin as the ``-reference_pin`` of every port
+budget, so it needs nothing outside itself. A comment above the budgets gives
+the mean arrival at SS and FF. ``make handoff`` reads every mode's file
+against the final layout of its level and stops on any object that matches
+nothing or any endpoint left unconstrained. The top's unused stream inputs
+(``s_axis_tkeep`` bits other than every fourth, and ``s_axis_tlast``) drive
+nothing and are the only exception.
 
 The SRAM timing views are typical only, so Liberty figures on paths through the
 macros are estimates carried with a 10% derate. A Liberty view of

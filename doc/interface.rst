@@ -1,10 +1,11 @@
 Chasmophyte-ESP interface
 =========================
 
-This document gives what is seen at the ports and registers of ``esp_top`` and of
-the staging partition ``esp_stage``. The testbench and the reference model are
-written from it. Cycles are ``clk`` cycles, and "edge n" is the n-th rising edge
-of ``clk`` after the event named.
+``esp_top`` takes indices on a stream, fetches rows over an AXI read port and
+delivers them to four pooling lanes. Its behaviour at the ports and registers,
+and that of the staging partition ``esp_stage``, is specified here, and the
+testbench and the reference model are written from it. Cycles are ``clk``
+cycles, and "edge n" is the n-th rising edge of ``clk`` after the event named.
 
 Top-level ports
 ---------------
@@ -51,7 +52,7 @@ Index stream
 ------------
 
 A beat with ``s_axis_tuser[0]`` = 0 carries up to eight indices. Word i is present
-when ``s_axis_tkeep[4i]`` is 1; the other three bits of each group must equal it
+when ``s_axis_tkeep[4i]`` is 1. The other three bits of each group must equal it
 and are not read. Absent words are dropped at the stream input and never looked
 up, so a batch of any length can be sent, and a configuration beat may follow a
 partial beat. Present words are taken in order of i, word 0 first.
@@ -102,7 +103,7 @@ cyclic shifts listed for it: for each shift a, output bit 8r+i takes input bit
 8c+((i+a) mod 8). Output bit 8r+i is the XOR over c of all such inputs.
 Blocks (0, 0) and (1, 1) have three shifts, the others two. A block with two
 shifts alone gives every output byte even parity, which would leave half the
-way-0 sets unused; with the odd blocks on the diagonal H has full rank 16, and
+way-0 sets unused. With the odd blocks on the diagonal H has full rank 16, and
 every combination of partition and set is reached.
 
 =====  ========  ========  ========  ========
@@ -138,10 +139,10 @@ One address is issued per cycle at most. The order of prefetches of different
 partitions is round robin and otherwise free. A partition's own prefetches leave
 in the order of its misses.
 
-Read data ``m_axi_rdata`` carries 64 bytes, byte 0 in bits 7:0; the first beat of
+Read data ``m_axi_rdata`` carries 64 bytes, byte 0 in bits 7:0. The first beat of
 a row holds row bytes 0 to 63, the second (``m_axi_rlast`` = 1) bytes 64 to 127.
 ``m_axi_rcheck[63:0]`` holds eight SEC-DED check bytes, byte j (bits 8j+7:8j)
-protecting data bits 64j+63:64j. Beats of different ARIDs may interleave; the
+protecting data bits 64j+63:64j. Beats of different ARIDs may interleave, and the
 beat number is taken from ``m_axi_rlast``. ``m_axi_rresp`` other than 0
 (OKAY) or 1 (EXOKAY) poisons the row.
 
@@ -177,9 +178,9 @@ Pooling lanes
 A row request asks for the next row of the lane's partition in arrival order of
 its indices. Requests are taken at most one every four cycles:
 ``poolN_req_ready`` is low for the three cycles after each accepted request.
-Requests may be made before the row has arrived; the partition holds up to four
+Requests may be made before the row has arrived, and the partition holds up to four
 requests and delivers each row once it is resident. The lane may keep up to 16
-rows delivered and not yet retired per partition; a seventeenth is not delivered
+rows delivered and not yet retired per partition. A seventeenth is not delivered
 until a retire arrives.
 
 A row goes out as two beats, beat 0 then beat 1 (``poolN_data_last`` = 1). Both
@@ -211,12 +212,12 @@ at edge 6. A fill beat for the same partition can delay this by one cycle.
 Directory and slots
 -------------------
 
-These rules decide what a lane receives; they are internal but the outcomes below
+These rules decide what a lane receives. They are internal, but the outcomes below
 are seen at the ports.
 
 * Each partition has ``SLOTS`` slots, 96 in this design (chosen from the
-  placed cell counts; the plan accepts 96 to 128). A slot holds one row and a
-  reader count of 0 to 255.
+  placed cell counts, within the 96 to 128 that the plan accepts). A slot
+  holds one row and a reader count of 0 to 255.
 * A lookup hits when either way holds the row with a valid, parity-clean entry
   whose slot's owner is that way and set and whose slot is not poisoned. A hit
   raises the count and queues the slot for its lane. The row is not fetched.
@@ -228,13 +229,13 @@ are seen at the ports.
   that may not be replaced, no slot is free, the order queue is full, the
   prefetch lane is full, or the count of a hit slot is 255.
 * Two lookups of one row in flight: the later one always hits the slot that the
-  earlier one took or hit; one prefetch is issued. This holds for the same row
+  earlier one took or hit, and one prefetch is issued. This holds for the same row
   in consecutive cycles and with one or more other indices between.
-* A hit and a retire on one slot in one cycle: both take effect; the count goes
+* A hit and a retire on one slot in one cycle: both take effect. The count goes
   up and down by one, the slot stays pinned and the hit is served from it.
 * A retire that takes a count to zero frees the slot, unless its fill is still
   pending, and the slot may be taken by a miss in the next cycle.
-* A parity error on a directory entry is a miss on that way; the entry is
+* A parity error on a directory entry is a miss on that way, and the entry is
   replaced.
 * A slot is resident once both of its beats are written to the banks. A request
   whose head slot is not resident waits. Beat order within a row and between
@@ -260,8 +261,8 @@ from the moment ``rst_n`` falls, so no transfer is taken at the first edge of
 reset. After release each partition clears both directory ways in 128 cycles.
 ``s_axis_tready``, ``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until
 the clear of every partition has ended. Prefetches, fills and deliveries in
-flight when ``rst_n`` falls are lost; the system resets the fabric and lanes
-with the block.
+flight when ``rst_n`` falls are lost. The system resets the fabric and lanes
+with the block, so they drop them too.
 
 ``trst_n`` resets the TAP alone. It clears the BIST control register, which
 aborts a running BIST. The core domain is not reset by it.
@@ -269,7 +270,7 @@ aborts a running BIST. The core domain is not reset by it.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 state diagram. The instruction register has four
+The TAP follows the IEEE 1149.1 state diagram. The instruction register has four
 bits and captures 0001. After TAP reset IDCODE is selected.
 
 =======  ============  =====  ==================================================
@@ -303,8 +304,8 @@ the check bank.
 
 COUNTERS: bits 16k+7:16k count dropped retires of partition k, and bits
 16k+15:16k+8 dropped fill beats. Each saturates at 255 and is cleared by
-``rst_n``. Read them while no traffic runs; values read during traffic may mix
-two counts.
+``rst_n``. Read them while no traffic runs, because values read during traffic may
+mix two counts.
 
 BIST
 ~~~~
@@ -319,7 +320,7 @@ therefore runs only on an idle block straight after reset.
 
 While BIST runs the core is held in reset, so every port refuses transfers and
 all valid outputs are 0. BIST runs March C- at speed on all 30 macros at once:
-w0 over all addresses; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0. A
+w0 over all addresses, then up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0. A
 256-word macro needs 2,560 cycles. The run ends with done and one pass bit per
 macro. Clearing start to 0 while BIST runs, or ``trst_n``, aborts it. After BIST
 ends or is aborted the macros hold test patterns, so the directory clear runs
@@ -331,7 +332,7 @@ Staging partition ports
 The partition is hardened once and placed four times. Lanes pass through it
 unregistered, except the fill chain, which is registered once per partition.
 Each partition takes lane 0 of the index lanes entering on its west edge and
-passes lanes 1 to 3 on as lanes 0 to 2; it puts its own prefetch and status on
+passes lanes 1 to 3 on as lanes 0 to 2. It puts its own prefetch and status on
 lane 0 of the lanes leaving its west edge and shifts the lanes arriving from
 the east up by one. At the top, lane k of every westward group therefore
 belongs to partition k.

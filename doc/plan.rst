@@ -9,8 +9,10 @@ hands every row to its pooling lane in the order in which its index arrived.
 
 It is built in ASAP7 at 850 MHz (1.176 ns) as one top level, ``esp_top``, with
 four copies of one hardened staging partition, ``esp_stage`` (instances
-``u_stage0`` to ``u_stage3``). The plan counts about 114,000 placed cells and
-30 SRAM macros. What is seen at the ports and registers is specified in
+``u_stage0`` to ``u_stage3``), and holds 30 SRAM macros. The requirements
+estimated about 114,000 placed cells. The final layouts hold 186,756 when the
+four partitions are counted flat (runs F6 and K2), and Sizing explains the
+difference. What is seen at the ports and registers is specified in
 "Chasmophyte-ESP interface", and this plan does not repeat it.
 
 Data flow
@@ -382,9 +384,9 @@ As built
 ~~~~~~~~
 
 Both floorplans were redrawn to bring the levels to their outline goals, and
-``runs/closure.rst`` records the attempts. Every change below is made by the
-flow's scripts, not by hand. Utilization of both levels is given in the
-README's target table.
+the run record "Closure: both levels at their outline goals" gives the
+attempts. Every change below is made by the flow's scripts, not by hand.
+Utilization of both levels is given in the README's target table.
 
 The partition is 146.88 x 114.48 um (run F6). Its height is the south band
 (the banks stand at y = 10.272 um), the 84 um bank row and the 20.208 um
@@ -672,8 +674,7 @@ The partition builds its grid on M1 to M6. M1 and M2 carry the rails along the
 rows, M5 straps run north to south and also cross the macros, and the M6
 straps are the partition's supply pins. The top adds M7 straps over the
 partitions, landing on every M6 pin, and an M8 and M9 mesh fed from bumps on a
-50 um array for each rail, the rails offset by 25 um. The sign-off
-configuration lists the points on the straps under each bump as sources.
+50 um array for each rail, the rails offset by 25 um.
 
 The 3% static IR limit at 1.25 times peak power is shared as 0.5% for a
 partition and 2.5% for the top, since their drops add. Sign-off computes the
@@ -723,13 +724,17 @@ power grid script takes these widths and pitches from this estimate.
 
 As built (runs F6 and K2), the partition's M5 straps come every 2.7 um per pair
 rather than 2.16 um, and the grid script derives the top's mesh from a power
-density of 2.3 W/mm2 at 0.7 V: M8 and M9 straps 1.2 um wide every 10 um for
-each rail, with M7 straps of 0.544 um over the partitions, fed from bumps on
-the 50 um array of each rail counted from the die's south-west corner.
+density of 2.3 W/mm2 at 0.7 V. It gives M8 and M9 straps 1.2 um wide every
+10 um for each rail, with M7 straps of 0.544 um over the partitions, fed from
+bumps on the 50 um array of each rail counted from the die's south-west
+corner.
 Sign-off read 0.34% (VDD) and 0.35% (VSS) in the partition and 0.95% and
 1.59% at the top, at the workload's power. At 1.25 times that power the rails
-drop 0.43% and 0.44% in the partition and 1.19% and 1.99% at the top, 1.61%
-and 2.43% in all against the 3% of the requirement.
+drop 0.43% and 0.44% in the partition and 1.19% and 1.99% at the top, 1.62%
+and 2.43% in all against the 3% of the requirement. Sign-off takes the supply
+as ideal over each level's supply pins, which are the M6 straps of the
+partition and the whole length of the top's M9 straps. The drop along the M9
+straps between the bumps is therefore not in these figures.
 
 Test
 ----

@@ -138,13 +138,12 @@ file                   content
                        its length in BITS
 =====================  ===================================================================
 
-Chain lengths are taken from these files. In runs F5 and K a partition chain
-holds 789 or 790 flops and a top chain 3,933 to 3,937, so one load takes about
-39 us at 100 MHz. ``make scan-balance``
-holds every chain of a level within 5% of that level's mean, and
-``make scan-shift-stage`` and ``make scan-shift-top`` shift a random stream
-through every chain of the final netlist and compare it at ``scan_out`` with
-the expected inversion.
+Chain lengths are taken from these files, and Measured figures below gives
+them for the final layouts. The longest top chain takes about 39 us to load at
+100 MHz. ``make scan-balance`` holds every chain of a level within 5% of that
+level's mean, and ``make scan-shift-stage`` and ``make scan-shift-top`` shift a
+random stream through every chain of the final netlist and compare it at
+``scan_out`` with the expected inversion.
 
 Shift and capture
 -----------------
@@ -235,8 +234,8 @@ Running BIST
    ``poolN_req_valid`` and ``poolN_retire_valid``) at 0 until BIST ends,
    because the controller refuses a start once a port has been active since
    reset.
-#. Wait for the directory clear, about 130 cycles after the release, when
-   ``s_axis_tready`` rises.
+#. Wait for the directory clear to end, when ``s_axis_tready`` rises (135
+   cycles after the release in the simulation of the final netlists).
 #. Load BIST_CTRL and write 1. The start bit rises at Update-DR, crosses into
    ``clk`` through a two-flop synchronizer, and BIST starts on its rising edge.
 #. Wait in Run-Test/Idle for at least 2,600 ``clk`` cycles (3.1 us), for
@@ -316,21 +315,21 @@ coverage figure yet.
 Measured figures
 ----------------
 
-The figures come from the final layouts, runs F5 (partition) and K (top),
+The figures come from the final layouts, runs F6 (partition) and K2 (top),
 whose chains are in the order above.
 
 ==========================================  ==============  ==================================
 figure                                      value           run
 ==========================================  ==============  ==================================
-scan flops, partition and top's own         6,313, 6,221    final netlists
-partition chain length                      789 to 790      ``make scan-chains-stage``, F5
-top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K
-top's own segment                           777 to 778      ``make check-top-final``, K
-flops outside the chains, top               88              final netlist
+scan flops, partition and top's own         6,313, 6,221    final netlists, F6 and K2
+partition chain length                      789 to 790      ``make scan-chains-stage``, F6
+top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K2
+top's own segment                           777 to 778      ``make check-top-final``, K2
+flops outside the chains, top               88              final netlist, K2
 ``bist_cycles``, RTL                        3,758           testbench, bist run
-``bist_cycles``, final netlists             3,750           ``make gate-bist``, F5 and K
-macros passing, final netlists              30 of 30        ``make gate-bist``, F5 and K
-macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``
+``bist_cycles``, final netlists             3,750           ``make gate-bist``, F6 and K2
+macros passing, final netlists              30 of 30        ``make gate-bist``, F6 and K2
+macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F6 and K2
 in every macro
 ``bist_cycles`` limit                       50,000          requirement
 ==========================================  ==============  ==================================

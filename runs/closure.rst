@@ -1,14 +1,15 @@
 Closure: both levels at their outline goals
 ===========================================
 
-The first full pass (runs R1 and R2, ``first_route.rst``) left the partition
-at 161.6 x 114.5 um and the die at 702.0 x 123.7 um, 46.7% and 43.7% by the
-project's utilization count against 54% and 52%. The limits now hold each
+The first full pass (runs R1 and R2, recorded in "G1 to R2: the first routed
+partition and top") left the partition at 161.6 x 114.5 um and the die at
+702.0 x 123.7 um, 46.7% and 43.7% by the project's utilization count against
+54% and 52%. The limits now hold each
 level to the outline that those targets give for the routed cells of R1 and
 R2: 16,940 um2 for the partition and 78,650 um2 for the die. These runs
 redrew both floorplans and closed the other misses of the first whole
-sign-off. Figures are at SS with 5% OCV (10% on the memories); global-route
-figures use the router's wire estimates, the rest extracted wires.
+sign-off. Figures are at SS with 5% OCV (10% on the memories). Global-route
+figures use the router's wire estimates, and the rest extracted wires.
 
 Utilization check
 -----------------
@@ -49,7 +50,7 @@ back to back with the east way, its pins facing a pocket of logic beside
 bank 0. The lane pins on the west edge start at about 50 um, so the row
 (10 to 52 um) blocks none of them, and the logic above it is one piece. The
 east margin went to 5.4 um. F2 still guided west logic into the corridor
-over bank 0, which was where the overflow stayed; F3 left that out. F4 then
+over bank 0, which was where the overflow stayed, and F3 left that out. F4 then
 let global placement spread cells by the router's demand, with the lower
 layers' shares held back as global route holds them.
 
@@ -123,8 +124,8 @@ inputs. Those inputs can only be reached from the east, because the top's
 wiring over a partition is M7 alone and runs north to south. With the ties in
 the band and a 1.3 um margin, 198 nets had to enter the margin from the
 south over 89 tracks and global route failed (D below), so the ties keep a
-column of their own, each beside its pin: the 1.08 um halo and a 2 um row,
-3.456 um in all.
+column of their own, each beside its pin. The strip is the 1.08 um halo and
+a 2.376 um piece of row, 3.456 um in all.
 
 The north M5 pins above the west region, and the top's pool ports, now step
 past the grid's M5 straps, as the partition's pool pins do, so that every
@@ -187,8 +188,8 @@ RTL writes. On the synthesized partition the check then passed 7 of 7 (the
 top 6 of 6), and the project's own proof of the RTL passes with the
 reference named the same way.
 
-Final runs F5 and K
--------------------
+Runs F5 and K
+-------------
 
 F5 is F4's floorplan on the synthesis that keeps the RTL reader's register
 names, and K the top on F5, both built from an empty build folder. The new

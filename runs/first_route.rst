@@ -83,7 +83,7 @@ R2      esp_top    east register file off the M5 track grid    0
 obstructions reached 23 nm past the partition's south edge, so the top could
 only reach a pin by a via into them. The 265 of T10 were all on the east
 register file's pins, whose edge lay on an M5 track. The partition's own
-register files sit between tracks and route clean; moving the top's by
+register files sit between tracks and route clean, and moving the top's by
 24 nm did the same there. Both levels have 0 antenna violations.
 
 Sign-off fixes
@@ -97,16 +97,16 @@ fixed in the flow and the layout built again:
   pins differing. Only leaves of the SRAM's own clock now qualify.
 * The static drop read 0.69% on VDD and 0.77% on VSS against 0.4%. With M5
   straps every 2.7 um VDD met the limit, and VSS still read 0.73% on the
-  bottom rail, where the pool pins had stopped the straps short; with the
+  bottom rail, where the pool pins had stopped the straps short. With the
   pins stepping past the straps, both pass.
 * One input read 5.05 fF against 5 fF and one feedthrough 4 ps late, where
-  the flow's extraction met both; the ECO now keeps a 10 ps setup margin and
+  the flow's extraction met both. The ECO now keeps a 10 ps setup margin and
   a 10% margin on loads.
 * The scan enable tree is a constant under every mode's case analysis, so no
   repair saw its slew, and sign-off read 22 pins at up to 335 ps against
   320. The ECO repairs loads with ``scan_en`` and ``test_mode`` free.
 * The gate-level run of the new scan section of ``reset_core`` stopped on a
-  design assertion while the real chains shifted; the bench now switches
+  design assertion while the real chains shifted. The bench now switches
   the design's assertions off during scan mode.
 
 Final figures

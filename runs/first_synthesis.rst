@@ -19,7 +19,7 @@ The partition is about 1.5 times the plan's 24,000 cells, and the top about
 the order queue, which both scale with ``SLOTS``, and in the fill buffer and
 output registers, which do not. The synthesis estimate missed the period by
 42 ps on ``u_lookup.prefetch_valid_q`` to ``pf_out_valid[0]``, a port path
-timed against the estimated tree; placement met it (P2).
+timed against the estimated tree, and placement met it (P2).
 
 Flat at placement the design comes to about 197,000 cells with ``SLOTS`` = 128,
 against the plan's 114,000 (P5), so every area figure in the plan that rests

@@ -32,7 +32,7 @@ a 50 um corridor and a 20 um south band) routes globally with no overflow,
 but its utilization falls to 39.0% against 54%, timing repair at global route
 brought 1,183 overflowing edges back (D7), and without repair the slot
 allocator's count-to-zero and first-free path misses by 262 ps with 573 slew
-misses (D8). The committed floorplan was kept; the partition's floorplan must
+misses (D8). The committed floorplan was kept, and the partition's floorplan must
 be redesigned around the read path before routing, which is the next work.
 
 Top (T3). On the D4 partition views the top's tree gives a flat insertion of
@@ -40,4 +40,4 @@ Top (T3). On the D4 partition views the top's tree gives a flat insertion of
 SS only). Its worst paths, -228 ps, end at each partition's ``scan_in[k]``
 from the top segment's closing lockup latch, which launches on the falling
 edge. ``scan_en`` is 0 in the at-speed modes, so these paths carry no data
-there; the constraints need an exception with its reason.
+there, and the constraints need an exception with its reason.

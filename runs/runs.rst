@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every layout run that decided something, in the order it was made. Figures are
-at SS (0.63 V, 100 C) with 5% OCV (10% on the memories, whose Liberty is
-typical only, so they are estimates), 35 ps setup and 8 ps hold uncertainty,
-ideal clocks and wires estimated from placement. Overflow is the global
-placer's final density overflow, since nothing has been routed yet, and no DRC
-count exists before routing. Hold with ideal clocks says little and is given
-for completeness. Cells exclude taps, fill and macros.
+The table holds every layout run that decided something, in the order it was
+made. Figures are at SS (0.63 V, 100 C) with 5% OCV (10% on the memories,
+whose Liberty is typical only, so they are estimates), 35 ps setup and 8 ps
+hold uncertainty. The P rows have ideal clocks and wires estimated from
+placement, and their overflow is the global placer's final density overflow.
+Hold with ideal clocks says little and is given for completeness. No DRC count
+exists before routing. Cells exclude taps, fill and macros.
 
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 run    level      stage       WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)   cells   record
@@ -41,18 +41,18 @@ K2     esp_top    final       +18.2     0          +7.6       0         0      7
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
-D rows is the global router's, in tracks over capacity; in the G, T and R rows
-it is the count of gcell edges short of free tracks at global route. R rows
-give the ECO database's timing on its final extraction, and their area is the
-router's design area with macros.
+D rows is the global router's, in tracks over capacity. In the G, T, R, F, J
+and K rows it is the count of gcell edges short of free tracks at global
+route. The final rows give the ECO database's timing on its final extraction,
+and their area is the router's design area with macros.
 
 F rows are the redrawn partition (F1 and F4 as attempts, F5 from the
 synthesis that keeps the RTL reader's register names), J the top's last
 attempt on the first pass's partitions, K the top on F5, and F6 and K2 the
-same with the memories clear of the partition's M5 strap pairs; F4's DRC and area
-are those of its routed and repaired database. P2 counts taps among its
-instances; later rows do not. P6 is the partition with
-``SLOTS`` = 96, the value the design now uses.
+same with the memories clear of the partition's M5 strap pairs. F4's DRC and
+area are those of its routed and repaired database. P2 counts taps among its
+instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
+96, the value the design now uses.
 
 .. _first_synthesis: first_synthesis.rst
 .. _stage_placement: stage_placement.rst

@@ -2,8 +2,8 @@ Whole sign-off of F6 and K2
 ===========================
 
 Runs F6 and K2 are F5 and K with the memories moved clear of the partition's
-M5 strap pairs (``runs/closure.rst``), built from an empty build folder at
-commit ``0cb73b4``. The sign-off command ran whole on the partition and then on
+M5 strap pairs ("Closure: both levels at their outline goals", Strap
+clearance), built from an empty build folder at commit ``0cb73b4``. The sign-off command ran whole on the partition and then on
 the top, both with ``--record`` (the top from a clean clone of the same
 commit), and the project's own checks ran on the same databases.
 
@@ -97,17 +97,68 @@ Top, K2
 
     figures: synth_cells=19494 die_area_um2=77569 cell_area_um2=4379.6 power_mw=267.4 setup_slack_ns=0.024451 hold_slack_ns=0.007234
 
+The static drop and the mutants, from each run's report::
+
+    esp_stage  drop/VDD  0.34071 % (at most 0.4), 2.38 mV at u_lookup.g_way[1].u_way.u_macro (20.1, 27.216)
+    esp_stage  drop/VSS  0.35 % (at most 0.4), 2.45 mV at u_lookup.g_way[1].u_way.u_macro (20.1, 26.832)
+    esp_stage  note      static, with ideal supplies: VDD over its 66 pin shapes on M6; VSS over its 54 pin shapes on M6
+    esp_top    drop/VDD  0.95214 % (at most 2), 6.66 mV at u_scanner.u_rows_b.u_macro (23.364, 21.552)
+    esp_top    drop/VSS  1.5907 % (at most 2), 11.1 mV at u_stage0 (137.371, 65.578)
+    esp_top    note      static, with ideal supplies: VDD over its 65 pin shapes on M9; VSS over its 65 pin shapes on M9
+    esp_stage  all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    esp_stage  control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    esp_top    all       86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    esp_top    control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Both levels are fed over their supply pins as ideal supplies, the top over the
+whole length of its M9 straps. The drop along M9 between the bumps is
+therefore not in the top's figure, and no check of the project covers it.
+
+The project's own checks ran on the same databases::
+
+    esp_stage  PASS  utilization 54.3% against 54% (cells 5396 um2 over 9933 um2 free)
+    esp_stage  PASS  chains of 790 789 789 789 789 789 789 789 flops, each within 5% of their mean
+    esp_top    PASS  utilization 52.6% over the die against 52%; the top's own density 45.7%
+    esp_top    PASS  channels of 3.024 3.024 3.024 um between partitions, 2 to 4 um wanted
+    esp_top    PASS  chains of 777 778 777 778 778 777 778 778 flops, each within 5% of their mean
+    esp_stage  corner SS: insertion 209.7 ps at u_banks.g_data[0].u_bank.u_collar.addr_q[1]$_SDFFE_PP0P_/CLK (limit 595), skew 53.9 ps (limit 100)
+    esp_top    corner SS: insertion 440.6 ps at u_stage2 (latest inside) (limit 595), skew 88.4 ps (limit 100)
+    esp_top    corner FF: insertion 291.5 ps at u_stage3 (latest inside) (limit 595), skew 55.5 ps (limit 100)
+    esp_top    corner TT: insertion 340.7 ps at u_stage3 (latest inside) (limit 595), skew 64.8 ps (limit 100)
+    PASS  SLVT share 7.5% of esp_stage within 32%
+    PASS  SLVT share 6.8% of esp_top flat within 32%
+    flat func     SS           19.1         0.0      0       25.6         0.0      0   100.00%  PASS
+    flat func     FF          270.4         0.0      0        7.6         0.0      0   100.00%  PASS
+    flat shift    SS          321.2         0.0      0       27.2         0.0      0   100.00%  PASS
+    flat shift    FF          661.1         0.0      0        7.7         0.0      0   100.00%  PASS
+    flat capture  SS           19.1         0.0      0       25.6         0.0      0   100.00%  PASS
+    flat capture  FF          270.9         0.0      0        7.6         0.0      0   100.00%  PASS
+    flat bist     SS           19.1         0.0      0       25.6         0.0      0   100.00%  PASS
+    flat bist     FF          270.4         0.0      0        7.6         0.0      0   100.00%  PASS
+    s_axis_tready rose in cycle 135 after reset
+    PASS: 34 control outputs known in each of 600 cycles after reset
+    PASS: BIST done with every one of 30 macros passing in 3750 cycles
+    PASS: every chain shifts its stream through
+
+In the same build the bad inputs failed as they must: a 10 ps skew limit, ``stage_id`` in the scan input
+proof, the pool data in the return-lane proof, a 3 um strap clearance, a 1%
+SLVT bar, a tight clock and a missing SPEF in flat timing, a run without reset,
+a stuck bit in every macro (``macros_failed 30``), and a flipped parity and a
+longer chain in the scan shift. The bad cases of the utilization and chain
+balance checks left no log in the build folder, so they are not confirmed
+here.
+
 
 Whole sign-off of F5 and K
 ==========================
 
 The partition of run F5 and the top of run K were built from a clean build
-folder on the committed flow (``runs/closure.rst``), and the sign-off command
-ran whole on each, the partition first, both with ``--record``:
-``signoff run signoff/esp_stage.toml --record`` and then the same for
-``esp_top`` (from a clean clone of the same commit). The partition passed;
-the top failed drc alone. The project's own checks ran on the same databases (the targets
-that ``make signoff`` lists, four at a time).
+folder on the committed flow ("Closure: both levels at their outline goals"),
+and the sign-off command ran whole on each, the partition first, both with
+``--record``: ``signoff run signoff/esp_stage.toml --record`` and then the
+same for ``esp_top`` (from a clean clone of the same commit). The partition
+passed, and the top failed drc alone. The project's own checks ran on the
+same databases (the targets that ``make signoff`` lists, four at a time).
 
 Partition, F5
 -------------
@@ -240,7 +291,7 @@ Earlier whole runs of the partition, on layouts since rebuilt, failed equiv
 (five SRAM clock pins on gated branches), ir (0.69% and 0.77% against 0.4%),
 electrical (one input at 5.05 fF, then the scan enable tree at 335 ps) and
 gatesim (a design assertion while the real chains shifted). Each fix is in
-``runs/first_route.rst``. On R1::
+"G1 to R2: the first routed partition and top". On R1::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
@@ -354,7 +405,8 @@ Flat timing
 -----------
 
 ``make flat-timing`` first ran on an earlier build of both levels (the
-layout before the last three fixes of ``runs/first_route.rst``) and missed in
+layout before the last three fixes of "G1 to R2: the first routed partition
+and top") and missed in
 every mode:
 
 =======  ======  =============  =========  =============

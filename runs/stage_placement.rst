@@ -18,7 +18,7 @@ The feedthrough takes 183 ps because the partition came out 156 um wide, not
 the 137 um the plan assumed: the macro row sets the width, and the bank
 channels are wider than planned. The miss is inside the -59 ps allowed at
 placement. Either the budget moves to about 185 ps (top launch 220 ps, own
-reach 306 ps) or the partition narrows; both change the plan and are left to
+reach 306 ps) or the partition narrows. Both change the plan and are left to
 the clock-tree stage, where the real launch times are known.
 
 At the top (P5) the worst path is ``pool3_data_ready`` to
