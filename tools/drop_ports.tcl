@@ -1,13 +1,15 @@
-# Copies a flat netlist with the named output ports turned into plain wires, for an equivalence
-# job whose reference lacks them. Usage: tclsh drop_ports.tcl IN OUT PORT...
+# Netlist copy with output ports turned into wires, for equivalence jobs
+# Usage: tclsh drop_ports.tcl IN OUT PORT...
+
 lassign $argv source target
 set ports [lrange $argv 2 end]
 
+# Read the netlist
 set file [open $source r]
 set text [read $file]
 close $file
 
-# Module header: the list between the first "(" and ");"
+# Module header port list
 if {![regexp -indices {module\s+\S+\s*\(([^;]*)\);} $text -> list]} {
     error "no module header in $source"
 }
@@ -22,6 +24,7 @@ foreach port $ports {
 }
 set text [string replace $text $first $last "\n    [join $names ",\n    "]"]
 
+# Write the copy
 set file [open $target w]
 puts -nonewline $file $text
 close $file

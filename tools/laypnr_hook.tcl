@@ -1,5 +1,5 @@
-# Read by every layout stage after its set-up
+# Layout stage hook
 
-# Under --no-guess a run ends with laypnr's own checks. Before the clock tree only placement and
-# the grid are meaningful: the unbuffered clock net fails pulse width at thousands of pins.
+# Under --no-guess a run ends with laypnr's own checks. Only placement and the grid are checked,
+# because before the clock tree the unbuffered clock net fails pulse width at thousands of pins.
 check_run {placement power_grid}

@@ -1,23 +1,25 @@
-# gatesyn script for one level; make passes the design through the environment
+# gatesyn script for one level
 
 proc env_list {name} {
     if {[info exists ::env($name)]} { return $::env($name) }
     return {}
 }
 
+# Settings from make
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 file mkdir $out
 
+# Synthesis threads
 set_thread_count $::env(SYNTH_THREADS)
 
-# Libraries: slow corner, first flavour first since it sets the units, memories and blocks last
+# The first flavour's Liberty comes first, because it sets the units.
 foreach lib [env_list SYNTH_LIBS] { read_liberty $lib }
 foreach lib [env_list SYNTH_MACRO_LIBS] { read_liberty $lib }
 read_lef [env_list SYNTH_LEFS]
 set_dont_use [env_list SYNTH_DONT_USE]
 
-# Sources
+# RTL sources
 set rtl_options [list -top $top -arrays bits]
 foreach dir [env_list SYNTH_INCLUDES] { lappend rtl_options -include $dir }
 foreach box [env_list SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $box }
@@ -31,14 +33,17 @@ set_design_rules -same_polarity
 set_register_policy -like $::env(SYNTH_REGISTERS) keep
 set_keep_registers
 
+# Constraints with sign-off's helpers
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Clock gates placed by hand stay, the always-enabled ones too
+# Keep hand-placed clock gates
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Synthesize with stages
 synthesize -stages $out/stages
 
+# Netlist and reports
 write_netlist $out/synth.v
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt

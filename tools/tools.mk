@@ -1,15 +1,16 @@
-# Tools and their command lines; the rest of the build names none of them
+# Tool command lines
 
+# Tool commands
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 VIEWER := openroad
 
-# Thread counts stay fixed so that runs repeat
+# Thread counts stay fixed so that runs repeat.
 THREADS := 8
 export THREADS
 
-# Settings that the layout stages read from the tools' side
+# Layout session hook
 export PNR_HOOK := tools/laypnr_hook.tcl
 
 # Synthesis of one level into $(@D): $(1) top, $(2) sources, $(3) constraints, $(4) black boxes, $(5) more Liberty,
@@ -23,7 +24,7 @@ SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 \
     || { tail -20 $(@D)/synth.log; exit 1; }
 endef
 
-# One layout stage: $(1) script, $(2) log name; a Tcl error ends the run with a non-zero status
+# One layout stage: $(1) script, $(2) log name. A Tcl error ends it with a non-zero status.
 define lay_out
 mkdir -p $(@D)
 $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(@D)/$(2).log 2>&1 \
@@ -52,10 +53,12 @@ $(LAYOUT) --no-guess -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2
     grep -E "^(FAIL|ERROR|\[ERROR)" $(2); tail -2 $(2); exit $$status
 endef
 
-# The same at the top, whose ties on the last partition's unused inputs the timer reports as tied pins
-# into the partition's model (STA-3793); every other message still stops the session
+# The same at the top, where the timer reports the ties on the last partition's unused inputs as tied
+# pins into the partition's model (STA-3793), and lists the top's unused inputs as unconstrained
+# endpoints once their budgets name a reference pin (STA-9764). ci_checks.tcl passes only unused
+# inputs in that list, and every other message still stops the session.
 define lay_out_strict_top
-$(LAYOUT) --no-guess --allow STA-3793 -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
+$(LAYOUT) --no-guess --allow STA-3793 --allow STA-9764 -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
     grep -E "^(FAIL|ERROR|\[ERROR)" $(2); tail -2 $(2); exit $$status
 endef
 
@@ -67,6 +70,7 @@ quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))
 space := $(subst ,, )
 comma := ,
 
+# Proof recipe
 define prove_stage
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net $(1)/gold $(1)/placed
 cp -r $(STAGE)/stages $(1)/stages
@@ -86,7 +90,7 @@ cd $(1) && $(EQUIVALENCE) --config layout.yaml > layout.log 2>&1; status=$$?; ta
     test $$status -eq 0
 endef
 
-# The layout job on a changed netlist: only exit 1 (not equivalent) shows the job can fail
+# The layout job on a changed netlist. Only exit 1 (not equivalent) shows that the job can fail.
 define refuse_swapped
 sed -e "s|placed/net.v|swapped/net.v|" $(1)/layout.yaml > $(1)/swapped.yaml
 cd $(1) && $(EQUIVALENCE) --config swapped.yaml > swapped.log 2>&1; status=$$?; tail -1 swapped.log; \
@@ -94,7 +98,7 @@ cd $(1) && $(EQUIVALENCE) --config swapped.yaml > swapped.log 2>&1; status=$$?; 
     else echo "the layout proof gave $$status on a swapped gate"; exit 1; fi
 endef
 
-# A netlist testbench in the simulator: $(1) file list, $(2) top, $(3) log; $error ends it with 1
+# A netlist testbench in the simulator: $(1) file list, $(2) top, $(3) log. A $error ends it with 1.
 SIM_THREADS := 2
 define simulate
 poppy sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1; status=$$?; grep -E "^(chain|PASS)|rror" $(3) | tail -12; \
