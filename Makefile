@@ -462,36 +462,70 @@ $(TOP)/esp_top_%.lib: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) f
 
 HANDOFF := $(BUILD)/handoff
 
-# Each mode's constraints read against each level's final layout, stopping on anything unmatched
-HANDOFF_SDC_CHECKS := $(foreach mode,$(CI_MODES),$(STAGE)/handoff_$(mode).ok $(TOP)/handoff_$(mode).ok)
-$(STAGE)/handoff_%.ok: $(call by_content,$(STAGE)/9_eco.odb flow/ci_checks.tcl constraints/esp_stage_%.sdc \
+# Hand-off constraints, one file a mode, whose budgets name the reference pins of the final layout
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+$(STAGE)/handoff.pins: $(call by_content,$(STAGE)/final.spef flow/handoff_pins.tcl constraints/esp_stage_func.sdc \
     constraints/esp_stage_shared.sdc)
-	START=$(STAGE)/9_eco.odb SDC=constraints/esp_stage_$*.sdc \
+	START=$(STAGE)/9_eco.odb FINAL_SPEF=$(STAGE)/final.spef HOLD_CORNER=FF BUDGET_CLOCKS=clk PINS_OUT=$@ \
+	    $(call lay_out_with,flow/handoff_pins.tcl,$(STAGE)/handoff_pins.log)
+$(TOP)/handoff.pins: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/handoff_pins.tcl \
+    constraints/esp_top_func.sdc constraints/esp_top_shared.sdc)
+	START=$(TOP)/9_eco.odb FINAL_SPEF=$(TOP)/final.spef HOLD_CORNER=FF BUDGET_CLOCKS="clk tck" PINS_OUT=$@ \
+	    BLOCK_LIBS=$(STAGE)/esp_stage_final_SS.lib BLOCK_LIBS_FF=$(STAGE)/esp_stage_final_FF.lib \
+	    $(call lay_out_with,flow/handoff_pins.tcl,$(TOP)/handoff_pins.log)
+
+$(HANDOFF_SDC)/esp_stage_%.sdc: $(call by_content,$(STAGE)/handoff.pins scripts/handoff_sdc.tcl \
+    constraints/esp_stage_%.sdc constraints/esp_stage_shared.sdc)
+	mkdir -p $(@D) && tclsh scripts/handoff_sdc.tcl $(STAGE)/handoff.pins constraints/esp_stage_$*.sdc $@
+$(HANDOFF_SDC)/esp_top_%.sdc: $(call by_content,$(TOP)/handoff.pins scripts/handoff_sdc.tcl \
+    constraints/esp_top_%.sdc constraints/esp_top_shared.sdc)
+	mkdir -p $(@D) && tclsh scripts/handoff_sdc.tcl $(TOP)/handoff.pins constraints/esp_top_$*.sdc $@
+
+# A budget clock without its pin must stop the writer, and an open port the top's check
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad: $(TOP)/handoff.pins $(TOP)/9_eco.odb $(STAGE)/esp_stage_final_SS.lib
+	mkdir -p $(HANDOFF_SDC) && grep -v '^tck ' $(TOP)/handoff.pins > $(HANDOFF_SDC)/bad.pins
+	if tclsh scripts/handoff_sdc.tcl $(HANDOFF_SDC)/bad.pins constraints/esp_top_func.sdc \
+	    $(HANDOFF_SDC)/bad.sdc > $(HANDOFF_SDC)/bad.log 2>&1; then \
+	    echo "handoff-sdc-bad: the writer passed without the pin of tck"; exit 1; fi
+	grep "no reference pin for tck" $(HANDOFF_SDC)/bad.log
+	rm -f $(HANDOFF_SDC)/bad.pins $(HANDOFF_SDC)/bad.sdc
+	if (START=$(TOP)/9_eco.odb SDC=tests/cases/top_open_ports.sdc RESULTS=$(HANDOFF_SDC) \
+	    BLOCK_LIBS=$(STAGE)/esp_stage_final_SS.lib \
+	    $(call lay_out_strict_top,flow/ci_checks.tcl,$(HANDOFF_SDC)/bad_check.log)) > /dev/null; then \
+	    echo "handoff-sdc-bad: the top's check passed open ports"; exit 1; fi
+	grep -m1 "FAIL  check_setup" $(HANDOFF_SDC)/bad_check.log
+
+# Each mode's hand-off constraints read against each level's final layout, stopping on anything
+# unmatched
+HANDOFF_SDC_CHECKS := $(foreach mode,$(CI_MODES),$(STAGE)/handoff_$(mode).ok $(TOP)/handoff_$(mode).ok)
+$(STAGE)/handoff_%.ok: $(call by_content,$(STAGE)/9_eco.odb flow/ci_checks.tcl) $(HANDOFF_SDC)/esp_stage_%.sdc
+	START=$(STAGE)/9_eco.odb SDC=$(HANDOFF_SDC)/esp_stage_$*.sdc \
 	    $(call lay_out_strict,flow/ci_checks.tcl,$(STAGE)/handoff_$*.log)
 	touch $@
-$(TOP)/handoff_%.ok: $(call by_content,$(TOP)/9_eco.odb $(STAGE)/esp_stage_final_SS.lib flow/ci_checks.tcl \
-    constraints/esp_top_%.sdc constraints/esp_top_shared.sdc)
-	START=$(TOP)/9_eco.odb SDC=constraints/esp_top_$*.sdc BLOCK_LIBS=$(STAGE)/esp_stage_final_SS.lib \
+$(TOP)/handoff_%.ok: $(call by_content,$(TOP)/9_eco.odb $(STAGE)/esp_stage_final_SS.lib flow/ci_checks.tcl) \
+    $(HANDOFF_SDC)/esp_top_%.sdc
+	START=$(TOP)/9_eco.odb SDC=$(HANDOFF_SDC)/esp_top_$*.sdc BLOCK_LIBS=$(STAGE)/esp_stage_final_SS.lib \
 	    $(call lay_out_strict_top,flow/ci_checks.tcl,$(TOP)/handoff_$*.log)
 	touch $@
 
 .PHONY: handoff
 handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/esp_stage.chains \
-    $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.spef $(TOP)/esp_top.chains $(HANDOFF_SDC_CHECKS)
+    $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.spef $(TOP)/esp_top.chains $(HANDOFF_SDC_CHECKS) handoff-sdc-bad
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
 	cp $(STAGE)/final.gds $(HANDOFF)/esp_stage/esp_stage.gds
 	cp $(STAGE)/esp_stage_final.lef $(HANDOFF)/esp_stage/esp_stage.lef
 	for corner in SS FF TT; do cp $(STAGE)/esp_stage_final_$$corner.lib $(HANDOFF)/esp_stage/esp_stage_$$corner.lib; done
 	cp $(STAGE)/final.v $(HANDOFF)/esp_stage/esp_stage.v
 	cp $(STAGE)/final.spef $(HANDOFF)/esp_stage/esp_stage.spef
-	cp constraints/esp_stage_*.sdc $(HANDOFF)/esp_stage/
+	cp $(foreach mode,$(CI_MODES),$(HANDOFF_SDC)/esp_stage_$(mode).sdc) $(HANDOFF)/esp_stage/
 	cp $(STAGE)/esp_stage.chains $(STAGE)/esp_stage.scandef $(HANDOFF)/esp_stage/
 	cp $(TOP)/final.gds $(HANDOFF)/esp_top/esp_top.gds
 	cp $(TOP)/esp_top.lef $(HANDOFF)/esp_top/esp_top.lef
 	for corner in SS FF TT; do cp $(TOP)/esp_top_$$corner.lib $(HANDOFF)/esp_top/esp_top_$$corner.lib; done
 	cp $(TOP)/final.v $(HANDOFF)/esp_top/esp_top.v
 	cp $(TOP)/final.spef $(HANDOFF)/esp_top/esp_top.spef
-	cp constraints/esp_top_*.sdc $(HANDOFF)/esp_top/
+	cp $(foreach mode,$(CI_MODES),$(HANDOFF_SDC)/esp_top_$(mode).sdc) $(HANDOFF)/esp_top/
 	cp $(TOP)/esp_top.chains $(TOP)/esp_top.scandef $(HANDOFF)/esp_top/
 	for view in $(HANDOFF)/*/*; do test -s $$view || { echo "empty view $$view"; exit 1; }; done
 	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
@@ -506,11 +540,14 @@ SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-ba
 # After a layout change that moves the figures, run it as make signoff SIGNOFF_RECORD=--record and
 # commit runs/signoff.csv, which sign-off's record check compares later runs with
 SIGNOFF_RECORD ?=
+# A release run is make signoff SIGNOFF_RELEASE=--release, which also holds both levels to the
+# release bars, with nothing open
+SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-build
 signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff
 signoff: signoff-build
 	status=0; \
-	$(SIGNOFF) run signoff/esp_stage.toml $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/esp_top.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/esp_stage.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	$(SIGNOFF) run signoff/esp_top.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) -k -j4 $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status

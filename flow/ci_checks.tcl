@@ -1,5 +1,4 @@
-# Checks on the placed partition for CI, one mode's constraints a session. The session is run so
-# that a constraint matching nothing stops it; the rest is judged here.
+# CI checks, placed partition
 
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -9,19 +8,37 @@ proc fail {text} {
     incr ::failures
 }
 
-# Every endpoint constrained, one clock to each, no loops
+# Endpoints, clocks and loops
 set report $::env(RESULTS)/ci_[file rootname [file tail $::env(SDC)]]
-# Tool messages in the report are judged by the session's own strict mode, not here
+# Bracketed tool messages are left to the strict session, which also stops on a constraint that
+# matches nothing.
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report.setup.txt
 set file [open $report.setup.txt r]
+set section ""
+set unused_inputs 0
 foreach line [split [read $file] \n] {
     if {[string trim $line] eq "" || [string match {\[*} $line]} continue
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+        set section unconstrained
+        continue
+    }
+    # An input that drives nothing is listed as an endpoint once its budget names a reference pin
+    if {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set term [$block findBTerm $name]
+        if {$term ne "NULL" && [$term getIoType] eq "INPUT" && [llength [[$term getNet] getITerms]] == 0} {
+            incr unused_inputs
+            continue
+        }
+    }
     fail "check_setup: $line"
     break
 }
 close $file
+if {$unused_inputs} {
+    puts "check_setup: $unused_inputs unused inputs listed as unconstrained endpoints, passed"
+}
 
-# Macros placed, fixed, inside the core and apart
+# Macro placement
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -49,7 +66,7 @@ if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
-# Every supply pin on its net, and each net's shapes joined
+# Supply connections
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -71,5 +88,6 @@ foreach net {VDD VSS} {
     }
 }
 
+# Exit with verdict
 puts "$failures failure(s)"
 exit [expr {min($failures, 100)}]
