@@ -39,7 +39,7 @@
   endtask
 
   // Scans start and end in Run-Test/Idle. A split above 0 rests in Pause-IR or Pause-DR after
-  // that many bits.
+  // that many bits, and a data register scan stays pause cycles in Pause-DR.
   task automatic tap_ir_paused(input logic [3:0] code, input int split);
     logic [3:0] captured;
     logic bit_out;
@@ -62,8 +62,13 @@
   endtask
 
   task automatic tap_dr_paused(input int length, input int split, input logic [63:0] data_in,
-                               output logic [63:0] data_out);
+                               output logic [63:0] data_out, input int pause = 2);
     logic bit_out;
+    string resume;
+    resume = "0";
+    for (int i = 1; i < pause; i++)
+      resume = {resume, "0"};
+    resume = {resume, "10"};
     data_out = '0;
     tap_tms("100");
     tap_capture_edge = edge_number;
@@ -72,7 +77,7 @@
       data_out[i] = bit_out;
       tap_last_bit_edge = edge_number;
       if (i == split - 1)
-        tap_tms("0010");
+        tap_tms(resume);
     end
     tap_tms("10");
   endtask

@@ -200,6 +200,9 @@ module esp_tb;
   int read_stalls;
   int read_idle;
 
+  // Read beats taken for each partition, the last ten
+  longint fill_accept_edges [4][$];
+
   // Prefetch latency of each accepted read address
   int prefetch_latencies[$];
   logic [47:0] prefetch_addresses[$];
@@ -327,6 +330,7 @@ module esp_tb;
       lanes[i].reset();
       req_blocked_until[i] = -1;
       data_waiting[i] = 0;
+      fill_accept_edges[i].delete();
     end
     scoreboard.reset();
     ar_waiting = 0;
@@ -451,6 +455,7 @@ module esp_tb;
         read_beats++;
     end
     if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+      check_fill_pace(int'(m_axi_rid[8:7]));
       if (fabric.take_r(edge_number + 1))
         scoreboard.fill_beat(m_axi_rid, m_axi_rresp, edge_number + 1);
     end
@@ -503,6 +508,20 @@ module esp_tb;
       end
     end
   endtask
+
+  // The router lets at most two beats of one partition into the fill chain in
+  // any four cycles and buffers two more, so the port takes at most ten of
+  // them in any 16 cycles
+  function automatic void check_fill_pace(input int partition);
+    longint first;
+    fill_accept_edges[partition].push_back(edge_number);
+    if (fill_accept_edges[partition].size() <= 10)
+      return;
+    first = fill_accept_edges[partition].pop_front();
+    if (edge_number - first < 16)
+      esp_log::fail($sformatf("m_axi_rready took 11 beats for partition %0d in %0d cycles, above the fill chain's limit",
+                              partition, edge_number - first + 1));
+  endfunction
 
   function automatic void finish_run();
     if (esp_log::errors == 0)
@@ -821,11 +840,13 @@ module esp_tb;
     bist_scan_status(status);
   endtask
 
+  // The scan rests one cycle in Pause-DR after 21 bits, so the upper bits wait
+  // in the shift register over an odd number of tck edges
   task automatic check_counters(input int retire_drops [4], input int fill_drops [4],
                                 input string when);
     logic [63:0] counters;
     tap_ir(IR_COUNTERS);
-    tap_dr(64, 64'd0, counters);
+    tap_dr_paused(64, 21, 64'd0, counters, 1);
     for (int k = 0; k < 4; k++) begin
       if (counters[16 * k +: 8] !== 8'(retire_drops[k]))
         esp_log::fail($sformatf("COUNTERS %s: partition %0d dropped retires %0d, expected %0d",
@@ -1516,6 +1537,25 @@ module esp_tb;
     retire_drops = '{0, 0, 0, 0};
     fill_drops = '{0, 0, 0, 0};
     check_counters(retire_drops, fill_drops, "after scan mode and rst_n");
+
+    // Functional traffic with test_mode at 1 and scan_en at 0, where rst_n
+    // reaches the core past the synchronizer
+    assert_reset_mid_cycle();
+    test_mode = 1'b1;
+    release_reset(8);
+    wait_ports(1000, "after rst_n in test mode");
+    old_rows.delete();
+    for (int i = 0; i < 16; i++)
+      old_rows.push_back(fresh_row(i % 4));
+    send_rows(old_rows);
+    send_rows(old_rows);
+    wait_idle(2000, "rows in test mode");
+    foreach (old_rows[i])
+      expect_fetches(old_rows[i], 1, "row looked up twice in test mode");
+    assert_reset_mid_cycle();
+    test_mode = 1'b0;
+    release_reset(8);
+    wait_ports(1000, "after test mode");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -1628,6 +1668,48 @@ module esp_tb;
     expect_slot(b, 0, "slot taken in the next cycle");
     expect_fetches(a, 2, "slot taken in the next cycle");
     expect_fetches(b, 1, "slot taken in the next cycle");
+  endtask
+
+  // The same with A in way 1. P pins way 0 at A's set, and F, retired ahead
+  // of P, leaves slot 0 free for A.
+  task automatic hazard_way1_slot_taken_next(input int p);
+    logic [31:0] words [8];
+    logic [31:0] rows [$];
+    logic [31:0] f;
+    logic [31:0] pinned;
+    logic [31:0] a;
+    logic [31:0] b;
+    int delivered;
+    wait_idle(2000, "before a way-1 slot taken in the next cycle");
+    delivered = lanes[p].rows_delivered;
+    lanes[p].retire_hold = 1;
+    f = fresh_row(p);
+    pinned = fresh_row_sets(p, other_set(index_set0(f)), -1);
+    rows = {f, pinned};
+    send_rows(rows);
+    wait_delivered(p, delivered + 2, 2000, "rows in slots 0 and 1");
+    lanes[p].release_oldest(edge_number);
+    while (lanes[p].retire_queue.size() > 0 || lanes[p].retire_valid)
+      @(posedge clk);
+    wait_edges(2);
+
+    a = fresh_row_sets(p, index_set0(pinned), -1);
+    send_row(a);
+    wait_delivered(p, delivered + 3, 2000, "row in way 1");
+    lanes[p].retire_hold = 0;
+    lanes[p].release_held(edge_number);
+    wait_idle(2000, "row in way 1");
+    expect_slot(pinned, 1, "way-1 slot taken in the next cycle");
+    expect_slot(a, 0, "way-1 slot taken in the next cycle");
+
+    b = fresh_row_sets(p, other_set(index_set0(a)), other_set(index_set1(a)));
+    words[0] = b;
+    words[1] = a;
+    send_words_at(words, 8'b0000_0011, edge_number + 3);
+    wait_idle(2000, "way-1 slot taken in the next cycle");
+    expect_slot(b, 0, "way-1 slot taken in the next cycle");
+    expect_fetches(a, 2, "way-1 slot taken in the next cycle");
+    expect_fetches(b, 1, "way-1 slot taken in the next cycle");
   endtask
 
   // B takes A's slot S and writes way 0 over A's entry while A follows at
@@ -2007,8 +2089,10 @@ module esp_tb;
     end
 
     // Owner bypass and stall hold
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       hazard_slot_taken_next(p);
+      hazard_way1_slot_taken_next(p);
+    end
     for (int p = 0; p < 4; p++) begin
       hazard_repeat_into_owned_slot(p, 1'b0);
       hazard_repeat_into_owned_slot(p, 1'b1);
