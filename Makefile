@@ -370,6 +370,22 @@ strap-clearance-bad: $(STAGE)/final.def scripts/strap_clearance.py
 	    echo "the clearance check passed 3 um"; exit 1; \
 	else grep -m2 MISS $(STAGE)/strap_clearance_bad.log; echo "the clearance check failed on 3 um, as it must"; fi
 
+# Sign-off's IR feed points under the top's bumps, written from its final layout. The committed
+# copy must match the layout, and the partition, which has no M9, must stop the writer.
+BUMP_SOURCES := signoff/esp_top.bumps.toml
+.PHONY: bump-sources bump-sources-check bump-sources-bad
+bump-sources: $(TOP)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(TOP)/final.def $(BUMP_SOURCES)
+bump-sources-check: $(TOP)/final.def scripts/bump_sources.py
+	mkdir -p $(BUILD)/checks && python3 scripts/bump_sources.py $(TOP)/final.def $(BUILD)/checks/bumps.toml
+	cmp $(BUILD)/checks/bumps.toml $(BUMP_SOURCES) || \
+	    { echo "$(BUMP_SOURCES) is not the final layout's: run make bump-sources"; exit 1; }
+bump-sources-bad: $(STAGE)/final.def scripts/bump_sources.py
+	mkdir -p $(BUILD)/checks
+	if python3 scripts/bump_sources.py $(STAGE)/final.def $(BUILD)/checks/bumps_bad.toml \
+	    2> $(BUILD)/checks/bumps_bad.log; then echo "the writer passed a level without M9"; exit 1; \
+	else cat $(BUILD)/checks/bumps_bad.log; echo "the writer failed on the partition, as it must"; fi
+
 # Gate-level simulations: outputs known after reset, and BIST through the TAP
 include scripts/gate_sims.mk
 
@@ -535,8 +551,9 @@ handoff: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(STAGE)/es
 # fails the target.
 SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
-    clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad strap-clearance strap-clearance-bad gate-reset gate-reset-bad gate-bist gate-bist-bad \
-    flat-timing flat-timing-bad vt-share vt-share-bad
+    clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad \
+    strap-clearance strap-clearance-bad bump-sources-check bump-sources-bad gate-reset gate-reset-bad \
+    gate-bist gate-bist-bad flat-timing flat-timing-bad vt-share vt-share-bad
 # After a layout change that moves the figures, run it as make signoff SIGNOFF_RECORD=--record and
 # commit runs/signoff.csv, which sign-off's record check compares later runs with
 SIGNOFF_RECORD ?=

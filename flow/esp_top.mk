@@ -49,15 +49,19 @@ $(TOP)/2_scan.odb: private export SCAN_EXCLUDE := u_tap.*
 $(TOP)/3_grid.odb: private export START := $(TOP)/2_scan.odb
 $(TOP)/3_grid.odb: private export PARTITION_M6_STRAPS := $(STAGE_M6_STRAPS)
 $(TOP)/3_grid.odb: private export BUMP_PITCH := 50
-$(TOP)/3_grid.odb: private export BUMP_OFFSET := 25
+$(TOP)/3_grid.odb: private export BUMP_OFFSET := 35
 $(TOP)/3_grid.odb: private export MESH_PITCH := 10
+$(TOP)/3_grid.odb: private export MESH_STEP := 2.5
 # Power estimate at TT
 $(TOP)/3_grid.odb: private export POWER_DENSITY := 2.3
 $(TOP)/3_grid.odb: private export SUPPLY := 0.7
-# The mesh takes sign-off's sheet resistance for M8 and M9, and 0.5% of the supply as its share of
-# the top's drop.
+# The estimate takes sign-off's sheet resistance for M8 and M9, and 0.5% of the supply as the mesh's
+# share of the top's drop.
 $(TOP)/3_grid.odb: private export MESH_SHEET_OHMS := 0.4
 $(TOP)/3_grid.odb: private export MESH_DROP_PCT := 0.5
+# Under 1 um: at 1.2 and 1.48 um, with gaps of 1.3 and 1.02 um that the deck allows, the grid
+# generator left out the second strap of each pair on M8 and M9 without a message.
+$(TOP)/3_grid.odb: private export MESH_WIDTH := 0.96
 
 # Placement stage
 $(TOP)/4_place.odb: private export START := $(TOP)/3_grid.odb

@@ -262,3 +262,56 @@ which the top's floorplan now reads. The skew across the die rose from 81.7 ps
 ran all eight mode and corner runs to an end on F6 and K2: setup +19.1 ps and
 hold +25.6 ps at SS in func, capture and bist, +321.2 ps of setup in shift,
 and at FF hold +7.6 ps.
+
+Top power grid under the bumps, run K3
+--------------------------------------
+
+Sign-off fed K2 over the whole length of its 65 M9 straps of each net, so
+the drop along the straps between the bumps was in no figure. With the feed
+moved to points on the M9 straps under each 20 um bump, as the plan asks
+(``make bump-sources``, ``signoff/esp_top.bumps.toml``), sign-off's ir check
+read K2 at 2.18% on VDD and 5.80% on VSS, against the top's 2.0%. In K2's drop
+map the worst nodes lay along the partitions' centre columns (x = 124.85 +
+149.904k um), where sign-off feeds a hardened partition's current in, and at
+the centres of the scanner's register files; K2 had one M7 strap of each net
+every 10 um, its VSS strap 4.85 um from the partitions' centre columns, and
+M8 and M9 straps of 1.2 um.
+
+K3a and K3 change the top's grid script only; floorplan, placement settings
+and the partition (F6) are K2's.
+
+* M7, M8 and M9 each carry two straps of each net in every 10 um, 2.5 um
+  apart, so a strap of each net lies within 2.5 um of any column.
+* M5 and M6 straps every 2.7 um over the two register files join their M4
+  supply pins to the M7 mesh.
+* The bumps moved 10 um, to VDD at (35 + 50i, 35 + 50j) um and VSS at
+  (10 + 50i, 10 + 50j) um. The VSS array's first row and column then stand
+  10 um inside the south and west edges, near the band and the register
+  files, rather than on the edges, where no VSS strap runs. Of the
+  registrations compared with OpenROAD's static drop analysis on copies of
+  the layout (scripts not kept), this one gave the lowest drop on both
+  rails.
+
+K3a asked for M8 and M9 straps of 1.48 um. The grid generator left out the
+second strap of each pair on M8 and M9 without a message, at 1.48 um (1.02 um
+gaps) and at 1.2 um (1.3 um gaps), both of which the deck's 1 um rule for
+wide metal allows; at 0.5 and 0.9 um both straps were drawn. K3 therefore has
+straps of 0.96 um. The sign-off ir check, fed under the bumps:
+
+=====  ===================================  ================  ================  =============
+run    M8 and M9 straps, each net           VDD               VSS               flow WNS /
+                                                                                hold (ps)
+=====  ===================================  ================  ================  =============
+K2     one of 1.2 um every 10 um            2.18%             5.80%             +18.2 / +7.6
+K3a    one of 1.48 um every 10 um (second   1.91%, 13.4 mV    0.83%, 5.8 mV     +11.8 / +7.2
+       left out)                            at the register
+                                            file u_rows_a
+K3     two of 0.96 um every 10 um           1.75%, 12.3 mV    0.83%, 5.8 mV     +24.8 / +6.6
+                                            at a clock
+                                            buffer west of
+                                            u_rows_a
+=====  ===================================  ================  ================  =============
+
+K3's worst VDD node is in the 4.3 um strip of cells between the die's west
+edge and the register file u_rows_a (x = 2.9 um, y = 24.6 um), the farthest
+point from the VDD bumps, whose first column stands at x = 35 um.

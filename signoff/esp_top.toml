@@ -1,4 +1,4 @@
-include = "signoff/esp_top.limits.toml"
+include = ["signoff/esp_top.limits.toml", "signoff/esp_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
