@@ -90,8 +90,8 @@ STAGE_VIEWS := $(STAGE)/esp_stage_SS.lib $(STAGE)/esp_stage_FF.lib $(STAGE)/esp_
 views-stage: $(STAGE_VIEWS)
 $(STAGE)/esp_stage.lef: $(STAGE)/esp_stage_SS.lib
 
-$(STAGE)/esp_stage_%.lib: $(call by_content,$(STAGE)/4_place.odb flow/stage_views.tcl flow/abstract_clip.tcl)
-	$(call lay_out,flow/stage_views.tcl,views_$*)
+$(STAGE)/esp_stage_%.lib: $(call by_content,$(STAGE)/4_place.odb flow/views.tcl flow/abstract_clip.tcl)
+	$(call lay_out,flow/views.tcl,views_$*)
 
 # The partition's last stage so far, whose views the top's clock tree and timing take
 STAGE_FINAL ?= 9_eco
@@ -101,9 +101,8 @@ STAGE_SPEF ?= $(STAGE)/final.spef
 TOP_SPEF ?= $(TOP)/final.spef
 STAGE_FINAL_VIEWS := $(STAGE)/esp_stage_final_SS.lib $(STAGE)/esp_stage_final_FF.lib $(STAGE)/esp_stage_final_TT.lib
 $(STAGE)/esp_stage_final.lef $(STAGE)/esp_stage_final.area: $(STAGE)/esp_stage_final_SS.lib
-$(STAGE)/esp_stage_final_%.lib: $(call by_content,$(STAGE)/final.spef flow/stage_final_views.tcl \
-    flow/abstract_clip.tcl)
-	$(call lay_out,flow/stage_final_views.tcl,final_views_$*)
+$(STAGE)/esp_stage_final_%.lib: $(call by_content,$(STAGE)/final.spef flow/views.tcl flow/abstract_clip.tcl)
+	$(call lay_out,flow/views.tcl,final_views_$*)
 
 # Top level, with the partition as a black box until its views exist
 synth-top: $(TOP)/synth.v
@@ -472,9 +471,9 @@ $(TOP)/final.gds: $(call by_content,$(TOP)/final.def $(STAGE)/final.gds flow/gds
 # corner, netlist, SPEF, the SDC of each mode and the scan chains
 TOP_VIEWS := $(TOP)/esp_top_SS.lib $(TOP)/esp_top_FF.lib $(TOP)/esp_top_TT.lib
 $(TOP)/esp_top.lef: $(TOP)/esp_top_SS.lib
-$(TOP)/esp_top_%.lib: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/top_views.tcl \
+$(TOP)/esp_top_%.lib: $(call by_content,$(TOP)/final.spef $(STAGE_FINAL_VIEWS) flow/views.tcl \
     flow/abstract_clip.tcl)
-	$(call lay_out,flow/top_views.tcl,views_$*)
+	$(call lay_out,flow/views.tcl,views_$*)
 
 HANDOFF := $(BUILD)/handoff
 

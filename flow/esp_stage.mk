@@ -59,6 +59,9 @@ $(STAGE)/4_place.odb: private export SETUP_MARGIN := 0
 
 # Placed views per corner
 $(STAGE)/esp_stage_%.lib: export START := $(STAGE)/4_place.odb
+$(STAGE)/esp_stage_%.lib: export VIEW_NAME := esp_stage
+$(STAGE)/esp_stage_%.lib: export VIEW_SPEF :=
+$(STAGE)/esp_stage_%.lib: export VIEW_AREA := 0
 $(STAGE)/esp_stage_SS.lib: private export CORNER := SS
 $(STAGE)/esp_stage_FF.lib: private export CORNER := FF
 $(STAGE)/esp_stage_TT.lib: private export CORNER := TT
@@ -122,6 +125,8 @@ $(STAGE)/final.slack.txt: private export HOLD_CORNER := FF
 # Final views for the top
 $(STAGE)/esp_stage_final_%.lib: export START = $(STAGE)/$(STAGE_FINAL).odb
 $(STAGE)/esp_stage_final_%.lib: export VIEW_SPEF := $(STAGE)/final.spef
+$(STAGE)/esp_stage_final_%.lib: export VIEW_NAME := esp_stage_final
+$(STAGE)/esp_stage_final_%.lib: export VIEW_AREA := 1
 $(STAGE)/esp_stage_final_FF.lib: private export CORNER := FF
 $(STAGE)/esp_stage_final_SS.lib: private export CORNER := SS
 $(STAGE)/esp_stage_final_TT.lib: private export CORNER := TT

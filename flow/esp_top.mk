@@ -130,6 +130,8 @@ $(TOP)/final.slack.txt: private export HOLD_CORNER := FF
 # Final views, one corner each
 $(TOP)/esp_top_%.lib: export START = $(TOP)/$(TOP_FINAL).odb
 $(TOP)/esp_top_%.lib: export VIEW_SPEF := $(TOP)/final.spef
+$(TOP)/esp_top_%.lib: export VIEW_NAME := esp_top
+$(TOP)/esp_top_%.lib: export VIEW_AREA := 0
 $(TOP)/esp_top_SS.lib: private export CORNER := SS
 $(TOP)/esp_top_FF.lib: private export CORNER := FF
 $(TOP)/esp_top_TT.lib: private export CORNER := TT

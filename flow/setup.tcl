@@ -67,6 +67,18 @@ proc dbu {value} {
     return [ord::dbu_to_microns $value]
 }
 
+# Instances by master, in name order
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
+proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
+
 # Cell and macro areas
 proc write_cell_area {path} {
     set cells 0.0

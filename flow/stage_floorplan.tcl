@@ -20,18 +20,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Macros by master
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
-    }
-    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
-proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
-
 # Banks and directory ways
 set banks [macros_of fakeram_256x128]
 set check [lindex [macros_of fakeram_256x64] 0]

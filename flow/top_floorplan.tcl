@@ -4,18 +4,6 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Macros by master
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
-    }
-    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-proc width_of {inst} { return [dbu [[$inst getMaster] getWidth]] }
-proc height_of {inst} { return [dbu [[$inst getMaster] getHeight]] }
-
 # Partitions and register files
 set stages [macros_of esp_stage]
 set ways [macros_of fakeregfile_128x64]

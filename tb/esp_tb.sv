@@ -1649,36 +1649,39 @@ module esp_tb;
     expect_fetches(a, 1, "R, R into an owned slot");
   endtask
 
-  // A is resident and unpinned in slot 0. B of other sets takes slot 0 at
-  // cycle 0, and A at cycle 1 must see the new owner and miss.
-  task automatic hazard_slot_taken_next(input int p);
+  // A is resident in slot 0. B of other sets takes slot 0 at cycle 0, and A
+  // at cycle 1 must see the new owner and miss.
+  task automatic take_slot_next(input int p, input logic [31:0] a, input string what);
     logic [31:0] words [8];
-    logic [31:0] a;
     logic [31:0] b;
+    b = fresh_row_sets(p, other_set(index_set0(a)), other_set(index_set1(a)));
+    words[0] = b;
+    words[1] = a;
+    send_words_at(words, 8'b0000_0011, edge_number + 3);
+    wait_idle(2000, what);
+    expect_slot(b, 0, what);
+    expect_fetches(a, 2, what);
+    expect_fetches(b, 1, what);
+  endtask
+
+  // A resident and unpinned in way 0
+  task automatic hazard_slot_taken_next(input int p);
+    logic [31:0] a;
     wait_idle(2000, "before a slot taken in the next cycle");
     a = fresh_row(p);
     send_row(a);
     wait_idle(2000, "cached row");
     expect_slot(a, 0, "slot taken in the next cycle");
-    b = fresh_row_sets(p, other_set(index_set0(a)), other_set(index_set1(a)));
-    words[0] = b;
-    words[1] = a;
-    send_words_at(words, 8'b0000_0011, edge_number + 3);
-    wait_idle(2000, "slot taken in the next cycle");
-    expect_slot(b, 0, "slot taken in the next cycle");
-    expect_fetches(a, 2, "slot taken in the next cycle");
-    expect_fetches(b, 1, "slot taken in the next cycle");
+    take_slot_next(p, a, "slot taken in the next cycle");
   endtask
 
   // The same with A in way 1. P pins way 0 at A's set, and F, retired ahead
   // of P, leaves slot 0 free for A.
   task automatic hazard_way1_slot_taken_next(input int p);
-    logic [31:0] words [8];
     logic [31:0] rows [$];
     logic [31:0] f;
     logic [31:0] pinned;
     logic [31:0] a;
-    logic [31:0] b;
     int delivered;
     wait_idle(2000, "before a way-1 slot taken in the next cycle");
     delivered = lanes[p].rows_delivered;
@@ -1702,14 +1705,7 @@ module esp_tb;
     expect_slot(pinned, 1, "way-1 slot taken in the next cycle");
     expect_slot(a, 0, "way-1 slot taken in the next cycle");
 
-    b = fresh_row_sets(p, other_set(index_set0(a)), other_set(index_set1(a)));
-    words[0] = b;
-    words[1] = a;
-    send_words_at(words, 8'b0000_0011, edge_number + 3);
-    wait_idle(2000, "way-1 slot taken in the next cycle");
-    expect_slot(b, 0, "way-1 slot taken in the next cycle");
-    expect_fetches(a, 2, "way-1 slot taken in the next cycle");
-    expect_fetches(b, 1, "way-1 slot taken in the next cycle");
+    take_slot_next(p, a, "way-1 slot taken in the next cycle");
   endtask
 
   // B takes A's slot S and writes way 0 over A's entry while A follows at
