@@ -9,7 +9,7 @@ port and register behaviour is specified in "Chasmophyte-ESP interface", and
 the design, floorplan and budgets in "Chasmophyte-ESP plan". These notes give
 what chip integration needs on top of them.
 
-Layout figures are read from the final runs, F6 for the partition and K2 for
+Layout figures are read from the final runs, F6 for the partition and K3 for
 the top, and each names its run. Budgets and clock figures without a run are
 the plan's.
 
@@ -17,7 +17,7 @@ Outline
 -------
 
 The block is a rectangle of 651.456 x 119.070 um, and its core is its outline
-(run K2). Positions here are in um from the die's south-west corner. The west
+(run K3). Positions here are in um from the die's south-west corner. The west
 region holds the top's own logic and the scanner's two register files. East of
 it the four partitions stand in one row, all in R0, each 146.88 x 114.48 um
 (run F6).
@@ -38,7 +38,7 @@ Pins
 ----
 
 Every pin sits on the die edge with at least one free track beside it. The
-table gives each group's span along its edge (run K2), and the LEF abstract
+table gives each group's span along its edge (run K3), and the LEF abstract
 gives every pin's exact place.
 
 ===================================================  =====  =====  ======  ======================
@@ -66,14 +66,14 @@ clock and reset first. The 673 fabric pins take every other M5 track (0.096 um)
 and every other M7 track (0.128 um) above the west region. A place that would
 lie under one of the top's M5 supply straps moves on by one track, because the
 pin would otherwise stop that strap short of the top rail. Seven M5 places do
-so in K2.
+so in K3.
 
 Each pool pin stands straight under the partition's own pin of the same bit,
 so that the lane registers in the south band need no wire along the band.
 Within a lane, words 0 to 3 of ``poolN_data`` come first from the west, then
 the request, retire and data control, then words 4 to 7. A pool pin that would
 lie under one of the top's M5 straps moves along the edge by at most 0.432 um
-(in K2, none of lane 0 and 145, 25 and 113 pins of lanes 1 to 3 moved).
+(in K3, none of lane 0 and 145, 25 and 113 pins of lanes 1 to 3 moved).
 
 Layers and keep-outs
 --------------------
@@ -88,7 +88,7 @@ check holds the channels, the band, the halo and the pin sides on the placed
 and the finished top.
 
 ====================  ================================  ======================================
-rule                  value (run K2)                    use
+rule                  value (run K3)                    use
 ====================  ================================  ======================================
 partition channel     3.024 um, wires only (3 um        wires from one partition's east pins
                       rounded up to the 0.432 um        straight to the next one's west pins
@@ -112,28 +112,39 @@ Power
 -----
 
 The block's supply pins are its M9 straps. M9 runs north to south and M8 east
-to west, both 1.2 um wide, with a strap of each net every 10 um. VDD straps lie
-at 5 + 10i um and VSS straps at 10 + 10i um, in x on M9 and in y on M8 (run
-K2). M7 straps, 0.544 um wide on the same places, land on the partitions' M6
-supply pins.
+to west, both 0.96 um wide, with two straps of each net in every 10 um: VDD
+at 5 + 10i and 7.5 + 10i um, VSS at 10 + 10i and 12.5 + 10i um, in x on M9 and
+in y on M8 (run K3, 130 VDD and 129 VSS straps on M9). M7 straps, 0.544 um
+wide on the same places, land on the partitions' M6 supply pins. Over the
+scanner's two register files, M5 and M6 straps every 2.7 um join their M4
+supply pins to the M7 straps.
 
 The bumps must sit on a 50 um array for each rail, VDD at
-(25 + 50i, 25 + 50j) um and VSS 25 um off in both directions, at (50i, 50j) um.
-Every bump then stands on a crossing of its own net's M8 and M9 straps. Over
-the die that gives 26 VDD bumps (i from 0 to 12, j 0 or 1) and 26 VSS bumps
-(i from 1 to 13, j 1 or 2), because no VSS strap runs along the die's west or
-south edge. The mesh width comes from the plan's power estimate of 2.3 W/mm2
-at 0.7 V with half a percent of drop for the mesh, which the grid of K2
-reports as 3.29 uA/um2 and 1.2 um straps.
+(35 + 50i, 35 + 50j) um and VSS at (10 + 50i, 10 + 50j) um, 25 um off in both
+directions. Every bump then stands on its own net's M9 straps, and a 20 um
+bump covers five of them. Over the die that gives 26 VDD bumps (i from 0 to
+12, j 0 or 1) and 39 VSS bumps (i from 0 to 12, j from 0 to 2).
+``make bump-sources`` writes the points that sign-off feeds, every 2 um along
+each M9 strap of the bump's net inside its 20 um footprint, from the final
+layout into ``signoff/esp_top.bumps.toml`` (754 VDD and 1,094 VSS points), and
+``make signoff`` checks that the committed file is the final layout's. The
+grid script still computes a strap width from the plan's power estimate of
+2.3 W/mm2 at 0.7 V with half a percent of drop for the mesh (0.64 um), but
+takes 0.96 um, because straps of that estimate fed at the bumps dropped too
+much in run K2 (see "Closure: both levels at their outline goals").
 
 The static IR limit is 3% at 1.25 times peak power, split as 0.5% for a
 partition and 2.5% for the top, which sign-off checks at the workload's power
-as 0.4% and 2.0%. Sign-off takes the supply as ideal over the top's M9 straps
-(65 of each net), so its figure covers the drop from M9 down to the cells.
-The drop along the M9 straps between the bumps, and the chip's own drop above
-them, are not part of it. Sign-off's power check reads 267.4 mW for the whole
-block at the workload, at TT (K2), against the plan's estimate of about
-180 mW.
+as 0.4% and 2.0%. At the top, sign-off takes the supply as ideal at the bump
+points above, so its figure covers the drop from the bumps down to the cells;
+in the partition, as ideal over its M6 supply pins. The chip's own drop above
+the bumps is not part of it. At the workload's power sign-off read
+1.78% (VDD) and 1.17% (VSS) at the top (run K3) and 0.34% and 0.35% in the
+partition (run F6); at 1.25 times that power the two levels add up to 2.65%
+and 1.90% against 3%. The top's worst VDD node lies in the strip of cells
+west of the register file ``u_rows_a``, the farthest point from the VDD
+bumps. Sign-off's power check reads 267.2 mW for the whole block at the
+workload, at TT (K3), against the plan's estimate of about 180 mW.
 
 Clocks and modes
 ----------------
@@ -164,7 +175,7 @@ Clock entry
 fabric, stream and scanner registers in the west region, to the lane
 registers in the south band, and to the partitions' clock pins, which sit at
 the middle of each partition's south edge (x = 124.860, 274.764, 424.668 and
-574.572 um, y = 3.648 um, from F6's pin and K2's placement). The top's own
+574.572 um, y = 3.648 um, from F6's pin and K3's placement). The top's own
 registers are balanced to arrive as late as the partitions' flops. The SRAM
 clock pins of both levels are fed one buffer level above the flops, so they
 arrive earlier, which covers the SRAMs' hold. In F6 at SS they arrive at 140
@@ -175,8 +186,8 @@ clock arrival                         limit       plan, at SS   measured, at SS
 ====================================  ==========  ============  ==================
 ``clk`` pin to a partition clock pin              250 ps
 partition clock pin to its flops                  200 ps        209.7 ps (F6)
-``clk`` pin to any register           595 ps      about 450 ps  440.6 ps (K2)
-skew, SRAM clock pins included        100 ps      about 80 ps   88.4 ps (K2)
+``clk`` pin to any register           595 ps      about 450 ps  435.2 ps (K3)
+skew, SRAM clock pins included        100 ps      about 80 ps   90.7 ps (K3)
 ====================================  ==========  ============  ==================
 
 The project's clock insertion check measures these on each finished level,
@@ -249,7 +260,7 @@ From the moment ``rst_n`` falls every valid and ready output of the block is 0,
 so no transfer happens at the first edge of reset. After release each
 partition clears its directory in 128 cycles. ``s_axis_tready``,
 ``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until every partition has
-finished. The simulation of the final netlists (gate-reset, F6 and K2) sees
+finished. The simulation of the final netlists (gate-reset, F6 and K3) sees
 ``s_axis_tready`` rise 135 cycles after the release. No port of the block is
 ready while the logic behind it is in reset or clearing.
 

@@ -10,8 +10,8 @@ hands every row to its pooling lane in the order in which its index arrived.
 It is built in ASAP7 at 850 MHz (1.176 ns) as one top level, ``esp_top``, with
 four copies of one hardened staging partition, ``esp_stage`` (instances
 ``u_stage0`` to ``u_stage3``), and holds 30 SRAM macros. The requirements
-estimated about 114,000 placed cells. The final layouts hold 186,756 when the
-four partitions are counted flat (runs F6 and K2), and Sizing explains the
+estimated about 114,000 placed cells. The final layouts hold 186,648 when the
+four partitions are counted flat (runs F6 and K3), and Sizing explains the
 difference. What is seen at the ports and registers is specified in
 "Chasmophyte-ESP interface", and this plan does not repeat it.
 
@@ -420,8 +420,8 @@ lane's control next to it, and words 4 to 7 on the side of the second pair
 net, for the static drop, and its M6 straps, which are its supply pins, every
 5.4 um.
 
-The top is 651.456 x 119.070 um (run K2). Its west region is 51.408 um wide.
-The 673 fabric pins need only 40 um of it (they end at x = 39.948 um), and the
+The top is 651.456 x 119.070 um (runs K2 and K3). Its west region is 51.408 um
+wide. The 673 fabric pins need only 40 um of it (they end at x = 39.948 um), and the
 floorplan widens the region to what the flat utilization target asks for. The
 partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
 
@@ -436,7 +436,7 @@ partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
   over a partition runs north to south.
 * The north fabric pins, on every other M5 and M7 track, step past the top's
   M5 straps (0.12 um wide, every 5.4 um for each net), so that every strap
-  reaches the top rail (seven steps in K2). The top's pool pins step past the
+  reaches the top rail (seven steps in K2 and K3). The top's pool pins step past the
   same straps, at most 0.432 um from the partition's own pin.
 * The scanner's two register files stand as a facing pair low in the west
   region, and the east file's pin edge lies between M5 tracks.
@@ -722,19 +722,21 @@ widest below the width at which the kit asks for two via cuts, and their pitch
 is the result. With M7 and its vias the top totals about 9 mV of 14 mV. The
 power grid script takes these widths and pitches from this estimate.
 
-As built (runs F6 and K2), the partition's M5 straps come every 2.7 um per pair
-rather than 2.16 um, and the grid script derives the top's mesh from a power
-density of 2.3 W/mm2 at 0.7 V. It gives M8 and M9 straps 1.2 um wide every
-10 um for each rail, with M7 straps of 0.544 um over the partitions, fed from
-bumps on the 50 um array of each rail counted from the die's south-west
-corner.
-Sign-off read 0.34% (VDD) and 0.35% (VSS) in the partition and 0.95% and
-1.59% at the top, at the workload's power. At 1.25 times that power the rails
-drop 0.43% and 0.44% in the partition and 1.19% and 1.99% at the top, 1.62%
-and 2.43% in all against the 3% of the requirement. Sign-off takes the supply
-as ideal over each level's supply pins, which are the M6 straps of the
-partition and the whole length of the top's M9 straps. The drop along the M9
-straps between the bumps is therefore not in these figures.
+As built (runs F6 and K3), the partition's M5 straps come every 2.7 um per pair
+rather than 2.16 um. The grid script derives a width for the top's mesh from
+a power density of 2.3 W/mm2 at 0.7 V (0.64 um for two straps of each net
+every 10 um) and takes no less than 0.96 um, because straps of the width it
+derived before (1.2 um, one of each net every 10 um, run K2) dropped 2.18%
+(VDD) and 5.80% (VSS) when fed only under the bumps. K3 has two M8 and M9
+straps of 0.96 um and two M7 straps of 0.544 um of each net every 10 um, M5
+and M6 straps over the scanner's register files, and bumps on the 50 um
+array of each rail, VDD at (35 + 50i, 35 + 50j) um and VSS at
+(10 + 50i, 10 + 50j) um. Sign-off feeds the top at points on the M9 straps
+under each 20 um bump, and the partition over its M6 supply pins. It read
+0.34% (VDD) and 0.35% (VSS) in the partition and 1.78% and 1.17% at the top,
+at the workload's power. At 1.25 times that power the rails drop 0.43% and
+0.44% in the partition and 2.22% and 1.47% at the top, 2.65% and 1.90% in all
+against the 3% of the requirement.
 
 Test
 ----

@@ -315,21 +315,21 @@ coverage figure yet.
 Measured figures
 ----------------
 
-The figures come from the final layouts, runs F6 (partition) and K2 (top),
+The figures come from the final layouts, runs F6 (partition) and K3 (top),
 whose chains are in the order above.
 
 ==========================================  ==============  ==================================
 figure                                      value           run
 ==========================================  ==============  ==================================
-scan flops, partition and top's own         6,313, 6,221    final netlists, F6 and K2
+scan flops, partition and top's own         6,313, 6,221    final netlists, F6 and K3
 partition chain length                      789 to 790      ``make scan-chains-stage``, F6
-top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K2
-top's own segment                           777 to 778      ``make check-top-final``, K2
-flops outside the chains, top               88              final netlist, K2
+top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K3
+top's own segment                           777 to 778      ``make check-top-final``, K3
+flops outside the chains, top               88              final netlist, K3
 ``bist_cycles``, RTL                        3,758           testbench, bist run
-``bist_cycles``, final netlists             3,750           ``make gate-bist``, F6 and K2
-macros passing, final netlists              30 of 30        ``make gate-bist``, F6 and K2
-macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F6 and K2
+``bist_cycles``, final netlists             3,750           ``make gate-bist``, F6 and K3
+macros passing, final netlists              30 of 30        ``make gate-bist``, F6 and K3
+macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F6 and K3
 in every macro
 ``bist_cycles`` limit                       50,000          requirement
 ==========================================  ==============  ==================================

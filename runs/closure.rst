@@ -269,8 +269,8 @@ Top power grid under the bumps, run K3
 Sign-off fed K2 over the whole length of its 65 M9 straps of each net, so
 the drop along the straps between the bumps was in no figure. With the feed
 moved to points on the M9 straps under each 20 um bump, as the plan asks
-(``make bump-sources``, ``signoff/esp_top.bumps.toml``), sign-off's ir check
-read K2 at 2.18% on VDD and 5.80% on VSS, against the top's 2.0%. In K2's drop
+(``make bump-sources``, ``signoff/esp_top.bumps.toml``), sign-off's ir check,
+run alone, read K2 at 2.18% on VDD and 5.80% on VSS, against the top's 2.0%. In K2's drop
 map the worst nodes lay along the partitions' centre columns (x = 124.85 +
 149.904k um), where sign-off feeds a hardened partition's current in, and at
 the centres of the scanner's register files; K2 had one M7 strap of each net
@@ -296,7 +296,10 @@ K3a asked for M8 and M9 straps of 1.48 um. The grid generator left out the
 second strap of each pair on M8 and M9 without a message, at 1.48 um (1.02 um
 gaps) and at 1.2 um (1.3 um gaps), both of which the deck's 1 um rule for
 wide metal allows; at 0.5 and 0.9 um both straps were drawn. K3 therefore has
-straps of 0.96 um. The sign-off ir check, fed under the bumps:
+straps of 0.96 um. Sign-off's ir check ran alone (``--only ir``), fed under
+the bumps. Run that way it took the block at 23.9 mW in all on K3,
+against 267.2 mW in the whole run, whose power check reads the bench's
+activity, so these figures compare the grids with one another only:
 
 =====  ===================================  ================  ================  =============
 run    M8 and M9 straps, each net           VDD               VSS               flow WNS /
@@ -314,4 +317,29 @@ K3     two of 0.96 um every 10 um           1.75%, 12.3 mV    0.83%, 5.8 mV     
 
 K3's worst VDD node is in the 4.3 um strip of cells between the die's west
 edge and the register file u_rows_a (x = 2.9 um, y = 24.6 um), the farthest
-point from the VDD bumps, whose first column stands at x = 35 um.
+point from the VDD bumps, whose first column stands at x = 35 um. The whole
+sign-off of K3, at 267.2 mW, read 1.78% on VDD (12.4 mV at the same clock
+buffer) and 1.17% on VSS (8.21 mV inside u_stage3); those are the figures
+that the README and the integration notes give.
+
+==================================  ==================================
+figure                              K3 (esp_top, on F6)
+==================================  ==================================
+die                                 651.456 x 119.070 um, 77,569 um2
+utilization, own check              52.6% flat, own density 45.6%
+global route, WNS and gcell edges   +2.7 ps, 17 over adjusted capacity
+over adjusted capacity              (all with free tracks)
+router and antenna violations       0 and 0
+flow timing, final (WNS / hold)     +24.8 / +6.6 ps
+cells (fill, decap, taps aside)     28,892
+SLVT share                          2.7%, 6.7% flat
+clock insertion and skew, flat      435.2 / 90.7 ps SS, 290.3 / 58.3
+                                    FF, 338.7 / 67.9 TT
+flat timing, own check              setup +27.3 ps and hold +25.9 ps
+                                    at SS in func, capture and bist,
+                                    +323.3 ps of setup in shift; hold
+                                    +6.9 ps at FF
+==================================  ==================================
+
+The skew across the die rose from 88.4 ps (K2) to 90.7 ps at SS, which
+leaves 9.3 ps of the 100 ps limit.

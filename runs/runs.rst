@@ -38,6 +38,8 @@ J      esp_top    final       +30.0     0          +2.7       0         0      n
 K      esp_top    final       +14.9     0          +7.0       0         0      72,330       29,580  `closure`_
 F6     esp_stage  final       +7.9      0          +10.9      0         0      12,278       39,439  `closure`_
 K2     esp_top    final       +18.2     0          +7.6       0         0      72,280       29,000  `closure`_
+K3a    esp_top    final       +11.8     0          +7.2       n/a       n/a    n/a          n/a     `closure`_
+K3     esp_top    final       +24.8     0          +6.6       0         0      72,263       28,892  `closure`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
@@ -49,7 +51,10 @@ and their area is the router's design area with macros.
 F rows are the redrawn partition (F1 and F4 as attempts, F5 from the
 synthesis that keeps the RTL reader's register names), J the top's last
 attempt on the first pass's partitions, K the top on F5, and F6 and K2 the
-same with the memories clear of the partition's M5 strap pairs. F4's DRC and
+same with the memories clear of the partition's M5 strap pairs. K3a and K3 are
+K2 with the power grid fed under the bumps (K3a's second M8 and M9 strap of
+each pair left out by the grid generator); K3a's overflow, DRC, area and cells
+were not kept. F4's DRC and
 area are those of its routed and repaired database. P2 counts taps among its
 instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
 96, the value the design now uses.

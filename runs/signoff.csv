@@ -30,16 +30,16 @@ esp_top,bench_prefetch_latency_burst,15
 esp_top,bench_rows_per_cycle,0.25
 esp_top,bench_steady_end_ns,2603
 esp_top,bench_steady_start_ns,722
-esp_top,cell_area_um2,4379.58
+esp_top,cell_area_um2,4362.23
 esp_top,core_area_um2,77568.9
 esp_top,die_area_um2,77568.9
 esp_top,excepted_endpoints,3788
 esp_top,exceptions,25
-esp_top,hold_slack_ns,0.007234
+esp_top,hold_slack_ns,0.005787
 esp_top,max_delays_ns,22.992
 esp_top,period_ns,1.176
-esp_top,power_mw,267.399
-esp_top,setup_slack_ns,0.024451
+esp_top,power_mw,267.233
+esp_top,setup_slack_ns,0.022061
 esp_top,synth_cells,19494
 esp_top,timed_endpoints,70074
-esp_top,wire_length_um,215364
+esp_top,wire_length_um,213058

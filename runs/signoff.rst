@@ -1,3 +1,159 @@
+Whole sign-off of F6 and K3
+===========================
+
+Run F6 is the partition of the earlier whole sign-off below, rebuilt from an
+empty build folder to the same DEF, and K3 is the top of K2 with its power
+grid fed under the bumps ("Closure: both levels at their outline goals", Top
+power grid under the bumps). Both were built by the committed flow at commit
+``7c69157``, whose views script and floorplans commit ``40d8027`` then folded
+together with no change to the DEF, Liberty, LEF or SPEF of either level. The
+sign-off command ran whole on the partition and then on the top, both with
+``--record``, and the project's own checks (``make signoff``'s list, four at a
+time) ran on the same databases.
+
+Partition, F6
+-------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  size         2 of 2 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 111 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  lvs          7 of 7 items passed, 464 s
+    PASS  parasitics   3 of 3 items passed, 489 s
+    PASS  electrical   25 of 25 items passed, 491 s
+    PASS  slack        72 of 72 items passed, 497 s
+    PASS  corners      17 of 17 items passed, 498 s
+    PASS  crossings    6 of 6 items passed, 591 s
+    PASS  equiv        6 of 6 items passed, 728 s
+    PASS  macros       15 of 15 items passed, 882 s
+    PASS  bench        13 of 13 items passed, 1011 s
+    PASS  coverage     3 of 3 items passed, 1322 s
+    PASS  rtl          7 of 7 items passed, 1534 s
+    PASS  gatesim      20 of 20 items passed, 1574 s
+    PASS  drc          3 of 3 items passed, 1585 s
+    PASS  routing      6 of 6 items passed, 1739 s
+    PASS  mutants      2 of 2 items passed, 1800 s
+    PASS  power        3 of 3 items passed, 1821 s
+    PASS  ir           2 of 2 items passed, 1925 s
+    PASS  exceptions   3 of 3 items passed, 3462 s
+    PASS  clocks       20 of 20 items passed, 3464 s
+    PASS  constrained  33 of 33 items passed, 3465 s
+    PASS  sdc          38 of 38 items passed, 3476 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esp_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+::
+
+    figures: synth_cells=30375 die_area_um2=16814.8 cell_area_um2=5293.68 power_mw=60.8384 setup_slack_ns=0.005666 hold_slack_ns=0.010301
+
+Top, K3
+-------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 118 s
+    PASS  size         2 of 2 items passed, 126 s
+    PASS  structure    7 of 7 items passed, 136 s
+    PASS  design       14 of 14 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 765 s
+    PASS  electrical   25 of 25 items passed, 773 s
+    PASS  corners      17 of 17 items passed, 785 s
+    PASS  slack        84 of 84 items passed, 790 s
+    PASS  equiv        6 of 6 items passed, 1378 s
+    PASS  bench        14 of 14 items passed, 1488 s
+    PASS  macros       11 of 11 items passed, 1494 s
+    PASS  coverage     3 of 3 items passed, 1513 s
+    PASS  crossings    12 of 12 items passed, 1561 s
+    PASS  gatesim      20 of 20 items passed, 1592 s
+    PASS  routing      6 of 6 items passed, 1644 s
+    PASS  rtl          6 of 6 items passed, 1699 s
+    PASS  power        4 of 4 items passed, 2048 s
+    PASS  lvs          7 of 7 items passed, 2435 s
+    PASS  ir           2 of 2 items passed, 2770 s
+    PASS  exceptions   3 of 3 items passed, 2894 s
+    PASS  clocks       32 of 32 items passed, 2897 s
+    PASS  constrained  33 of 33 items passed, 2900 s
+    PASS  sdc          39 of 39 items passed, 2923 s
+    PASS  mutants      2 of 2 items passed, 2942 s
+    PASS  drc          3 of 3 items passed, 4164 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+::
+
+    figures: synth_cells=19494 die_area_um2=77568.9 cell_area_um2=4362.23 power_mw=267.233 setup_slack_ns=0.022061 hold_slack_ns=0.005787
+
+The static drop and the mutants, from each run's report::
+
+    esp_stage  VDD       0.34071 % (at most 0.4), 2.38 mV at u_lookup.g_way[1].u_way.u_macro (20.1, 27.216)
+    esp_stage  VSS       0.35 % (at most 0.4), 2.45 mV at u_lookup.g_way[1].u_way.u_macro (20.1, 26.832)
+    esp_stage  all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    esp_stage  control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    esp_top    VDD       1.7767 % (at most 2), 12.4 mV at clkbuf_10_7__f_clk (2.862, 24.57)
+    esp_top    VSS       1.1721 % (at most 2), 8.21 mV at u_stage3 (587.083, 65.578)
+    esp_top    all       96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    esp_top    control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The partition is fed over its M6 supply pins and the top at the points of
+``signoff/esp_top.bumps.toml``, on its M9 straps under each bump.
+
+The project's own checks ran on the same databases::
+
+    esp_stage  PASS  utilization 54.3% against 54% (cells 5396 um2 over 9933 um2 free)
+    esp_stage  PASS  chains of 790 789 789 789 789 789 789 789 flops, each within 5% of their mean
+    esp_top    PASS  utilization 52.6% over the die against 52%; the top's own density 45.6%
+    esp_top    PASS  channels of 3.024 3.024 3.024 um between partitions, 2 to 4 um wanted
+    esp_top    PASS  chains of 777 778 777 778 778 777 778 778 flops, each within 5% of their mean
+    esp_stage  corner SS: insertion 209.7 ps at u_banks.g_data[0].u_bank.u_collar.addr_q[1]$_SDFFE_PP0P_/CLK (limit 595), skew 53.9 ps (limit 100)
+    esp_top    corner SS: insertion 435.2 ps at u_stage1 (latest inside) (limit 595), skew 90.7 ps (limit 100)
+    esp_top    corner FF: insertion 290.3 ps at u_stage3 (latest inside) (limit 595), skew 58.3 ps (limit 100)
+    esp_top    corner TT: insertion 338.7 ps at u_stage3 (latest inside) (limit 595), skew 67.9 ps (limit 100)
+    PASS  SLVT share 7.5% of esp_stage within 32%
+    PASS  SLVT share 6.7% of esp_top flat within 32%
+    flat func     SS           27.3         0.0      0       25.9         0.0      0   100.00%  PASS
+    flat func     FF          268.9         0.0      0        6.9         0.0      0   100.00%  PASS
+    flat shift    SS          323.3         0.0      0       25.9         0.0      0   100.00%  PASS
+    flat shift    FF          687.1         0.0      0        7.5         0.0      0   100.00%  PASS
+    flat capture  SS           27.3         0.0      0       25.9         0.0      0   100.00%  PASS
+    flat capture  FF          268.9         0.0      0        6.9         0.0      0   100.00%  PASS
+    flat bist     SS           27.3         0.0      0       25.9         0.0      0   100.00%  PASS
+    flat bist     FF          268.9         0.0      0        6.9         0.0      0   100.00%  PASS
+    PASS: 34 control outputs known in each of 600 cycles after reset
+    PASS: BIST done with every one of 30 macros passing in 3750 cycles
+    PASS: every chain shifts its stream through
+    scan input proof: 8 inputs, 0 misses
+    scan input proof: 8 inputs, 0 misses
+    PASS  every supply via clear of the memories' pin edges
+    PASS  every supply via clear of the memories' pin edges
+
+In the same run the bad inputs failed as they must: an unbalanced chain
+table, a 10 ps skew limit, ``stage_id`` in the scan input proof, the pool
+data in the return-lane proof, a 3 um strap clearance, the partition's DEF in
+the bump writer, a 1% SLVT bar and a missing DEF, a tight clock and a missing
+SPEF in flat timing, a run without reset, a stuck bit in every macro
+(``macros_failed 30``), a flipped parity and a longer chain in the scan shift,
+the hand-off SDC writer without the reference pin of ``tck``, and the top's
+hand-off SDC check on a constraint file with open ports.
+
+
 Whole sign-off of F6 and K2
 ===========================
 
