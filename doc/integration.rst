@@ -136,8 +136,8 @@ much in run K2 (see "Closure: both levels at their outline goals").
 The static IR limit is 3% at 1.25 times peak power, split as 0.5% for a
 partition and 2.5% for the top, which sign-off checks at the workload's power
 as 0.4% and 2.0%. At the top, sign-off takes the supply as ideal at the bump
-points above, so its figure covers the drop from the bumps down to the cells;
-in the partition, as ideal over its M6 supply pins. The chip's own drop above
+points above, so its figure covers the drop from the bumps down to the cells.
+The partition is fed as ideal over its M6 supply pins. The chip's own drop above
 the bumps is not part of it. At the workload's power sign-off read
 1.78% (VDD) and 1.17% (VSS) at the top (run K3) and 0.34% and 0.35% in the
 partition (run F6); at 1.25 times that power the two levels add up to 2.65%
@@ -194,8 +194,9 @@ The project's clock insertion check measures these on each finished level,
 and on the top flat with the partitions' sinks, at SS, FF and TT. The
 fabric's and the lanes' registers must be clocked from the same spine as the
 block, so that they see the same edge as its port registers. The budgets below
-count from the mean clock arrival at the block's registers, which sign-off
-reads in K2 as 371.5 ps at SS, 292.7 ps at TT and 251.2 ps at FF. A chip
+count from the mean clock arrival at the block's registers, which the layout
+tool reads on K3's final layout as 361.5 ps at SS and 241.2 ps at FF, as the
+comment above the budgets in each hand-off SDC gives. A chip
 register that faces a port must therefore be clocked that much after the edge
 at the ``clk`` pin, or take the difference out of its own side of the
 budget.

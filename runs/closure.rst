@@ -273,12 +273,12 @@ moved to points on the M9 straps under each 20 um bump, as the plan asks
 run alone, read K2 at 2.18% on VDD and 5.80% on VSS, against the top's 2.0%. In K2's drop
 map the worst nodes lay along the partitions' centre columns (x = 124.85 +
 149.904k um), where sign-off feeds a hardened partition's current in, and at
-the centres of the scanner's register files; K2 had one M7 strap of each net
+the centres of the scanner's register files. K2 had one M7 strap of each net
 every 10 um, its VSS strap 4.85 um from the partitions' centre columns, and
 M8 and M9 straps of 1.2 um.
 
-K3a and K3 change the top's grid script only; floorplan, placement settings
-and the partition (F6) are K2's.
+K3a and K3 change the top's grid script only, and keep K2's floorplan,
+placement settings and partition (F6).
 
 * M7, M8 and M9 each carry two straps of each net in every 10 um, 2.5 um
   apart, so a strap of each net lies within 2.5 um of any column.
@@ -295,7 +295,7 @@ and the partition (F6) are K2's.
 K3a asked for M8 and M9 straps of 1.48 um. The grid generator left out the
 second strap of each pair on M8 and M9 without a message, at 1.48 um (1.02 um
 gaps) and at 1.2 um (1.3 um gaps), both of which the deck's 1 um rule for
-wide metal allows; at 0.5 and 0.9 um both straps were drawn. K3 therefore has
+wide metal allows. At 0.5 and 0.9 um both straps were drawn. K3 therefore has
 straps of 0.96 um. Sign-off's ir check ran alone (``--only ir``), fed under
 the bumps. Run that way it took the block at 23.9 mW in all on K3,
 against 267.2 mW in the whole run, whose power check reads the bench's
@@ -319,7 +319,7 @@ K3's worst VDD node is in the 4.3 um strip of cells between the die's west
 edge and the register file u_rows_a (x = 2.9 um, y = 24.6 um), the farthest
 point from the VDD bumps, whose first column stands at x = 35 um. The whole
 sign-off of K3, at 267.2 mW, read 1.78% on VDD (12.4 mV at the same clock
-buffer) and 1.17% on VSS (8.21 mV inside u_stage3); those are the figures
+buffer) and 1.17% on VSS (8.21 mV inside u_stage3). Those are the figures
 that the README and the integration notes give.
 
 ==================================  ==================================

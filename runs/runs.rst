@@ -53,8 +53,8 @@ synthesis that keeps the RTL reader's register names), J the top's last
 attempt on the first pass's partitions, K the top on F5, and F6 and K2 the
 same with the memories clear of the partition's M5 strap pairs. K3a and K3 are
 K2 with the power grid fed under the bumps (K3a's second M8 and M9 strap of
-each pair left out by the grid generator); K3a's overflow, DRC, area and cells
-were not kept. F4's DRC and
+each pair left out by the grid generator). K3a's overflow, DRC, area and
+cells were not kept. F4's DRC and
 area are those of its routed and repaired database. P2 counts taps among its
 instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
 96, the value the design now uses.
