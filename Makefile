@@ -415,6 +415,10 @@ include scripts/gate_sims.mk
 
 # Flat timing across the hierarchy and the SLVT share
 include scripts/layout_checks.mk
+
+# Flops switching in the workload's busiest cycle, and the scan patterns
+include scripts/workload.mk
+include scripts/atpg.mk
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 

@@ -3,7 +3,7 @@
 # Stamp folder and sources
 STAMPS := $(BUILD)/stamps
 stamps_default_goal := $(.DEFAULT_GOAL)
-SOURCE_DIRS := rtl constraints flow scripts tools tests tb model eco
+SOURCE_DIRS := rtl constraints flow scripts tools tests tb model eco atpg
 STAMPED_SOURCES :=
 
 # Prerequisites by content. Each source becomes its stamp, and the rule gets a stamp of its input
