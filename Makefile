@@ -416,9 +416,8 @@ include scripts/gate_sims.mk
 # Flat timing across the hierarchy and the SLVT share
 include scripts/layout_checks.mk
 
-# Flops switching in the workload's busiest cycle, and the scan patterns
+# Flops switching in the workload's busiest cycle
 include scripts/workload.mk
-include scripts/atpg.mk
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 
@@ -582,7 +581,8 @@ handoff-levels: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(ST
 handoff: handoff-levels eco-build
 	$(ECO_AS_TOP) handoff-levels
 	rm -rf $(HANDOFF)/esp_top_eco && cp -r $(BUILD)/handoff_eco/esp_top $(HANDOFF)/esp_top_eco
-	ls -l $(HANDOFF)/esp_top_eco
+	$(MAKE) atpg-stil
+	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top_eco
 
 # The whole sign-off: both levels rebuilt to GDS and the changed top made from the top by its ECO, the
 # sign-off command on the partition, the released top and the changed top in turn, and the project's
@@ -608,6 +608,7 @@ signoff: signoff-build
 	$(SIGNOFF) run signoff/esp_top_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) -k -j4 $(SIGNOFF_CHECKS) || status=1; \
 	$(ECO_AS_TOP) -k -j4 $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k -j4 atpg || status=1; \
 	exit $$status
 
 # Change 1 after release 1.0, coherent drop counters: the released RTL, bench and model copied and
@@ -706,3 +707,6 @@ doc/esp_top_eco_routed.png: $(call by_content,$(ECO)/final.def flow/picture.tcl)
 doc/esp_top_eco_cells.png: $(call by_content,$(ECO)/final.def flow/picture.tcl) | $(BUILD)/flow
 	PICTURE_ONLY="counters_eco_* u_counter_snapshot.* u_tap.*" \
 	    $(call picture,$(ECO)/final.def,700,$(STAGE)/esp_stage.lef,cells,0 0 130 119.07)
+
+# Scan patterns of the partition and the flat changed top, after the hand-off folders they go into
+include scripts/atpg.mk

@@ -61,3 +61,29 @@ ATPG_SETS := $(foreach level,esp_stage esp_top,$(foreach set,stuck transition,$(
 .PHONY: atpg-patterns atpg-free-ports
 atpg-patterns: $(ATPG_SETS)
 atpg-free-ports: $(ATPG)/esp_stage_stuck_free/patterns.txt $(ATPG)/esp_top_stuck_free/patterns.txt
+
+# STIL files, the simulation proof of every pattern, and the bad cases of each check
+include scripts/atpg_sim.mk
+
+# Figures of the four sets, with every transition pattern's launch switching held to the limit
+ATPG_SUMMARY_SETS := $(foreach level,stage top,$(foreach set,stuck transition, \
+    --set $(level)_$(set) $(ATPG_OUT_$(level)_$(set))/report.txt $(ATPG_OUT_$(level)_$(set))/patterns.txt \
+    $(ATPG_CHAINS_$(level))))
+ATPG_STIL_FILES := $(foreach level,stage top,$(foreach set,stuck transition,$(ATPG_STIL_$(level)_$(set))))
+.PHONY: atpg-summary atpg-summary-bad atpg
+atpg-summary: $(ATPG_SETS) $(ATPG_STIL_FILES) scripts/atpg_summary.py
+	python3 scripts/atpg_summary.py $(ATPG_SUMMARY_SETS) $(foreach file,$(ATPG_STIL_FILES),--stil $(file)) \
+	    --out $(ATPG)/summary.txt
+
+# A transition report whose limit is below its busiest pattern must fail
+atpg-summary-bad: $(ATPG_OUT_stage_transition)/patterns.txt scripts/atpg_summary.py
+	mkdir -p $(ATPG)/summary_bad
+	sed 's/^launch_limit .*/launch_limit 10/' $(ATPG_OUT_stage_transition)/report.txt > $(ATPG)/summary_bad/report.txt
+	if python3 scripts/atpg_summary.py --set stage_transition $(ATPG)/summary_bad/report.txt \
+	    $(ATPG_OUT_stage_transition)/patterns.txt $(ATPG_CHAINS_stage) --out $(ATPG)/summary_bad/summary.txt \
+	    > $(ATPG)/summary_bad/log.txt 2>&1; then echo "the summary passed a pattern over the launch limit"; exit 1; \
+	else grep "^FAIL" $(ATPG)/summary_bad/log.txt; echo "the summary failed a pattern over the launch limit, as it must"; fi
+
+# Every proof of the patterns, run after sign-off by make signoff
+atpg: atpg-capability atpg-capability-bad atpg-summary atpg-summary-bad atpg-sim-parallel atpg-sim-serial \
+    atpg-inject atpg-sim-parallel-bad atpg-sim-serial-bad atpg-inject-bad
