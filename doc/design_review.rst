@@ -11,7 +11,9 @@ review of the fixed plan. Rows S4 and S5 came later, from the testbench's
 reference model and from the protocol models. Rows E1 to E5 come from the
 review of the coherent drop counters of release 1.1 ("Chasmophyte-ESP plan",
 Coherent drop counters), and their runs are those of the changed top's
-testbench.
+testbench. Rows P1 to P5 come from the review of the scan pattern plan that
+followed release 1.1 ("Chasmophyte-ESP production test", Scan patterns), and
+their runs are targets of ``make atpg``.
 
 Testbench runs are named as in the top-level testbench. The slot protocol and
 directory pipeline models are run by ``make model``.
@@ -269,3 +271,58 @@ directory pipeline models are run by ``make model``.
      - A read that is not ready loads 65 zeros, and bit 64 is 1 only with a
        snapshot.
      - runs counters and counter_resets check bit 64 in both cases
+   * - P1
+     - Faults on the flops' scan inputs and enables, the lockup latches, the
+       return lanes, the ``scan_en`` tree and the clock tree show only in
+       shift, about a tenth of all faults. Counted as untested, they hold
+       stuck-at test coverage under 98% whatever the macros do, and a broken
+       chain fails every pattern without saying where.
+     - high
+     - Every set starts with a chain test (0011 through every chain), whose
+       shift is fault-simulated. Its faults form the class DC.
+     - the chain test in every STIL file and first in atpg-sim-serial; class
+       DC in each set's report (218,241 faults at the top, run A2)
+   * - P2
+     - The functional inputs are held at idle values and the expected bits
+       computed from them. In the chip they come from blocks that shift and
+       capture too, so ``m_axi_rvalid`` may be 1 at a capture pulse and good
+       dies fail at unload.
+     - high
+     - Every functional input is unknown and no functional output is
+       observed in the counted figure. A held value would be a stated
+       requirement on the chip, and none is used.
+     - each set's report states the constraints; the free-ports runs give the
+       labelled second figure
+   * - P3
+     - Random patterns and random fill switch about half the flops at the
+       launch pulse and open many clock gates and macros at once, far above
+       the workload that sized the grid, so the at-speed cycle sees more drop
+       than its timing allowed.
+     - high
+     - The transition set has no random patterns and fills free bits with
+       the adjacent bit. The flops switching at launch are counted for every
+       pattern against the workload's busiest cycle, and a pattern over it is
+       split.
+     - workload-activity (busiest cycle 4,444 flops); atpg-summary fails a
+       pattern over the limit, and atpg-summary-bad shows it
+   * - P4
+     - The open toolchain finishes on the partition and is adopted, but it
+       cuts every flop into a port pair, so it takes every flop to capture at
+       each pulse, which is wrong behind a closed clock gate. It makes no
+       launch off capture set, and the flat top is five times the partition.
+     - medium
+     - The engine is chosen by capability tests on small project netlists
+       and a bounded run on the flat top. The open toolchain failed both, and
+       the project wrote its own.
+     - atpg-capability and atpg-capability-bad in CI
+   * - P5
+     - Only a sample of patterns is simulated serially, so an engine error
+       that touches some patterns reaches the tester. Forcing a net rather
+       than a pin confirms a detection through another branch, and a held
+       stuck value never checks a transition fault's launch.
+     - medium
+     - Every pattern is simulated by parallel load and unload, a sample
+       serially. Sampled faults are injected at the cell pin, transition
+       faults as the old value held from launch until after capture.
+     - atpg-sim-parallel, atpg-sim-serial and atpg-inject with their bad
+       cases

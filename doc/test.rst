@@ -145,19 +145,53 @@ level's mean, and ``make scan-shift-stage`` and ``make scan-shift-top`` shift a
 random stream through every chain of the final netlist and compare it at
 ``scan_out`` with the expected inversion.
 
-Shift and capture
------------------
+Scan patterns
+-------------
 
-#. Hold ``trst_n`` at 0 and ``rst_n`` at 1, and set ``test_mode`` to 1. The TAP
-   stays in Test-Logic-Reset with its start bit cleared.
+The tester reaches the block through seven pins, and every other port is left
+to the chip. In the chip the functional inputs come from neighbouring blocks,
+which are shifting and capturing at the same time, so the patterns take every
+functional input as unknown and never compare a functional output. No
+functional input has to be held at a value during test.
+
+=================  =========  ==============================================
+pin                tester     value
+=================  =========  ==============================================
+``clk``            drives     shift clock at up to 100 MHz, capture pulses
+``scan_in[7:0]``   drives     scan data
+``scan_out[7:0]``  compares   scan data, strobed while ``clk`` is low
+``scan_en``        drives     1 in shift, 0 in capture
+``test_mode``      drives     1 throughout
+``rst_n``          drives     1 throughout
+``trst_n``         drives     0 throughout, so the TAP stays in
+                              Test-Logic-Reset and its registers are constants
+every other input  no         unknown (``tck``, ``tms``, ``tdi``, the index
+                              stream, the memory fabric and the pooling lanes)
+every other        no         not compared
+output
+=================  =========  ==============================================
+
+Every pattern set starts with a chain test, which finds a broken chain before
+any pattern runs and tells which chain it is. With ``scan_en`` at 1 the stream
+0011 is shifted into every chain for twice the longest chain's length, and
+``scan_out[k]`` is compared from the cycle at which the first bit arrives, with
+the chain's inversion. The stream makes every element of the chain pass both
+values and both edges.
+
+A stuck-at pattern is applied as follows.
+
 #. With ``clk`` stopped, set ``scan_en`` to 1.
-#. Shift for the longest chain's flop count at up to 100 MHz.
+#. Shift the pattern in, one cycle a flop of the longest chain, at up to
+   100 MHz. The previous pattern's response shifts out at the same time.
 #. Stop ``clk``, set ``scan_en`` to 0 and wait one shift period.
-#. Apply the capture pulses. For stuck-at faults one pulse at shift speed is
-   enough. For transition faults two pulses 1.176 ns apart (850 MHz) launch
-   and capture at speed. The launch must come from a capture pulse (launch on
-   capture), because ``scan_en`` is not timed at speed.
-#. Stop ``clk``, set ``scan_en`` to 1, and unload while the next pattern loads.
+#. Apply one capture pulse.
+#. Stop ``clk`` and set ``scan_en`` to 1 for the next load and unload.
+
+A transition pattern is launched off capture, because ``scan_en`` is not timed
+at speed. It differs from a stuck-at pattern only in step 4, where two pulses
+1.176 ns apart (850 MHz) follow the shift period with ``clk`` stopped. The
+first pulse launches the transitions from the loaded state, and the second
+captures them at speed.
 
 The shift constraints count from the mean clock arrival at the registers.
 
@@ -170,6 +204,26 @@ signal in shift            timing
                            lockup latch opens, and is stable 3 ns before the
                            next rising edge
 =========================  ==================================================
+
+Some expected bits are unknown, and the pattern files mark them X so that the
+tester does not compare them. A bit is unknown where the flop captures a value
+that depends on a macro's read data, on a functional input, or on a clock gate
+whose enable is unknown before the pulse. The SRAM macros are black boxes to
+scan: their outputs are unknown at every capture, and nothing is observed at
+their inputs.
+
+Pattern files
+~~~~~~~~~~~~~
+
+``make handoff`` writes the patterns of each level as STIL (IEEE 1450) beside
+its chain files: ``esp_stage_stuck.stil`` and ``esp_stage_transition.stil`` in
+``build/handoff/esp_stage``, and ``esp_top_stuck.stil`` and
+``esp_top_transition.stil`` in ``build/handoff/esp_top_eco`` for the changed
+top. Each file holds the signals and their held values, the timing of shift
+and capture, the chains with every cell's inversion, the load and unload
+procedure, and the burst: the chain test first, then every pattern with its
+load and its expected unload. The files are generated from the final netlists
+and are not kept in the repository.
 
 Memory BIST
 -----------
@@ -295,14 +349,15 @@ Coverage
 =============================================  ==========================================
 part                                           tested by
 =============================================  ==========================================
-core flops and the logic between them, the     scan, stuck-at and at-speed transition
-collars, clock gate enables, lockup latches
+core flops and the logic between them, the     scan: chain test, stuck-at and at-speed
+collars, clock gates, lockup latches, the      transition patterns
+clock and ``scan_en`` trees
 SRAM arrays                                    BIST only
 TAP                                            TAP operations: IDCODE, BYPASS and a BIST
                                                run
 reset synchronizer                             the ``rst_n`` pulse ahead of BIST
-paths into the macros' functional inputs,      neither, unless pattern generation is
-and from their read data into the core         given a model of the macros
+paths into the macros' functional inputs,      untested by scan, counted in the classes
+and from their read data into the core         UO and UB below
 =============================================  ==========================================
 
 The SRAM arrays are black boxes to scan. Their write and read paths through the
@@ -322,8 +377,47 @@ release 1.1 adds four TAP flops outside the chains (the snapshot request, its
 acknowledge synchronizer and COUNTERS' ready bit), 92 in all, and its 68 new
 ``clk`` flops are in the chains, eight or nine in each.
 
-No pattern generation has been run in this project, so there is no fault
-coverage figure yet.
+Fault models and classes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faults sit on every pin of every standard cell: flops, latches, clock gates,
+tie cells and the clock and ``scan_en`` buffers included, and fill, tap and
+decap cells having no signal pin. The stuck-at model puts a stuck-at-0 and a
+stuck-at-1 fault on each pin. The transition model puts a slow-to-rise and a
+slow-to-fall fault on the same pins, and a pattern detects one when the pin
+holds its old value at the launch pulse, the new value is needed at the
+capture pulse, and the difference reaches a flop. Both lists are also
+collapsed by equivalence, and both counts are given. Coverage is counted over
+the uncollapsed list.
+
+Every fault ends in one class.
+
+=====  ==========================================================================
+class  meaning
+=====  ==========================================================================
+DT     detected by a pattern: good and faulty unload differ in a known bit
+DC     detected by the chain test: faults on the scan path, on a clock path
+       that stops a chain flop or latch, and on ``scan_en`` where a flop would
+       capture D in shift
+PD     possibly detected: the faulty unload is unknown where the good one is
+       known; not counted as detected
+UC     untestable under the test constraints: testable only with a
+       functional input driven, a functional output observed, or ``test_mode``,
+       ``rst_n`` or ``trst_n`` at another value
+UB     blocked by a macro: testable only if a macro output were controllable
+UO     unobservable at a macro input: testable only if a macro input were
+       observed
+RE     redundant: the complete search of the generator finds no pattern even
+       with every constraint lifted
+AB     aborted at the generator's effort limit, or a transition fault whose
+       only pattern switched more flops at launch than allowed; undetected
+=====  ==========================================================================
+
+The classes UC, UB and UO come from running the generator again on each fault
+without a pattern, with the constraints lifted in that order. Fault coverage is
+(DT + DC) over all faults, and test coverage is (DT + DC) over all faults but
+RE. The usual production aims are a stuck-at test coverage of at least 98% and
+a transition test coverage of at least 85%.
 
 Measured figures
 ----------------
@@ -345,6 +439,25 @@ macros passing, final netlists              30 of 30        ``make gate-bist``, 
 macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F6 and K3
 in every macro
 ``bist_cycles`` limit                       50,000          requirement
+==========================================  ==============  ==================================
+
+The pattern figures come from runs A1 and A2 ("Scan patterns after release
+1.1" in ``runs/``), on the partition F6 and on the flat changed top E2 with
+four copies of F6. Coverage counts uncollapsed faults.
+
+==========================================  ==============  ==================================
+figure                                      value           run
+==========================================  ==============  ==================================
+stuck-at faults, partition and flat top     299,416,        A1, A2
+                                            1,417,278
+stuck-at test coverage, partition           77.31%          A1
+stuck-at test coverage, flat top            85.79%          A2 (aim at least 98%)
+stuck-at fault coverage, flat top           81.05%          A2
+faults detected by the chain test, top      218,241         A2
+stuck-at patterns, partition and top        3,823, 6,584    A1, A2
+tester time of the top's stuck-at set       260 ms          A2, at 100 MHz shift
+flops switching in the workload's busiest   4,444           ``make workload-activity``, E2
+cycle, the transition set's launch limit
 ==========================================  ==============  ==================================
 
 ``bist_cycles`` counts ``clk`` cycles from the first TAP cycle after reset to

@@ -1,0 +1,137 @@
+Scan patterns after release 1.1
+===============================
+
+Release 1.1 handed off full scan and the chain definitions but no patterns. This
+record covers the choice of pattern generator, the stuck-at and transition
+sets of the partition F6 and of the flat changed top E2, and their proof by
+simulation. The test protocol, the fault models and the classes are those of
+"Chasmophyte-ESP production test" (Scan patterns, Fault models and coverage).
+
+Choice of engine
+----------------
+
+None of the installed design tools generates patterns, so we first tried the
+registry's open DFT toolchain (fault-dft 0.9.4 from PyPI, in a virtual
+environment outside the repository) on the five capability cases of
+``tests/cases/atpg`` and on the flat top. The package cuts every flop into a
+port pair and grades random vectors by simulating each fault in an event
+simulator. It has no transition model and no deterministic generator of its
+own.
+
+It failed every case on the point the case was written for:
+
+=================  ==============================================================
+case               what the toolchain did
+=================  ==============================================================
+clock gate         Every flop captures at every pulse after the cut. It claimed
+                   the gated flop's D fault with a vector that closes the gate,
+                   and missed the enable stuck-at-1 fault, which needs the gate
+                   closed.
+launch and         No transition model and no launch off capture, so the case
+capture            cannot be expressed.
+macro output       Macro outputs become controllable inputs and macro inputs
+                   observed outputs, so the faults behind the macros are counted
+                   as covered.
+inverting chain    The scan path goes with the cut. No chain test, no chain file
+                   read, and the repair inverter's and the lockup latch's output
+                   faults are not covered. Their input faults are reported
+                   covered only because the injection forces the whole net.
+redundant fault    No redundancy proof. Two input faults of the consensus term,
+                   redundant at the pin, are reported covered through the net's
+                   other loads.
+=================  ==============================================================
+
+The released netlists also stop it outright. Their escaped instance names
+break its testbench (42 elaboration errors), the kit's register file model
+does not parse, and a bus bit on a cell pin ends the run with no message. On
+the flat top, flattened and renamed outside the tool (186,952 instances,
+31,541 scan flops), its netlist cut was stopped at the 30-minute bound still
+in the parser, so it gave no fault list and no coverage for the top.
+
+We therefore wrote the engine in ``atpg/`` (C++17, built with ``-O2``),
+limited to fault simulation and pattern generation. It reads the cells'
+functions from the kit's Liberty and the final netlists, flattens the top over
+its four partitions, and keeps the macros as black boxes. Its model, chain
+test and classes follow the production test notes.
+
+Runs
+----
+
+Every run below used the engine of commit ``7ee1fc4`` (the sources in
+``atpg/`` are unchanged up to ``0a92537``), 8 threads, seed 1 and an effort
+limit of 100 backtracks, on the final netlists of the release 1.1 build: the
+partition F6 and the flat changed top E2 over four copies of F6. The machine
+ran other jobs beside them, so the engine times are wall times under load.
+Coverage is counted over the uncollapsed faults.
+
+====  =====================  ==========  =========  ======  ======  ========  =======  ========
+run   level and set          faults      collapsed  FC %    TC %    patterns  tester   engine
+====  =====================  ==========  =========  ======  ======  ========  =======  ========
+A1    F6, stuck-at           299,416     209,762    73.92   77.31   3,823     30.3 ms  69 s
+A2    E2 flat, stuck-at      1,417,278   985,346    81.05   85.79   6,584     260 ms   438 s
+A5    F6, stuck-at, ports    299,416     209,762    83.61   87.45   3,841     30.4 ms  87 s
+      driven and observed
+A6    E2 flat, stuck-at,     1,417,278   985,346    83.65   88.54   6,401     253 ms   370 s
+      ports driven and
+      observed
+====  =====================  ==========  =========  ======  ======  ========  =======  ========
+
+Tester time is at 100 MHz shift: the longest chain plus one cycle for each
+pattern, the capture cycles and the chain test. A5 and A6 are the labelled
+second figure, with every functional input driven by the pattern and every
+output observed. They are not the counted figure, and their patterns are not
+handed off.
+
+The classes of the stuck-at runs, uncollapsed:
+
+=====  =========  =========  =========  =========
+class  A1         A2         A5         A6
+=====  =========  =========  =========  =========
+DT     178,093    930,500    207,126    967,352
+DC     43,219     218,241    43,219     218,241
+PD     1,663      1,087      156        679
+UC     32,238     60,409     4,745      24,008
+UB     14,545     59,907     14,545     59,907
+UO     15,206     62,409     15,181     62,397
+RE     13,146     78,271     13,146     78,271
+AB     1,306      6,454      1,298      6,423
+=====  =========  =========  =========  =========
+
+The chain test of A2 runs 7,890 shift cycles and accounts for 218,241 faults:
+133,084 on the scan path, 70,634 on clock paths that stop a chain flop or
+latch, and 14,523 on ``scan_en`` where a flop captures a known D that differs
+from the shifted bit. 436 faults on ``scan_en`` nets that also feed functional
+logic are left to the patterns. A2's phases, from its report:
+
+.. code-block:: text
+
+   random: 56 batches of 64, 11.6504 s
+   deterministic: 100 rounds, 239056 generator calls, 18671 faults merged into other cubes (first-fit and dynamic), 0 patterns split, 149.77 s
+   reverse-order compaction: 7567 patterns down to 6584, 30.172 s
+   classification: 204.234 s
+
+Untested faults of A2 by unit, uncollapsed (the four partitions and the top's
+largest units):
+
+==================  =========  =======  =======  =======  =======  =======  =====
+unit                faults     UC       UB       UO       RE       AB       PD
+==================  =========  =======  =======  =======  =======  =======  =====
+u_stage0            309,454    4,156    14,545   15,181   13,738   1,304    174
+u_stage1            299,512    4,080    14,545   15,181   15,131   1,296    166
+u_stage2            299,544    4,085    14,545   15,181   17,047   1,297    166
+u_stage3            299,620    4,038    14,545   15,205   22,373   1,304    160
+u_crossbar          72,252     1,133    0        0        4,816    1,191    0
+u_fill_router       24,234     16,087   0        0        53       4        14
+u_pool0 to u_pool3  41,538     18,115   0        0        95       8        102
+u_stream_in         14,488     3,693    0        0        769      18       84
+u_scanner           16,982     352      1,727    1,661    1,034    32       46
+u_tap               3,472      2,816    0        0        628      0        6
+==================  =========  =======  =======  =======  =======  =======  =====
+
+A cell without a name of its own (most of the synthesized logic) is counted
+in the unit of the named flops or macros its output reaches first, so
+u_stage0 also holds some top cells on the path into it. The four partitions
+are the same netlist but not the same context: u_stage3 has 8,635 more
+redundant faults than u_stage0, from inputs that the top ties or leaves
+unread differently for each partition. We have not traced these one by one.
+
