@@ -3,6 +3,7 @@
 #include <sys/stat.h>
 
 #include <algorithm>
+#include <atomic>
 #include <cmath>
 #include <cstdio>
 #include <deque>
@@ -12,6 +13,7 @@
 
 #include "common.h"
 #include "faults.h"
+#include "sat.h"
 #include "simulate.h"
 
 namespace atpg {
@@ -21,8 +23,14 @@ namespace {
 enum Class : uint8_t { kUnclassed, kDT, kDC, kPD, kUC, kUB, kUO, kRE, kAB, kClassCount };
 const char* kClassNames[] = {"--", "DT", "DC", "PD", "UC", "UB", "UO", "RE", "AB"};
 
-enum AbortCause : uint8_t { kNoCause, kEffort, kLaunch, kMismatch };
-const char* kCauseNames[] = {"", "effort limit", "launch limit", "pattern did not detect in simulation"};
+enum AbortCause : uint8_t { kNoCause, kEffort, kLaunch, kMismatch, kNoLaunch };
+const char* kCauseNames[] = {"", "effort limit", "launch limit", "pattern did not detect in simulation",
+                             "launch off capture cannot launch it"};
+
+// Z3 resource units a backtrack of the effort limit buys the SAT generator. Cones above the node
+// cap cost seconds a call at that limit and are rarely decided, so they stay with PODEM's abort.
+constexpr uint64_t kSatResourcePerBacktrack = 20000;
+constexpr size_t kSatConeNodes = 60000;
 
 enum Tried : uint8_t { kNotTried = 0, kGotCube = 1, kNoCube = 2, kGaveUp = 3 };
 
@@ -46,7 +54,8 @@ struct Pattern {
     if (v == V1) one[s >> 6] |= bit;
   }
   std::vector<uint32_t> targets;
-  uint32_t launch = 0;
+  uint32_t launch = 0;            // definite and possible changes, the count held to the limit
+  uint32_t launch_definite = 0, launch_possible = 0;
 };
 
 // A cube to build: a primary fault with compaction, or a fixed list after a split
@@ -56,6 +65,9 @@ struct Job {
   Cube cube;
   std::vector<uint32_t> targets;
   bool split = false;
+  // After a split: faults that failed on their own, and faults that did not fit the cube
+  std::vector<std::pair<uint32_t, uint8_t>> alone;
+  std::vector<uint32_t> rest;
 };
 
 class Engine {
@@ -86,6 +98,8 @@ class Engine {
     log_line("chain test: " + std::to_string(dc) + " collapsed faults detected");
 
     simulator_ = std::make_unique<Simulator>(m, kConstrained);
+    for (int level = kMacroOutputs; level < kRelaxLevels; ++level)
+      level_simulator_[level] = std::make_unique<Simulator>(m, static_cast<Relax>(level));
     for (unsigned t = 0; t < options_.threads; ++t) scratch_.push_back(simulator_->make_scratch());
 
     // Flops outside the chains that the held ports make constant
@@ -127,6 +141,16 @@ class Engine {
   uint64_t care_bits_ = 0, cubes_made_ = 0;
   uint64_t generate_calls_ = 0, compaction_merges_ = 0, patterns_before_compaction_ = 0;
   double phase_seconds_[5] = {0, 0, 0, 0, 0};
+
+  // SAT generator after a PODEM abort, its cubes checked by simulation at their own level
+  std::unique_ptr<Simulator> level_simulator_[kRelaxLevels];
+  std::atomic<uint64_t> sat_too_large_{0}, sat_calls_{0}, sat_detected_{0}, sat_untestable_{0}, sat_aborted_{0}, sat_defects_{0};
+
+  // One-frame model with every state source free, for the stuck-at side of transition faults
+  std::unique_ptr<Design> stuck_design_;
+  std::unique_ptr<Simulator> stuck_simulator_;
+  uint64_t no_launch_ = 0, counterpart_redundant_ = 0;
+  std::atomic<uint64_t> lost_cubes_{0}, unconfirmed_cubes_{0};
 
   const Model& model() const { return design_.model; }
 
@@ -203,6 +227,60 @@ class Engine {
       }
     }
     return detected;
+  }
+
+  // Whether a cube alone, X elsewhere, detects the fault in three-valued simulation
+  static bool cube_detects(const Simulator& simulator, const Fault& fault, Relax relax, const Cube& cube) {
+    const Model& m = simulator.model();
+    Batch batch;
+    batch.sources.resize(m.sources.size());
+    batch.count = 1;
+    batch.valid = 1;
+    for (size_t s = 0; s < m.sources.size(); ++s) {
+      const Source& source = m.sources[s];
+      Value v = source.controllable_from <= relax ? (s < cube.source_values.size() ? cube.source_values[s] : VX) : source.fixed;
+      batch.sources[s] = word_of(v);
+    }
+    thread_local std::vector<Word> good;
+    thread_local std::map<const Simulator*, Simulator::Scratch> scratches;
+    auto it = scratches.find(&simulator);
+    if (it == scratches.end()) it = scratches.emplace(&simulator, simulator.make_scratch()).first;
+    simulator.good(batch, good);
+    uint64_t detected = 0, possible = 0;
+    simulator.detect(fault, good, 1, it->second, detected, possible);
+    return detected & 1;
+  }
+
+  // PODEM, then the SAT instance of the fault's cone where PODEM gave up
+  Outcome deterministic(const Model& m, const Simulator& simulator, const Fault& fault, Relax relax, Cube& cube) {
+    Outcome outcome = generate(m, fault, relax, options_.effort, cube);
+    if (outcome != Outcome::Aborted) return outcome;
+    Cube trial = cube;
+    bool too_large = false;
+    outcome = generate_sat(m, fault, relax, uint64_t(options_.effort) * kSatResourcePerBacktrack, trial, kSatConeNodes,
+                           &too_large);
+    if (too_large) {
+      ++sat_too_large_;
+      return outcome;
+    }
+    ++sat_calls_;
+    if (outcome == Outcome::Detected && !cube_detects(simulator, fault, relax, trial)) {
+      ++sat_defects_;
+      outcome = Outcome::Aborted;
+    }
+    if (outcome == Outcome::Detected) {
+      ++sat_detected_;
+      cube = std::move(trial);
+    } else if (outcome == Outcome::Untestable) {
+      ++sat_untestable_;
+    } else {
+      ++sat_aborted_;
+    }
+    return outcome;
+  }
+
+  const Simulator& simulator_at(Relax relax) const {
+    return relax == kConstrained ? *simulator_ : *level_simulator_[relax];
   }
 
   // Random patterns, stuck-at only
@@ -309,21 +387,36 @@ class Engine {
       if (m.sources[s].controllable_from == kConstrained && pattern.get(s) == VX) pattern.set(s, V0);
   }
 
-  // Flops whose value changes, or may change, at the launch pulse, per pattern of the group
-  std::vector<uint32_t> launch_counts(const std::vector<Word>& good, int count) const {
+  // Flops whose value changes at the launch pulse, and flops that capture an unknown and so may
+  // change, per pattern of the group
+  struct LaunchCount {
+    uint32_t definite = 0, possible = 0;
+    uint32_t total() const { return definite + possible; }
+  };
+  std::vector<LaunchCount> launch_counts(const std::vector<Word>& good, int count) const {
     const Model& m = model();
-    std::vector<uint32_t> counts(count, 0);
+    std::vector<LaunchCount> counts(count);
     for (const auto& flop : m.flops) {
       const Word& before = good[m.sources[flop.source].node];
       const Word& after = good[flop.next[0]];
-      uint64_t change = (before.zero & after.one) | (before.one & after.zero) | ~(after.zero | after.one);
-      while (change) {
-        int bit = __builtin_ctzll(change);
-        change &= change - 1;
-        if (bit < count) ++counts[bit];
+      uint64_t definite = (before.zero & after.one) | (before.one & after.zero);
+      uint64_t possible = ~(after.zero | after.one);
+      for (int field = 0; field < 2; ++field) {
+        uint64_t bits = field ? possible : definite;
+        while (bits) {
+          int bit = __builtin_ctzll(bits);
+          bits &= bits - 1;
+          if (bit < count) ++(field ? counts[bit].possible : counts[bit].definite);
+        }
       }
     }
     return counts;
+  }
+
+  static void set_launch(Pattern& pattern, const LaunchCount& count) {
+    pattern.launch = count.total();
+    pattern.launch_definite = count.definite;
+    pattern.launch_possible = count.possible;
   }
 
   // Cubes of a round are generated in parallel from empty cubes, merged first-fit where their
@@ -374,22 +467,39 @@ class Engine {
             for (uint32_t f : job.list) {
               Cube trial = job.cube;
               ++split_calls[k];
-              if (generate(m, m.faults[f], kConstrained, options_.effort, trial) == Outcome::Detected) {
+              Outcome o = job.targets.empty() ? deterministic(m, *simulator_, m.faults[f], kConstrained, trial)
+                                              : generate(m, m.faults[f], kConstrained, options_.effort, trial);
+              if (o == Outcome::Detected) {
                 job.cube = std::move(trial);
                 job.targets.push_back(f);
+              } else if (job.targets.empty()) {
+                job.alone.emplace_back(f, o == Outcome::Untestable ? kNoCube : kGaveUp);
+              } else {
+                job.rest.push_back(f);
               }
             }
             continue;
           }
           size_t i = k - splits.size();
           cubes[i].source_values.assign(m.sources.size(), VX);
-          Outcome o = generate(m, m.faults[primaries[i]], kConstrained, options_.effort, cubes[i]);
+          Outcome o = deterministic(m, *simulator_, m.faults[primaries[i]], kConstrained, cubes[i]);
           outcome[i] = o == Outcome::Detected ? kGotCube : o == Outcome::Untestable ? kNoCube : kGaveUp;
           if (o != Outcome::Detected) cubes[i].source_values.clear();
         }
       });
       generate_calls_ += primaries.size();
       for (auto c : split_calls) generate_calls_ += c;
+
+      // A fault that no longer fits the cube of its split half goes on into a job of its own list,
+      // so that no fault with a cube is dropped without a pattern
+      for (Job& job : splits) {
+        for (auto [f, result] : job.alone) outcome_[f] = result;
+        if (job.rest.empty()) continue;
+        Job next;
+        next.split = true;
+        next.list = std::move(job.rest);
+        split_queue.push_back(std::move(next));
+      }
       for (size_t i = 0; i < primaries.size(); ++i) outcome_[primaries[i]] = outcome[i];
 
       // First-fit merge of the cubes, in fault order
@@ -515,8 +625,8 @@ class Engine {
         if (m.model == FaultModel::Transition) {
           auto counts = launch_counts(good, static_cast<int>(group.size()));
           for (size_t p = 0; p < group.size(); ++p) {
-            group[p].launch = counts[p];
-            if (!options_.launch_limit || counts[p] <= options_.launch_limit) continue;
+            set_launch(group[p], counts[p]);
+            if (!options_.launch_limit || group[p].launch <= options_.launch_limit) continue;
             batch.valid &= ~(1ull << p);
             ++splits_;
             const auto& list = group[p].targets;
@@ -625,7 +735,7 @@ class Engine {
       fault_simulate(batch, good, open, hits);
       if (model().model == FaultModel::Transition) {
         auto counts = launch_counts(good, static_cast<int>(group.size()));
-        for (size_t p = begin; p < end; ++p) patterns_[p].launch = counts[p - begin];
+        for (size_t p = begin; p < end; ++p) set_launch(patterns_[p], counts[p - begin]);
       }
       for (size_t i = 0; i < open.size(); ++i) {
         uint32_t f = open[i];
@@ -645,6 +755,24 @@ class Engine {
              std::to_string(patterns_.size()));
   }
 
+  // Stuck-at model of the same netlist: one frame, its faults numbered as the transition faults
+  void build_stuck_design() {
+    Options options = options_;
+    options.model = FaultModel::StuckAt;
+    stuck_design_ = std::make_unique<Design>(build_design(options));
+    make_faults(*stuck_design_);
+    const Model& stuck = stuck_design_->model;
+    const Model& m = model();
+    if (stuck.faults.size() != m.faults.size()) throw Error("stuck-at model has another fault list");
+    for (size_t f = 0; f < m.faults.size(); ++f) {
+      const Site& a = m.sites[m.faults[f].site];
+      const Site& b = stuck.sites[stuck.faults[f].site];
+      if (a.cell != b.cell || a.pin != b.pin || m.faults[f].value != stuck.faults[f].value)
+        throw Error("stuck-at model has another fault list");
+    }
+    stuck_simulator_ = std::make_unique<Simulator>(stuck, kPorts);
+  }
+
   // Classes of the faults without a pattern
 
   void classify() {
@@ -654,6 +782,7 @@ class Engine {
     for (uint32_t r : representatives_)
       if (class_[r] == kUnclassed) open.push_back(r);
     log_line("classifying " + std::to_string(open.size()) + " faults");
+    if (m.model == FaultModel::Transition && !open.empty()) build_stuck_design();
     std::vector<uint8_t> result(open.size(), kUnclassed), reason(open.size(), kNoCause);
     parallel_for(options_.threads, open.size(), 16, [&](size_t begin, size_t end, unsigned) {
       for (size_t i = begin; i < end; ++i) {
@@ -667,10 +796,18 @@ class Engine {
         if (constrained == kNotTried) {
           Cube cube;
           cube.source_values.assign(m.sources.size(), VX);
-          Outcome o = generate(m, m.faults[f], kConstrained, options_.effort, cube);
+          Outcome o = deterministic(m, *simulator_, m.faults[f], kConstrained, cube);
           constrained = o == Outcome::Detected ? kGotCube : o == Outcome::Untestable ? kNoCube : kGaveUp;
         }
         if (constrained == kGotCube) {
+          // Tell a generator or simulator disagreement from a cube that the flow lost on the way
+          Cube cube;
+          cube.source_values.assign(m.sources.size(), VX);
+          if (deterministic(m, *simulator_, m.faults[f], kConstrained, cube) == Outcome::Detected &&
+              cube_detects(*simulator_, m.faults[f], kConstrained, cube))
+            ++lost_cubes_;
+          else
+            ++unconfirmed_cubes_;
           result[i] = kAB;
           reason[i] = kMismatch;
           continue;
@@ -686,7 +823,7 @@ class Engine {
         for (int l = 0; l < 3; ++l) {
           Cube cube;
           cube.source_values.assign(m.sources.size(), VX);
-          Outcome o = generate(m, m.faults[f], levels[l], options_.effort, cube);
+          Outcome o = deterministic(m, simulator_at(levels[l]), m.faults[f], levels[l], cube);
           if (o == Outcome::Detected) {
             got = classes[l];
             break;
@@ -697,12 +834,27 @@ class Engine {
             break;
           }
         }
+
+        // A transition fault is redundant only when its stuck-at side is, with every state free;
+        // otherwise the second pulse cannot launch it from any state the first pulse leaves
+        if (got == kRE && m.model == FaultModel::Transition) {
+          const Model& stuck = stuck_design_->model;
+          Cube cube;
+          cube.source_values.assign(stuck.sources.size(), VX);
+          Outcome o = deterministic(stuck, *stuck_simulator_, stuck.faults[f], kPorts, cube);
+          if (o != Outcome::Untestable) {
+            got = kUC;
+            reason[i] = kNoLaunch;
+          }
+        }
         result[i] = got;
       }
     });
     for (size_t i = 0; i < open.size(); ++i) {
       class_[open[i]] = result[i];
       cause_[open[i]] = reason[i];
+      if (reason[i] == kNoLaunch) ++no_launch_;
+      if (m.model == FaultModel::Transition && result[i] == kRE) ++counterpart_redundant_;
     }
     phase_seconds_[3] = seconds_since_start() - start;
   }
@@ -804,7 +956,7 @@ class Engine {
       ++row[kClassCount];
       if (c != kDT && c != kDC) {
         std::string cause = kClassNames[c];
-        if (c == kAB) cause += std::string(" (") + kCauseNames[cause_[r]] + ")";
+        if (cause_[r] != kNoCause) cause += std::string(" (") + kCauseNames[cause_[r]] + ")";
         ++by_cause[cause];
       }
     }
@@ -871,7 +1023,18 @@ class Engine {
       << " s\n";
     r << "  reverse-order compaction: " << patterns_before_compaction_ << " patterns down to " << patterns_.size() << ", "
       << phase_seconds_[2] << " s\n";
-    r << "  classification: " << phase_seconds_[3] << " s\n\n";
+    r << "  classification: " << phase_seconds_[3] << " s\n";
+    r << "  SAT generator after a PODEM abort (Z3, resource limit " << uint64_t(options_.effort) * kSatResourcePerBacktrack
+      << " a call): " << sat_calls_ << " calls, " << sat_detected_ << " cubes, " << sat_untestable_ << " proved untestable, "
+      << sat_aborted_ << " aborted, " << sat_defects_ << " cubes that simulation did not confirm, " << sat_too_large_
+      << " not tried because the cone has over " << kSatConeNodes << " nodes\n";
+    r << "  faults (collapsed) with a cube but no detecting pattern: " << lost_cubes_ << " whose cube alone detects them in simulation, "
+      << unconfirmed_cubes_ << " whose cube does not\n";
+    if (m.model == FaultModel::Transition)
+      r << "  transition faults (collapsed) untestable with every constraint lifted: " << counterpart_redundant_
+        << " redundant (stuck-at side untestable with every state free), " << no_launch_
+        << " untestable because launch off capture cannot launch them\n";
+    r << "\n";
 
     r << "Classes (uncollapsed, collapsed)\n";
     for (int c = kDT; c < kClassCount; ++c) {
@@ -898,8 +1061,15 @@ class Engine {
     if (m.model == FaultModel::Transition) {
       uint32_t most = 0;
       for (const auto& p : patterns_) most = std::max(most, p.launch);
+      uint32_t most_definite = 0, most_possible = 0;
+      for (const auto& p : patterns_) {
+        most_definite = std::max(most_definite, p.launch_definite);
+        most_possible = std::max(most_possible, p.launch_possible);
+      }
       r << "\nLaunch switching: flops that change, or may change, at the launch pulse\n";
-      r << "  maximum " << most << ", limit " << (options_.launch_limit ? std::to_string(options_.launch_limit) : "none") << "\n";
+      r << "  A flop that captures an unknown counts as a change against the limit.\n";
+      r << "  maximum " << most << " (definite changes at most " << most_definite << ", possible at most " << most_possible
+        << "), limit " << (options_.launch_limit ? std::to_string(options_.launch_limit) : "none") << "\n";
     }
 
     r << "\n# Figures for scripts\n";
@@ -933,12 +1103,24 @@ class Engine {
     char hex[32];
     std::snprintf(hex, sizeof hex, "%016llx", static_cast<unsigned long long>(checksum));
     key("patterns_checksum", hex);
+    key("sat_calls", std::to_string(sat_calls_));
+    key("sat_defects", std::to_string(sat_defects_));
+    key("sat_cone_over_cap", std::to_string(sat_too_large_));
     if (m.model == FaultModel::Transition) {
       uint32_t most = 0;
       for (const auto& p : patterns_) most = std::max(most, p.launch);
+      uint32_t most_definite = 0, most_possible = 0;
+      for (const auto& p : patterns_) {
+        most_definite = std::max(most_definite, p.launch_definite);
+        most_possible = std::max(most_possible, p.launch_possible);
+      }
       key("launch_max", std::to_string(most));
       key("launch_limit", options_.launch_limit ? std::to_string(options_.launch_limit) : "none");
+      key("launch_definite_max", std::to_string(most_definite));
+      key("launch_possible_max", std::to_string(most_possible));
       for (size_t p = 0; p < patterns_.size(); ++p) r << "launch " << p << " " << patterns_[p].launch << "\n";
+      for (size_t p = 0; p < patterns_.size(); ++p)
+        r << "launch_split " << p << " " << patterns_[p].launch_definite << " " << patterns_[p].launch_possible << "\n";
     }
     key("engine_seconds", num(seconds_since_start()));
     write_file("report.txt", r.str());

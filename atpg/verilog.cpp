@@ -21,6 +21,7 @@ struct Signal {
   int msb = 0, lsb = 0;
   int offset = 0;            // first bit in the module's bit space
   int direction = 0;         // 0 wire, 1 input, 2 output
+  bool vector = false;       // declared with a range, even [0:0]
   int width() const { return std::abs(msb - lsb) + 1; }
 };
 
@@ -246,17 +247,19 @@ void parse_expression(Lexer& lexer, std::vector<Piece>& pieces) {
   pieces.push_back(piece);
 }
 
-void declare(Module& module, const std::string& name, int msb, int lsb, int direction) {
+void declare(Module& module, const std::string& name, int msb, int lsb, bool vector, int direction) {
   auto it = module.signal_index.find(name);
   if (it != module.signal_index.end()) {
     Signal& s = module.signals[it->second];
     if (direction) s.direction = direction;
+    if (vector) s.vector = true;
     return;
   }
   Signal s;
   s.name = name;
   s.msb = msb;
   s.lsb = lsb;
+  s.vector = vector;
   s.direction = direction;
   s.offset = module.bit_count;
   module.bit_count += s.width();
@@ -292,7 +295,8 @@ void parse_module(Lexer& lexer, std::map<std::string, Module>& modules) {
       int direction = word == "input" ? 1 : (word == "output" || word == "inout") ? 2 : 0;
       if (lexer.kind == Lexer::Identifier && (lexer.token == "wire" || lexer.token == "reg")) lexer.next();
       int msb = 0, lsb = 0;
-      if (lexer.is("[")) {
+      bool vector = lexer.is("[");
+      if (vector) {
         lexer.next();
         msb = parse_integer(lexer);
         lexer.expect(":");
@@ -301,7 +305,7 @@ void parse_module(Lexer& lexer, std::map<std::string, Module>& modules) {
       }
       for (;;) {
         std::string name = lexer.identifier();
-        declare(module, name, msb, lsb, direction);
+        declare(module, name, msb, lsb, vector, direction);
         if (word == "supply0" || word == "supply1") {
           Piece left;
           left.name = name;
@@ -374,7 +378,7 @@ std::vector<int> resolve(Module& module, const std::vector<Piece>& pieces) {
     auto it = module.signal_index.find(piece.name);
     if (it == module.signal_index.end()) {
       if (piece.select) throw Error("module " + module.name + ": undeclared bus " + piece.name);
-      declare(module, piece.name, 0, 0, 0);
+      declare(module, piece.name, 0, 0, false, 0);
       it = module.signal_index.find(piece.name);
     }
     const Signal& s = module.signals[it->second];
@@ -532,7 +536,7 @@ class Flattener {
       for (int position = 0; position < s.width(); ++position) {
         int index = s.msb >= s.lsb ? s.lsb + position : s.lsb - position;
         FlatPort port;
-        port.name = (s.msb == 0 && s.lsb == 0) ? s.name : s.name + "[" + std::to_string(index) + "]";
+        port.name = !s.vector ? s.name : s.name + "[" + std::to_string(index) + "]";
         port.input = s.direction == 1;
         port.net = base + s.offset + position;
         out_.ports.push_back(port);
