@@ -301,7 +301,8 @@ ci-layout:
 
 # What every landing must pass: the function checks run beside the layout, then the early runs
 ci:
-	$(MAKE) -j4 signoff-function-stage signoff-function-top signoff-function-eco ci-layout
+	$(MAKE) -j4 signoff-function-stage signoff-function-top signoff-function-eco ci-layout atpg-capability
+	$(MAKE) atpg-capability-bad
 	$(MAKE) -j3 signoff-early-stage signoff-early-top signoff-early-eco
 
 # Insertion delay and skew at every corner: 595 ps from the top's clock port to any sink and 100 ps

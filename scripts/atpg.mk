@@ -13,7 +13,7 @@ ATPG_EFFORT := 100
 
 $(ATPG_ENGINE): $(call by_content,$(ATPG_SOURCES))
 	mkdir -p $(@D)
-	g++ -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$(ATPG_SOURCES))
+	g++ -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$(ATPG_SOURCES)) -lz3
 
 # Capability tests on small netlists with known results, and the bad inputs each must refuse
 ATPG_CASES := $(wildcard tests/cases/atpg/*.* tests/cases/atpg/bad/*)
