@@ -403,12 +403,15 @@ PD     possibly detected: the faulty unload is unknown where the good one is
        known; not counted as detected
 UC     untestable under the test constraints: testable only with a
        functional input driven, a functional output observed, or ``test_mode``,
-       ``rst_n`` or ``trst_n`` at another value
+       ``rst_n`` or ``trst_n`` at another value; for a transition fault also
+       one that launch off capture cannot launch although its site stuck at
+       the old value is testable
 UB     blocked by a macro: testable only if a macro output were controllable
 UO     unobservable at a macro input: testable only if a macro input were
        observed
 RE     redundant: the complete search of the generator finds no pattern even
-       with every constraint lifted
+       with every constraint lifted (for a transition fault, its site stuck at
+       the old value is redundant too)
 AB     aborted at the generator's effort limit, or a transition fault whose
        only pattern switched more flops at launch than allowed; undetected
 =====  ==========================================================================
@@ -441,9 +444,10 @@ in every macro
 ``bist_cycles`` limit                       50,000          requirement
 ==========================================  ==============  ==================================
 
-The pattern figures come from runs A1 and A2 ("Scan patterns after release
+The pattern figures come from runs A1 to A3 ("Scan patterns after release
 1.1" in ``runs/``), on the partition F6 and on the flat changed top E2 with
-four copies of F6. Coverage counts uncollapsed faults.
+four copies of F6. Coverage counts uncollapsed faults. The top's transition
+set has not finished a run yet.
 
 ==========================================  ==============  ==================================
 figure                                      value           run
@@ -455,6 +459,8 @@ stuck-at test coverage, flat top            85.79%          A2 (aim at least 98%
 stuck-at fault coverage, flat top           81.05%          A2
 faults detected by the chain test, top      218,241         A2
 stuck-at patterns, partition and top        3,823, 6,584    A1, A2
+transition test coverage, partition         47.88%          A3 (aim at least 85% at the top)
+flops switching at launch, partition        at most 3,049   A3, every pattern
 tester time of the top's stuck-at set       260 ms          A2, at 100 MHz shift
 flops switching in the workload's busiest   4,444           ``make workload-activity``, E2
 cycle, the transition set's launch limit

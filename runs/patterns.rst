@@ -69,6 +69,7 @@ run   level and set          faults      collapsed  FC %    TC %    patterns  te
 ====  =====================  ==========  =========  ======  ======  ========  =======  ========
 A1    F6, stuck-at           299,416     209,762    73.92   77.31   3,823     30.3 ms  69 s
 A2    E2 flat, stuck-at      1,417,278   985,346    81.05   85.79   6,584     260 ms   438 s
+A3    F6, transition         299,416     229,066    40.98   47.88   6,591     52.3 ms  1,612 s
 A5    F6, stuck-at, ports    299,416     209,762    83.61   87.45   3,841     30.4 ms  87 s
       driven and observed
 A6    E2 flat, stuck-at,     1,417,278   985,346    83.65   88.54   6,401     253 ms   370 s
@@ -82,20 +83,20 @@ second figure, with every functional input driven by the pattern and every
 output observed. They are not the counted figure, and their patterns are not
 handed off.
 
-The classes of the stuck-at runs, uncollapsed:
+The classes, uncollapsed:
 
-=====  =========  =========  =========  =========
-class  A1         A2         A5         A6
-=====  =========  =========  =========  =========
-DT     178,093    930,500    207,126    967,352
-DC     43,219     218,241    43,219     218,241
-PD     1,663      1,087      156        679
-UC     32,238     60,409     4,745      24,008
-UB     14,545     59,907     14,545     59,907
-UO     15,206     62,409     15,181     62,397
-RE     13,146     78,271     13,146     78,271
-AB     1,306      6,454      1,298      6,423
-=====  =========  =========  =========  =========
+=====  =========  =========  =========  =========  =========
+class  A1         A2         A3         A5         A6
+=====  =========  =========  =========  =========  =========
+DT     178,093    930,500    81,854     207,126    967,352
+DC     43,219     218,241    40,840     43,219     218,241
+PD     1,663      1,087      6,670      156        679
+UC     32,238     60,409     33,417     4,745      24,008
+UB     14,545     59,907     9,672      14,545     59,907
+UO     15,206     62,409     357        15,181     62,397
+RE     13,146     78,271     43,138     13,146     78,271
+AB     1,306      6,454      83,468     1,298      6,423
+=====  =========  =========  =========  =========  =========
 
 The chain test of A2 runs 7,890 shift cycles and accounts for 218,241 faults:
 133,084 on the scan path, 70,634 on clock paths that stop a chain flop or
@@ -132,6 +133,98 @@ A cell without a name of its own (most of the synthesized logic) is counted
 in the unit of the named flops or macros its output reaches first, so
 u_stage0 also holds some top cells on the path into it. The four partitions
 are the same netlist but not the same context: u_stage3 has 8,635 more
-redundant faults than u_stage0, from inputs that the top ties or leaves
-unread differently for each partition. We have not traced these one by one.
+redundant faults than u_stage0. The partitions sit in different places in the
+chain of partitions and see different top logic at their inputs, and we have
+not traced which of these makes the difference.
+
+Transition set
+--------------
+
+The partition's transition set (A3) reaches a test coverage of 47.88%, far
+under the 85% aim. Its largest class is AB: 83,468 faults on which the
+generator gave up at 100 backtracks in the two-frame model, 51,286 of them in
+the slot allocator (u_slots), in the logic of its 128-way first-free pick and
+its reader counts. We have not yet found why so many abort there. The launch switching
+stays under the workload's busiest cycle in every pattern (at most 3,049
+flops against 4,444), so no pattern was split. Adjacent fill keeps the shift
+quiet: on average 6.4% of the scan flops toggle in a shift cycle of A3,
+against 46.6% for the randomly filled stuck-at set A1 and 49.2% for A2.
+
+The flat top's transition set (A4) was stopped unfinished. With the same
+engine at 8 threads, its deterministic phase had passed 768,450 of 875,236
+target faults after 5,350 s, with 2,066 patterns and 615,763 faults still
+open, and its classification had not started. Its coverage is therefore not
+known, and its patterns are neither handed off nor proved.
+
+Second attempt: PODEM with a SAT fallback
+-----------------------------------------
+
+The aborts of A1 and A3 led to a second deterministic engine: after every
+PODEM abort, and at each classification level, the fault's cone is handed to
+a SAT solver as a dual-rail three-valued instance with the same semantics as
+the simulation, bounded by the solver's deterministic resource limit so that
+runs repeat exactly. Every SAT cube is checked by the engine's own simulation.
+A transition fault that no launch off capture pattern can test is now counted
+redundant only when its site stuck at the old value is proved redundant with
+every state free, and untestable under the constraints (UC) otherwise. Runs B1
+and B3 used the engine of commit ``bdbb12c`` (built from its sources before
+the commit), 8 threads pinned to 6 processors, seed 1, effort 100, on the
+partition alone.
+
+====  =====================  ======  ======  ========  ======  ======  ======  ========
+run   set                    FC %    TC %    patterns  UC      RE      AB      engine
+====  =====================  ======  ======  ========  ======  ======  ======  ========
+A1    F6, stuck-at           73.92   77.31   3,823     32,238  13,146  1,306   69 s
+B1    F6, stuck-at           73.92   77.62   3,819     32,262  14,277  19      877 s
+A3    F6, transition         40.98   47.88   6,591     33,417  43,138  83,468  1,612 s
+B3    F6, transition         41.21   43.03   6,726     72,255  12,626  63,360  3,357 s
+====  =====================  ======  ======  ========  ======  ======  ======  ========
+
+SAT settles almost every stuck-at abort (4,543 of 4,831 calls proved
+untestable, 164 gave a cube), but the partition's stuck-at figure hardly
+moves, because the aborts were mostly redundant. For the transition set it
+decides few of the hard faults: 58,931 calls were skipped because the cone
+had more than 60,000 nodes, and the sampled u_slots cones of 88,000 to
+270,000 nodes ran out of budget. B3's test coverage is lower than A3's only
+because 31,631 faults that A3 counted redundant are now counted UC, since
+launch off capture cannot launch them although their stuck-at twins are
+testable. B1 gave the same patterns at 1 and 8 threads (checksum
+c39fb2d51dccd9dc). The SAT calls cost time: B1 took 877 s against A1's 69 s,
+most of it in classification, and the flat top's sets were not rerun with
+this engine.
+
+Proof by simulation
+-------------------
+
+Each set was simulated on the hand-off netlists with the cell models that
+``scripts/cell_models.py`` writes from the Liberty and the memory models of
+``rtl/models``, through the targets of ``make atpg``. Every pattern ran by
+parallel load and unload. The serial run shifted the chain test and three
+patterns through the chains from the STIL file's scan data, and the injection
+run put 50 faults that the engine counts as detected and 20 that it proves
+redundant on their cell pins.
+
+========  ==============================  ==============================  ===================================
+run       parallel, every pattern         serial, chain test and three    injection, 50 detected and 20
+                                          patterns                        redundant
+========  ==============================  ==============================  ===================================
+A1        3,823 patterns, 0 mismatching   34,234 strobes, 0 mismatching,  every detected fault mismatched,
+          bits, 31 s                      30 s                            no redundant one over any pattern,
+                                                                          359 s
+A2        6,584 patterns of 31,541 flops, 119,322 strobes, 0 mismatching, every detected fault mismatched,
+          0 mismatching bits, 1,160 s     1,428 s                         no redundant one over every eighth
+                                                                          pattern, 1,547 s
+A3        6,591 patterns, 0 mismatching   31,403 strobes, 0 mismatching,  every detected fault mismatched,
+          bits, 72 s                      31 s                            no redundant one over any pattern,
+                                                                          470 s
+========  ==============================  ==============================  ===================================
+
+The bad cases failed as they must on the partition's sets: an expected bit
+flipped in one pattern, the parity of the middle flop of chain 3 flipped in
+the chain file (the serial run fails at that flop in the chain test and in
+the patterns), faults moved to another cell, and redundant faults swapped for
+detected ones. The summary fails A3 when its launch limit is set to 10 flops.
+At the top the redundant faults ran over every eighth pattern only, because
+one pattern takes about 0.09 s there and 20 faults over every pattern would
+take about three hours.
 
