@@ -66,6 +66,9 @@ area are those of its routed and repaired database. P2 counts taps among its
 instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
 96, the value the design now uses.
 
+The pattern generation runs after release 1.1 (A1 to A6, B1 and B3) change no
+layout and are tabled in `patterns`_.
+
 .. _first_synthesis: first_synthesis.rst
 .. _stage_placement: stage_placement.rst
 .. _top_placement: top_placement.rst
@@ -74,3 +77,4 @@ instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
 .. _first_route: first_route.rst
 .. _closure: closure.rst
 .. _eco: eco.rst
+.. _patterns: patterns.rst
