@@ -416,6 +416,14 @@ parity are in the hand-off chain files (``esp_top.chains`` and
 The SRAMs are not written while ``scan_en`` is 1. After scan test, assert
 ``rst_n`` with ``test_mode`` at 0 before functional use.
 
+The scan patterns need nothing of the chip during test beyond these pins.
+Every functional input may take any value at any time, because the patterns
+take them as unknown, and no functional output is compared. ``make handoff``
+writes the pattern sets as STIL beside the chain files
+(``esp_top_stuck.stil`` and ``esp_top_transition.stil`` for the changed top),
+each starting with a chain test. Their coverage and what is still open are in
+"Chasmophyte-ESP production test" (Measured figures) and the README.
+
 Hand-off views
 --------------
 
