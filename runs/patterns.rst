@@ -219,7 +219,8 @@ A3        6,591 patterns, 0 mismatching   31,403 strobes, 0 mismatching,  every 
                                                                           470 s
 ========  ==============================  ==============================  ===================================
 
-The bad cases failed as they must on the partition's sets: an expected bit
+The bad cases failed as they must on the partition's stuck-at set and on A2
+(the transition set's own bad cases were not run): an expected bit
 flipped in one pattern, the parity of the middle flop of chain 3 flipped in
 the chain file (the serial run fails at that flop in the chain test and in
 the patterns), faults moved to another cell, and redundant faults swapped for
