@@ -168,14 +168,16 @@ A transition fault that no launch off capture pattern can test is now counted
 redundant only when its site stuck at the old value is proved redundant with
 every state free, and untestable under the constraints (UC) otherwise. Runs B1
 and B3 used the engine of commit ``bdbb12c`` (built from its sources before
-the commit), 8 threads pinned to 6 processors, seed 1, effort 100, on the
-partition alone.
+the commit) and B2 the engine built from that commit, all with 8 threads
+pinned to 6 processors, seed 1 and effort 100.
 
 ====  =====================  ======  ======  ========  ======  ======  ======  ========
 run   set                    FC %    TC %    patterns  UC      RE      AB      engine
 ====  =====================  ======  ======  ========  ======  ======  ======  ========
 A1    F6, stuck-at           73.92   77.31   3,823     32,238  13,146  1,306   69 s
 B1    F6, stuck-at           73.92   77.62   3,819     32,262  14,277  19      877 s
+A2    E2 flat, stuck-at      81.05   85.79   6,584     60,409  78,271  6,454   438 s
+B2    E2 flat, stuck-at      81.05   86.17   6,501     60,439  84,066  93      1,575 s
 A3    F6, transition         40.98   47.88   6,591     33,417  43,138  83,468  1,612 s
 B3    F6, transition         41.21   43.03   6,726     72,255  12,626  63,360  3,357 s
 ====  =====================  ======  ======  ========  ======  ======  ======  ========
@@ -190,8 +192,11 @@ because 31,631 faults that A3 counted redundant are now counted UC, since
 launch off capture cannot launch them although their stuck-at twins are
 testable. B1 gave the same patterns at 1 and 8 threads (checksum
 c39fb2d51dccd9dc). The SAT calls cost time: B1 took 877 s against A1's 69 s,
-most of it in classification, and the flat top's sets were not rerun with
-this engine.
+most of it in classification. At the flat top B2 settled all but 93 of
+A2's aborts (23,448 SAT calls, 22,889 proved untestable, 516 cubes, none that
+the simulation did not confirm) and raised the test coverage to 86.17%. B2's
+patterns have not been simulated, and the top's transition set was not rerun
+with this engine.
 
 Proof by simulation
 -------------------
