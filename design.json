@@ -26,6 +26,7 @@
     "rtl/top/esp_pf_arbiter.sv",
     "rtl/top/esp_fill_router.sv",
     "rtl/top/esp_pool_lane.sv",
+    "rtl/top/esp_counter_snapshot.sv",
     "rtl/top/esp_tap.sv",
     "rtl/top/esp_bist_ctrl.sv",
     "rtl/top/esp_top.sv"
@@ -79,7 +80,9 @@
       "+test=config",
       "+test=latency",
       "+test=backpressure",
-      "+test=bist +macro_fault=all +bist_fault_mask=3fffffff"
+      "+test=bist +macro_fault=all +bist_fault_mask=3fffffff",
+      "+test=counters",
+      "+test=counter_resets"
     ],
     "timescale": "1ns/1ps"
   },

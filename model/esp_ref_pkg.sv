@@ -454,4 +454,287 @@ package esp_ref_pkg;
     endfunction
   endclass
 
+  // COUNTERS through the TAP
+
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0010;
+  localparam logic [3:0] INSTRUCTION_COUNTERS = 4'b1010;
+  localparam int DROP_COUNT_EDGES = 2;
+
+  typedef enum int {
+    TAP_RESET,
+    TAP_IDLE,
+    TAP_SELECT_DR,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TAP_RESET: return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // The drop counts by clk edge and the snapshot handshake on both clocks,
+  // with the timing of the interface specification. The bench calls tck_edge
+  // and clk_edge at every rising edge and passes the simulation time, so that
+  // a change and a sample in the same time step are ordered the same way
+  // whichever process runs first: the sample takes the old value.
+  class esp_counters_model;
+    // A request that reaches clk less than close_ns before an edge may be
+    // taken one edge later, and its snapshot is then one edge later too
+    real close_ns;
+
+    // Drops since the last core reset: counter 2k is partition k's dropped
+    // retires and 2k+1 its dropped fill beats, counted from drop_edge on
+    int drop_counter[$];
+    longint drop_edge[$];
+
+    // TAP side
+    tap_state_t state;
+    logic [3:0] shifted;
+    logic [3:0] instruction;
+    bit request;
+    bit request_old;
+    real request_time;
+    bit ack_seen [2];
+    int requests;
+
+    // Core side
+    bit core_reset;
+    int release_edges;
+    real last_edge_time;
+    bit request_sync [2];
+    bit close_sync [2];
+    bit ack;
+    bit ack_old;
+    real ack_time;
+    bit load_pending;
+    bit loaded;
+    logic [63:0] snapshot;
+    logic [63:0] snapshot_late;
+    bit snapshot_close;
+    longint snapshot_edge;
+    int loads;
+    int close_loads;
+
+    // Last capture of COUNTERS: value, the value of a late snapshot, and
+    // whether the snapshot it shows was ever loaded
+    int captures;
+    logic [64:0] capture_value;
+    logic [64:0] capture_late;
+    bit capture_loaded;
+    longint capture_snapshot_edge;
+
+    function new();
+      close_ns = 0.05;
+      drop_counter.delete();
+      drop_edge.delete();
+      state = TAP_RESET;
+      shifted = 4'b0001;
+      instruction = INSTRUCTION_IDCODE;
+      request = 0;
+      request_old = 0;
+      request_time = -1.0;
+      ack_seen = '{0, 0};
+      requests = 0;
+      core_reset = 1;
+      release_edges = -1;
+      last_edge_time = -1.0;
+      request_sync = '{0, 0};
+      close_sync = '{0, 0};
+      ack = 0;
+      ack_old = 0;
+      ack_time = -1.0;
+      load_pending = 0;
+      loaded = 0;
+      snapshot = '0;
+      snapshot_late = '0;
+      snapshot_close = 0;
+      snapshot_edge = -1;
+      loads = 0;
+      close_loads = 0;
+      captures = 0;
+      capture_value = '0;
+      capture_late = '0;
+      capture_loaded = 1;
+      capture_snapshot_edge = -1;
+    endfunction
+
+    // Counts
+
+    function void drop(input int counter, input longint counted_edge);
+      drop_counter.push_back(counter);
+      drop_edge.push_back(counted_edge);
+    endfunction
+
+    // A drop taken at edge 0 is counted at edge 3, or 3+k for a fill beat of
+    // partition k
+    function void retire_dropped(input int lane, input longint taken_edge);
+      drop(2 * lane, taken_edge + DROP_COUNT_EDGES);
+    endfunction
+
+    function void fill_dropped(input int partition, input longint taken_edge);
+      drop(2 * partition + 1, taken_edge + DROP_COUNT_EDGES + partition);
+    endfunction
+
+    // The counts as the registers hold them after an edge
+    function logic [63:0] counts_after(input longint edge_number);
+      int totals [8];
+      logic [63:0] counts;
+      totals = '{0, 0, 0, 0, 0, 0, 0, 0};
+      foreach (drop_edge[i])
+        if (drop_edge[i] <= edge_number)
+          totals[drop_counter[i]]++;
+      for (int c = 0; c < 8; c++)
+        counts[8 * c +: 8] = totals[c] > 255 ? 8'd255 : 8'(totals[c]);
+      return counts;
+    endfunction
+
+    // Resets
+
+    function void core_reset_fall(input real now);
+      core_reset = 1;
+      release_edges = -1;
+      request_sync = '{0, 0};
+      close_sync = '{0, 0};
+      load_pending = 0;
+      ack_old = ack;
+      ack = 0;
+      ack_time = now;
+      drop_counter.delete();
+      drop_edge.delete();
+    endfunction
+
+    // The core leaves reset after edges more clk edges
+    function void core_reset_rise(input int edges);
+      release_edges = edges;
+      if (edges == 0)
+        core_reset = 0;
+    endfunction
+
+    // Scan shifting leaves the core side unknown until rst_n falls
+    function void core_scrambled();
+      loaded = 0;
+    endfunction
+
+    function void tap_reset(input real now);
+      state = TAP_RESET;
+      instruction = INSTRUCTION_IDCODE;
+      request_old = request;
+      request = 0;
+      request_time = now;
+    endfunction
+
+    function bit outstanding();
+      return request != ack;
+    endfunction
+
+    // Edges
+
+    function void tck_edge(input bit tms, input bit tdi, input real now);
+      tap_state_t next;
+      bit answered;
+      if (state == TAP_UPDATE_IR)
+        instruction = shifted;
+      if (state == TAP_RESET)
+        instruction = INSTRUCTION_IDCODE;
+      next = tap_next(state, tms);
+      answered = ack_seen[1] == request;
+
+      if (state == TAP_CAPTURE_DR && instruction == INSTRUCTION_COUNTERS) begin
+        captures++;
+        capture_value = answered ? {1'b1, snapshot} : '0;
+        capture_late = answered && snapshot_close ? {1'b1, snapshot_late} : capture_value;
+        capture_loaded = !answered || loaded;
+        capture_snapshot_edge = answered ? snapshot_edge : -1;
+      end
+
+      if (answered && ((instruction == INSTRUCTION_COUNTERS &&
+                        (next == TAP_IDLE || next == TAP_UPDATE_DR)) ||
+                       (next == TAP_UPDATE_IR && shifted == INSTRUCTION_COUNTERS))) begin
+        request_old = request;
+        request = !request;
+        request_time = now;
+        requests++;
+      end
+
+      if (state == TAP_CAPTURE_IR)
+        shifted = 4'b0001;
+      else if (state == TAP_SHIFT_IR)
+        shifted = {tdi, shifted[3:1]};
+      ack_seen[1] = ack_seen[0];
+      ack_seen[0] = now > ack_time ? ack : ack_old;
+      state = next;
+    endfunction
+
+    function void clk_edge(input longint edge_number, input real now);
+      bit seen;
+      bit close;
+      if (core_reset) begin
+        if (release_edges > 0) begin
+          release_edges--;
+          if (release_edges == 0)
+            core_reset = 0;
+        end
+        last_edge_time = -1.0;
+        return;
+      end
+
+      // Snapshot at the third edge after the request, acknowledge at the fourth
+      if (load_pending) begin
+        ack_old = ack;
+        ack = !ack;
+        ack_time = now;
+        load_pending = 0;
+      end else if (request_sync[1] != ack) begin
+        snapshot = counts_after(edge_number - 1);
+        snapshot_late = counts_after(edge_number);
+        snapshot_close = close_sync[1];
+        snapshot_edge = edge_number;
+        loaded = 1;
+        load_pending = 1;
+        loads++;
+        if (close_sync[1])
+          close_loads++;
+      end
+
+      // A request first seen at this edge came close if it changed within
+      // close_ns before it, or at the same time as the edge before
+      seen = now > request_time ? request : request_old;
+      close = seen != request_sync[0] &&
+              (now - request_time < close_ns || last_edge_time >= request_time);
+      close_sync[1] = close_sync[0];
+      close_sync[0] = close;
+      request_sync[1] = request_sync[0];
+      request_sync[0] = seen;
+      last_edge_time = now;
+    endfunction
+  endclass
+
 endpackage

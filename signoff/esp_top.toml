@@ -93,13 +93,26 @@ to = ["u_tap.dr_q"]
 reason = "the per-macro pass bits are held once BIST is done and enter BIST_STATUS only gated by the synchronised done flag"
 
 [[crossing]]
-scheme = "other"
-from = ["u_stage*.stat_out_drop_fill", "u_stage*.stat_out_drop_retire"]
+scheme = "synchroniser"
+from = ["u_counter_snapshot.ack_q"]
+to = ["u_tap.u_acknowledge_sync.sync_stage1_q"]
+reason = "the snapshot's acknowledge reaches tck through the TAP's two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_snapshot.snapshot_q"]
 to = ["u_tap.dr_q"]
-reason = "COUNTERS samples the partitions' drop counts in Capture-DR; a count changes by one at most once a clk cycle, so a read while strays arrive could see a count mid-update, which is why the integration notes ask for COUNTERS to be read while no traffic runs"
+reason = "the snapshot changes only at a load, which the acknowledge announces a cycle later, and Capture-DR takes it only when the synchronised acknowledge equals the request (Chasmophyte-ESP interface, COUNTERS)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request_q"]
+to = ["u_counter_snapshot.u_request_sync.sync_stage1_q"]
+reason = "the TAP's snapshot request reaches clk through the snapshot unit's two-stage synchroniser"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.ir_q", "u_tap.start_q", "u_tap.state_q", "u_tap.tdo_q"]
+to = ["u_tap.ir_q", "u_tap.request_q", "u_tap.start_q", "u_tap.state_q", "u_tap.tdo_q"]
 reason = "trst_n is the TAP's asynchronous reset (IEEE 1149.1); it is released with TMS at 1, so the TAP stays in Test-Logic-Reset at the first tck edge after it and no register changes then"
+

@@ -524,19 +524,37 @@ module esp_top (
     assign counters[16 * stage + 8 +: 8] = stage_drop_fill[8 * stage +: 8];
   end
 
+  // The TAP reads the counts from a snapshot that the core domain takes on
+  // its request, so that a read during traffic sees all eight counts of one
+  // cycle.
+  logic        counter_request;
+  logic        counter_acknowledge;
+  logic [63:0] counter_snapshot;
+
+  esp_counter_snapshot u_counter_snapshot (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .counts      (counters),
+    .request     (counter_request),
+    .acknowledge (counter_acknowledge),
+    .snapshot    (counter_snapshot)
+  );
+
   esp_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .bist_start   (bist_start),
-    .bist_done    (bist_done),
-    .bist_running (bist_run),
-    .bist_refused (bist_refused),
-    .bist_aborted (bist_aborted),
-    .bist_pass    (bist_pass),
-    .counters     (counters)
+    .tck                 (tck),
+    .trst_n              (trst_n),
+    .tms                 (tms),
+    .tdi                 (tdi),
+    .tdo                 (tdo),
+    .bist_start          (bist_start),
+    .bist_done           (bist_done),
+    .bist_running        (bist_run),
+    .bist_refused        (bist_refused),
+    .bist_aborted        (bist_aborted),
+    .bist_pass           (bist_pass),
+    .counter_request     (counter_request),
+    .counter_acknowledge (counter_acknowledge),
+    .counter_snapshot    (counter_snapshot)
   );
 
   // Partition row. Westward lane k at u_stage0 belongs to partition k, and
