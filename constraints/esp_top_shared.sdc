@@ -78,9 +78,9 @@ set tap [at_mean_arrival tck]
 budget $tap 4000 [get_ports {tms tdi}] [get_ports tdo]
 
 # Resets. rst_n falls asynchronously into its synchronizer and onto every valid and ready port, and
-# trst_n clears the TAP at once. Each gets one bound from an input delay of 0 and no hold check. The
-# bound on rst_n also counts the ports' output delays, so the forcing gets a whole period inside the
-# block.
+# trst_n clears the TAP and the counter snapshot's acknowledge at once. Each gets one bound from an
+# input delay of 0 and no hold check. The bound on rst_n also counts the ports' output delays, so the
+# forcing gets a whole period inside the block.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$tap 0 [get_ports trst_n]
 set_max_delay [expr {1176 + 640}] -ignore_clock_latency -from [get_ports rst_n]

@@ -49,6 +49,7 @@
       "rtl/top/esp_pf_arbiter.sv",
       "rtl/top/esp_fill_router.sv",
       "rtl/top/esp_pool_lane.sv",
+      "rtl/top/esp_counter_snapshot.sv",
       "rtl/top/esp_tap.sv",
       "rtl/top/esp_bist_ctrl.sv",
       "rtl/top/esp_top.sv",

@@ -116,3 +116,9 @@ from = ["trst_n"]
 to = ["u_tap.ir_q", "u_tap.request_q", "u_tap.start_q", "u_tap.state_q", "u_tap.tdo_q"]
 reason = "trst_n is the TAP's asynchronous reset (IEEE 1149.1); it is released with TMS at 1, so the TAP stays in Test-Logic-Reset at the first tck edge after it and no register changes then"
 
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_counter_snapshot.ack_q"]
+reason = "trst_n clears the snapshot's acknowledge together with the TAP's request, so that a reset of the core alone leaves the handshake as it stands; at its release the request and the acknowledge are both 0 and the acknowledge toggles only after a load, which needs a request of 1 that the TAP makes many tck periods later (Chasmophyte-ESP interface, COUNTERS)"
+

@@ -163,6 +163,7 @@ module esp_stage #(
   logic             all_retired;
 
   logic             alloc_valid;
+  logic             alloc_owned;
   logic             alloc_way;
   logic [6:0]       alloc_set;
   logic [1:0]       hit_valid;
@@ -184,6 +185,7 @@ module esp_stage #(
     .clk               (clk),
     .rst_n             (core_rst_n_q),
     .alloc_valid       (alloc_valid),
+    .alloc_owned       (alloc_owned),
     .alloc_way         (alloc_way),
     .alloc_set         (alloc_set),
     .hit_valid         (hit_valid),
@@ -245,6 +247,7 @@ module esp_stage #(
     .free_slot       (free_slot),
     .all_retired     (all_retired),
     .alloc_valid     (alloc_valid),
+    .alloc_owned     (alloc_owned),
     .alloc_way       (alloc_way),
     .alloc_set       (alloc_set),
     .hit_valid       (hit_valid),

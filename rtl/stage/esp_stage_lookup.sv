@@ -2,6 +2,9 @@
 // An index leaves the input queue as both directory ways are read at their
 // own sets (edge R), is compared in the next cycle and registered (R+1), and
 // hits, or takes a slot, writes the entry and issues its prefetch at R+2.
+// A miss whose two ways both hold entries that may not be replaced takes a
+// slot and issues its prefetch without an entry, so that rows a lane keeps
+// never hold up a lookup.
 // The two younger lookups read the directory before that write lands, so the
 // compare stage and the decide stage each put the last insert in place of the
 // stored word where the way and set match. Clears of both ways run after reset
@@ -40,6 +43,7 @@ module esp_stage_lookup #(
 
   // slot updates
   output logic             alloc_valid,
+  output logic             alloc_owned,
   output logic             alloc_way,
   output logic [6:0]       alloc_set,
   output logic [1:0]       hit_valid,
@@ -327,21 +331,26 @@ module esp_stage_lookup #(
   logic       insert_way;
   logic       hit_stall;
   logic       miss_stall;
+  logic       pinned;
   logic       go;
   logic       miss_go;
+  logic       insert_go;
   logic [2:0] credits_q;
 
   assign hit        = way_hit[0] | way_hit[1];
   assign hit_way    = ~way_hit[0];
   assign insert_way = ~way_replaceable[0];
   assign hit_stall  = (hit_way ? way_saturated[1] : way_saturated[0]) | order_full;
-  assign miss_stall = ~(way_replaceable[0] | way_replaceable[1]) | ~free_any | order_full | (credits_q == 3'd0);
+  assign miss_stall = ~free_any | order_full | (credits_q == 3'd0);
+  assign pinned     = ~(way_replaceable[0] | way_replaceable[1]);
   assign d_stall    = d_valid_q & (hit ? hit_stall : miss_stall);
   assign go         = d_valid_q & ~d_stall;
   assign miss_go    = go & ~hit;
+  assign insert_go  = miss_go & ~pinned;
 
   // Slot and queue updates
   assign alloc_valid  = miss_go;
+  assign alloc_owned  = ~pinned;
   assign alloc_way    = insert_way;
   assign alloc_set    = insert_way ? d_set_q[1] : d_set_q[0];
   assign hit_valid[0] = go & way_hit[0];
@@ -352,8 +361,8 @@ module esp_stage_lookup #(
   assign order_slot   = hit ? (hit_way ? way_slot[1] : way_slot[0]) : free_slot;
 
   // Directory insert, even parity over row, slot and valid
-  assign write_way[0] = miss_go & ~insert_way;
-  assign write_way[1] = miss_go & insert_way;
+  assign write_way[0] = insert_go & ~insert_way;
+  assign write_way[1] = insert_go & insert_way;
   assign write_set    = d_set_q;
   assign write_entry  = {23'd0, d_row_parity_q ^ (^free_slot) ^ 1'b1, 1'b1, free_slot, d_row_q};
 
@@ -362,17 +371,17 @@ module esp_stage_lookup #(
       last_valid_q <= 1'b0;
       last_fresh_q <= 1'b0;
     end else begin
-      if (miss_go) begin
+      if (insert_go) begin
         last_valid_q <= 1'b1;
       end
       if (!d_stall) begin
-        last_fresh_q <= miss_go;
+        last_fresh_q <= insert_go;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (miss_go) begin
+    if (insert_go) begin
       last_way_q  <= insert_way;
       last_set_q  <= alloc_set;
       last_row_q  <= d_row_q;

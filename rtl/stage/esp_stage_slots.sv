@@ -1,7 +1,7 @@
 // Slot allocator state of the staging partition.
 // Each slot keeps a reader count, resident, fill-pending, first-beat and
 // poisoned bits, and the owner (way and set) of the directory entry that
-// points at it. Lookups, retires, fill beats and deliveries update the slots
+// points at it, if one was written. Lookups, retires, fill beats and deliveries update the slots
 // at the same edge, and the free vector and first-free pick are built straight
 // from the registers so that a slot freed at one edge can be taken at the next.
 module esp_stage_slots #(
@@ -12,6 +12,7 @@ module esp_stage_slots #(
 
   // lookup results
   input  logic             alloc_valid,
+  input  logic             alloc_owned,
   input  logic             alloc_way,
   input  logic [6:0]       alloc_set,
   input  logic [1:0]       hit_valid,
@@ -186,7 +187,7 @@ module esp_stage_slots #(
         owner_valid_q[slot] <= 1'b0;
       end else if (allocate) begin
         poisoned_q[slot]    <= 1'b0;
-        owner_valid_q[slot] <= 1'b1;
+        owner_valid_q[slot] <= alloc_owned;
       end else if (poison) begin
         poisoned_q[slot]    <= 1'b1;
         owner_valid_q[slot] <= 1'b0;

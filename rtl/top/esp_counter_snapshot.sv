@@ -2,17 +2,21 @@
 // its request, which reaches clk through a two-stage synchronizer. When the
 // request differs from the acknowledge, the counts are copied in one cycle and
 // the acknowledge toggles in the next, so the TAP sees the answer only once the
-// snapshot is stable.
+// snapshot is stable. The handshake belongs to the TAP: trst_n clears the
+// acknowledge, and rst_n only holds off loads until the core is released.
 module esp_counter_snapshot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        trst_n,
   input  logic [63:0] counts,
   input  logic        request,
   output logic        acknowledge,
   output logic [63:0] snapshot
 );
 
-  // Request from tck
+  // Request from tck. The synchronizer has no reset, so that rst_n cannot
+  // make an outstanding request look answered; it follows the request within
+  // two edges.
   logic request_seen;
 
   esp_sync #(
@@ -20,7 +24,7 @@ module esp_counter_snapshot (
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
@@ -30,17 +34,23 @@ module esp_counter_snapshot (
   logic load_q;
   logic ack_q;
 
-  assign load = (request_seen != ack_q) & ~load_q;
+  assign load = (request_seen != ack_q) & ~load_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_q <= 1'b0;
-      ack_q  <= 1'b0;
     end else begin
       load_q <= load;
-      if (load_q) begin
-        ack_q <= ~ack_q;
-      end
+    end
+  end
+
+  // A load cut short by rst_n is not answered, so the request stays
+  // outstanding and is answered after the release with the counts after reset.
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
+      ack_q <= 1'b0;
+    end else if (load_q && rst_n) begin
+      ack_q <= ~ack_q;
     end
   end
 

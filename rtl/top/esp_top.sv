@@ -534,6 +534,7 @@ module esp_top (
   esp_counter_snapshot u_counter_snapshot (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .trst_n      (trst_n),
     .counts      (counters),
     .request     (counter_request),
     .acknowledge (counter_acknowledge),
