@@ -58,6 +58,9 @@ up, so a batch of any length can be sent, and a configuration beat may follow a
 partial beat. Present words are taken in order of i, word 0 first.
 ``s_axis_tlast`` is accepted and ignored.
 
+Indices are looked up in stream order, so a lane that stops taking rows holds
+up every partition once its own partition's queues are full.
+
 The beat rate is at most one beat every two cycles, because four indices are
 hashed per cycle. ``s_axis_tready`` is low during reset, during the directory
 clear that follows reset and BIST, while the lookahead scanner is full, and
@@ -79,6 +82,8 @@ code    operation       fields
 0x3     invalidate      none
 other   none            the beat is a barrier and changes nothing
 ======  ==============  ===========================================================
+
+Bits not listed are not read.
 
 Every configuration beat is a barrier. It is accepted, and then the stream stays
 not ready until every index of earlier beats has been looked up and every
@@ -146,9 +151,12 @@ protecting data bits 64j+63:64j. Beats of different ARIDs may interleave, and th
 beat number is taken from ``m_axi_rlast``. ``m_axi_rresp`` other than 0
 (OKAY) or 1 (EXOKAY) poisons the row.
 
-``m_axi_rready`` is a registered output. The block lets at most two beats for
-one partition into its fill chain in any four cycles and holds ``m_axi_rready``
-low while it cannot take a beat. A beat whose ARID names a slot that has no fill
+``m_axi_rready`` is a registered output. Beats are taken into a two-entry
+buffer, and ``m_axi_rready`` is 1 while the buffer holds fewer than two beats.
+One beat a cycle leaves the buffer into the fill chain, the older first unless
+its partition has had two beats in the last three cycles. From idle, beats for
+one partition offered every cycle are taken at edges 1, 2, 3 and 4, and then
+two in every four cycles. A beat whose ARID names a slot that has no fill
 pending is dropped and counted. Beats are never refused for that reason.
 
 SEC-DED code
@@ -197,7 +205,8 @@ value  meaning
 =====  ===========================================================
 
 When both apply, 2 wins. Data on a beat with error 2 is the stored data, not
-corrected.
+corrected. Beat 1 of a read whose beat 0 found a double error carries its own
+status.
 
 The lane retires the slot once per delivered row. A retire of a slot whose
 reader count is zero is dropped and counted. ``poolN_retire_ready`` is 1
@@ -224,13 +233,20 @@ are seen at the ports.
 * A miss takes the lowest-numbered free slot (count zero, no fill pending),
   queues it, writes the entry into way 0 if way 0's entry may be replaced, else
   way 1, and issues one prefetch. An entry may be replaced when it is invalid,
-  stale or points at a slot with count zero and no fill pending.
-* Lookups wait (no index is lost) while both ways of the row's sets hold entries
-  that may not be replaced, no slot is free, the order queue is full, the
-  prefetch lane is full, or the count of a hit slot is 255.
-* Two lookups of one row in flight: the later one always hits the slot that the
-  earlier one took or hit, and one prefetch is issued. This holds for the same row
-  in consecutive cycles and with one or more other indices between.
+  stale (its slot's owner is another way or set, or none, as after the slot is
+  poisoned, even while queued readers still pin it) or points at a slot with
+  count zero and no fill pending.
+* A miss whose two entries may both not be replaced writes no entry. Its row is
+  fetched, queued and delivered as usual, and no later lookup can hit its slot,
+  which is free again after its retire. Rows that a lane keeps therefore never
+  hold up a lookup.
+* Lookups wait (no index is lost) while no slot is free, the order queue is
+  full, the prefetch lane is full, or the count of a hit slot is 255.
+* Two lookups of one row in flight: when the earlier one hit or wrote an entry,
+  the later one hits the slot that the earlier one took or hit, and one prefetch
+  is issued. This holds for the same row in consecutive cycles and with one or
+  more other indices between. When the earlier one wrote no entry, the later one
+  misses too and fetches the row again into another slot.
 * A hit and a retire on one slot in one cycle: both take effect. The count goes
   up and down by one, the slot stays pinned and the hit is served from it.
 * A retire that takes a count to zero frees the slot, unless its fill is still
@@ -243,7 +259,10 @@ are seen at the ports.
 * A fill beat with an error response, or a double error found on delivery,
   poisons the slot: its beats go out with error 2 to every reader already queued,
   and its directory entry stops matching at once, so the next lookup of the row
-  misses, takes a new slot and fetches the row again.
+  misses, takes a new slot and fetches the row again. A double error poisons
+  the slot at the edge at which its beat is corrected into the partition's
+  output register (edge 4 after a request with ready ports), which can be
+  before the lane takes the beat.
   A lookup that was compared before the poisoning edge still counts as a hit
   and is served from the poisoned slot with error 2. A poisoned slot is
   delivered only once both beats are written, like any other.
@@ -374,19 +393,22 @@ Special cases:
 * ``clk`` stopped: a request made after ``clk`` stops is never answered, so the
   read that follows and every later read return 65 zeros. A read whose request
   was answered before ``clk`` stopped returns the counts from before the stop.
-* Core in reset: ``rst_n`` clears the acknowledge and the request synchronizer
-  and leaves the snapshot as it is. A read whose request is made while
-  ``rst_n`` is low returns 65 zeros. A read whose request was answered before
-  ``rst_n`` fell returns that snapshot with bit 64 at 1. It is never a mix of
-  old counts and zeros.
+* Core in reset: ``rst_n`` leaves the request synchronizer, the acknowledge and
+  the snapshot as they are, and no snapshot is loaded while the core is in
+  reset. A read whose request was answered before ``rst_n`` fell returns that
+  snapshot with bit 64 at 1. A read whose request is still outstanding, or is
+  made while ``rst_n`` is low, returns 65 zeros while ``rst_n`` is low. It is
+  never a mix of old counts and zeros.
 * After ``rst_n`` alone: a request still outstanding is answered once the reset
   synchronizer releases the core, with the counts after reset (0 unless drops
   have already been counted).
-* ``trst_n`` alone: it clears the request to 0 and selects IDCODE. If the core
-  domain still holds an acknowledge of 1, it sees a difference and takes one
-  more snapshot, and the TAP counts that as the answer. Either way the
-  instruction scan that selects COUNTERS again makes a new request, and the
-  first read after it is ready if ``clk`` runs.
+* ``trst_n`` alone: it clears the request and the acknowledge to 0 and selects
+  IDCODE. A request of 1 still in the request synchronizer can make the core
+  domain take up to two more snapshots within six ``clk`` edges, after which
+  the acknowledge is 0 again. The instruction scan that selects COUNTERS again
+  makes a new request, and the first read after it is ready if ``clk`` runs.
+* BIST running: the core is held in reset but ``rst_n`` is high, so reads are
+  ready and show the counts, which are 0.
 * Before the first read after power-up, both resets must have been applied, as
   for every other register.
 
@@ -533,3 +555,15 @@ belongs to partition k.
 ``stat_out_idle[0]`` is 1 when the partition is out of reset, not clearing, and
 has no index in its input queue or lookup pipeline and no prefetch in its lane.
 It is 0 during reset and the clear.
+
+Each sender on the index and prefetch lanes starts with four credits after
+reset. A clear marker (``idx_in_valid`` with ``idx_in_clear``) uses a credit
+like an index. ``pool_req_valid`` and ``pool_retire_valid`` are one-cycle
+pulses, sent only while the matching ready is 1, and requests may come in
+consecutive cycles.
+
+``bist_in_run`` is 1 for the whole BIST run and holds the partition's logic in
+reset while its ``rst_n`` stays high. Each March element starts with a
+one-cycle ``bist_in_step`` that carries the element's number on
+``bist_in_elem``. ``bist_out_done[0]`` is 1 once the partition's seven collars
+have finished the element.

@@ -59,10 +59,10 @@ configuration               Holds the table base and AXI attributes, and runs
 prefetch arbiter            Round robin over the four prefetch lanes, four
                             entries a lane. Forms ``m_axi_ar*`` and registers
                             them.
-fill router                 Registers each R beat into the fill chain. It lets
-                            at most two beats for one partition into the chain in
-                            any four cycles and holds ``m_axi_rready`` low
-                            otherwise.
+fill router                 Takes each R beat into a two-entry buffer and sends
+                            one beat a cycle into the fill chain, at most two
+                            for one partition in any four cycles.
+                            ``m_axi_rready`` is 1 while the buffer has room.
 lane registers              One register stage per pooling lane on request,
                             retire and data, in the south band under each
                             partition. Requests are taken at most one every four
@@ -186,9 +186,10 @@ would see its second row at edge 10.
 Fill and bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An R beat accepted at the port at edge 0 is in the fill router register after
-edge 0, in partition k's fill register after edge k + 1, and in the banks after
-edge k + 2. A slot becomes resident when its later beat is written to the
+An R beat accepted at the port at edge 0 is in the fill router's buffer after
+edge 0 and waits there d cycles (d = 0 when nothing holds it). It is in
+partition k's fill register after edge d + k + 1 and in the banks after edge
+d + k + 2. A slot becomes resident when its later beat is written to the
 banks, never when it arrives, so a head read that waits for the slot cannot
 overtake the write.
 
@@ -796,8 +797,14 @@ with it the TAP's shared data register and its length select.
 
 The snapshot has no reset. A fall of ``rst_n`` then never changes bits that the
 TAP may be capturing, since the snapshot changes only at a load that the
-acknowledge announces. The request synchronizer and the acknowledge are reset
-by the synchronized ``rst_n``, and the request by ``trst_n``. The TAP keeps one
+acknowledge announces. The handshake belongs to the TAP, so ``trst_n`` clears
+the request and the acknowledge, and ``rst_n`` leaves both and the request
+synchronizer alone. A reset of the core alone then never makes an unanswered
+request look answered, or an answered one outstanding. While the core is in
+reset no snapshot is loaded, and a load cut short by the reset is not
+acknowledged, so an outstanding request is answered after the release with
+the counts after reset. The request synchronizer has no reset and follows the
+request within two edges. The TAP keeps one
 request outstanding while COUNTERS is selected and never withdraws one that is
 unanswered, so every capture is at most a few ``tck`` periods younger than its
 snapshot, and a read with ``clk`` stopped is never ready.
