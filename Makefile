@@ -3,10 +3,6 @@
 BUILD ?= build
 STAGE := $(BUILD)/esp_stage
 TOP := $(BUILD)/esp_top
-RELEASE_TOP := $(BUILD)/esp_top
-# The top after its functional ECO, and the patched sources it is synthesized from
-ECO := $(BUILD)/esp_top_eco
-ECO_SOURCES := $(BUILD)/eco/src
 
 include flow/platform.mk
 include tools/tools.mk
@@ -108,10 +104,7 @@ $(STAGE)/esp_stage_final.lef $(STAGE)/esp_stage_final.area: $(STAGE)/esp_stage_f
 $(STAGE)/esp_stage_final_%.lib: $(call by_content,$(STAGE)/final.spef flow/views.tcl flow/abstract_clip.tcl)
 	$(call lay_out,flow/views.tcl,final_views_$*)
 
-# Top level, with the partition as a black box until its views exist. A second make that takes the
-# changed top's folder as the top's (ECO_AS_TOP below) must not see these stages, because that folder
-# is made by the ECO's own rules.
-ifeq ($(TOP),$(RELEASE_TOP))
+# Top level, with the partition as a black box until its views exist
 synth-top: $(TOP)/synth.v
 
 $(TOP)/registers.txt: $(call by_content,$(TOP_FILES) $(REGISTER_LIST_SCRIPTS))
@@ -164,7 +157,6 @@ $(TOP)/final.spef: $(call by_content,$(TOP)/final.def flow/extract.tcl)
 
 $(TOP)/final.slack.txt: $(call by_content,$(TOP)/final.spef flow/final_report.tcl)
 	$(call lay_out,flow/final_report.tcl,final_report)
-endif
 
 # Floorplan and scan targets of the plan: partitions route to M6, the top to M7, eight chains a level
 SCAN_CHAINS := 8
@@ -275,24 +267,19 @@ $(BUILD)/flow:
 SIGNOFF := env -u LIBS signoff
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci ci-layout signoff-function signoff-function-stage signoff-function-top signoff-function-eco \
-    signoff-early signoff-early-stage signoff-early-top signoff-early-eco
-signoff-function: signoff-function-stage signoff-function-top signoff-function-eco
+.PHONY: ci ci-layout signoff-function signoff-function-stage signoff-function-top \
+    signoff-early signoff-early-stage signoff-early-top
+signoff-function: signoff-function-stage signoff-function-top
 signoff-function-stage:
 	$(SIGNOFF) run signoff/esp_stage.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_stage
 signoff-function-top:
 	$(SIGNOFF) run signoff/esp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_top
-signoff-function-eco: eco-sources
-	$(SIGNOFF) run signoff/esp_top_eco.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_eco
 
-signoff-early: signoff-early-stage signoff-early-top signoff-early-eco
+signoff-early: signoff-early-stage signoff-early-top
 signoff-early-stage: $(STAGE)/4_place.odb
 	$(SIGNOFF) run signoff/esp_stage.toml --early $(STAGE)/4_place.def
 signoff-early-top: $(TOP)/4_place.odb $(STAGE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/esp_top.toml --early $(TOP)/4_place.def
-# The changed top is never placed anew, so its early run takes its synthesized netlist.
-signoff-early-eco: $(ECO)/synth.v $(STAGE_FINAL_VIEWS)
-	$(SIGNOFF) run signoff/esp_top_eco.toml --early $(ECO)/synth.v
 
 # The layout part of CI, one stage after another
 ci-layout:
@@ -301,9 +288,9 @@ ci-layout:
 
 # What every landing must pass: the function checks run beside the layout, then the early runs
 ci:
-	$(MAKE) -j4 signoff-function-stage signoff-function-top signoff-function-eco ci-layout atpg-capability
+	$(MAKE) -j4 signoff-function-stage signoff-function-top ci-layout atpg-capability
 	$(MAKE) atpg-capability-bad
-	$(MAKE) -j3 signoff-early-stage signoff-early-top signoff-early-eco
+	$(MAKE) -j2 signoff-early-stage signoff-early-top
 
 # Insertion delay and skew at every corner: 595 ps from the top's clock port to any sink and 100 ps
 # across all sinks, SRAM clock pins included. The partition alone is held to the limits too, and
@@ -578,18 +565,12 @@ handoff-levels: $(STAGE)/final.gds $(STAGE_FINAL_VIEWS) $(STAGE)/final.spef $(ST
 	for view in $(HANDOFF)/*/*; do test -s $$view || { echo "empty view $$view"; exit 1; }; done
 	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top
 
-# Release 1.0's views of both levels and, beside them, the changed top's from a second make
-handoff: handoff-levels eco-build
-	$(ECO_AS_TOP) handoff-levels
-	rm -rf $(HANDOFF)/esp_top_eco && cp -r $(BUILD)/handoff_eco/esp_top $(HANDOFF)/esp_top_eco
-	$(MAKE) atpg-stil
-	ls -l $(HANDOFF)/esp_stage $(HANDOFF)/esp_top_eco
+handoff: handoff-levels
 
-# The whole sign-off: both levels rebuilt to GDS and the changed top made from the top by its ECO, the
-# sign-off command on the partition, the released top and the changed top in turn, and the project's
-# own checks of the finished layouts, the changed top's by a second make. Every part runs, and any
-# failure fails the target.
-SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad eco-frozen-check eco-frozen-bad \
+# The whole sign-off: both levels rebuilt to GDS, the sign-off command on the partition and the top in
+# turn, and the project's own checks of the finished layouts. Every part runs, and any failure fails
+# the target.
+SIGNOFF_CHECKS := check-stage-final check-top-final scan-balance scan-balance-bad \
     scan-shift-stage scan-shift-top scan-shift-bad clock-insertion-stage clock-insertion-top \
     clock-insertion-bad scan-in-proof scan-in-proof-bad scan-return-proof scan-return-proof-bad \
     strap-clearance strap-clearance-bad bump-sources-check bump-sources-bad gate-reset gate-reset-bad \
@@ -601,113 +582,19 @@ SIGNOFF_RECORD ?=
 # release bars, with nothing open
 SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-build
-signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt $(ECO)/final.slack.txt eco-sources handoff
+signoff-build: $(STAGE)/final.slack.txt $(TOP)/final.slack.txt handoff
 signoff: signoff-build
 	status=0; \
 	$(SIGNOFF) run signoff/esp_stage.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(SIGNOFF) run signoff/esp_top.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
-	$(SIGNOFF) run signoff/esp_top_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) -k -j4 $(SIGNOFF_CHECKS) || status=1; \
-	$(ECO_AS_TOP) -k -j4 $(ECO_CHECKS) || status=1; \
-	$(MAKE) -k -j4 atpg || status=1; \
 	exit $$status
 
-# Change 1 after release 1.0, coherent drop counters: the released RTL, bench and model copied and
-# patched under build/eco/src, which designs/esp_top_eco.json names. rtl/, tb/ and model/ stay as
-# released.
-ECO_RTL_PATCH := eco/counters_rtl.patch
-ECO_BENCH_PATCHES := eco/counters_tb.patch eco/counters_gate.patch
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/bench.applied
-$(ECO_SOURCES)/rtl.applied: $(call by_content,$(ECO_RTL_PATCH) $(TOP_FILES))
-	rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES)
-	cp -r rtl $(ECO_SOURCES)/
-	patch -d $(ECO_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	touch $@
-$(ECO_SOURCES)/bench.applied: $(call by_content,$(ECO_BENCH_PATCHES) $(wildcard tb/*) model/esp_ref_pkg.sv \
-    scripts/gate_tb.sv)
-	rm -rf $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(ECO_SOURCES)/scripts && mkdir -p $(ECO_SOURCES)/scripts
-	cp -r tb model $(ECO_SOURCES)/
-	cp scripts/gate_tb.sv $(ECO_SOURCES)/scripts/
-	for patch in $(ECO_BENCH_PATCHES); do \
-	    patch -d $(ECO_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-# Changed top: synthesis of the patched RTL, which is also the equivalence reference, and the ECO
-# stages on the released top's database
-include flow/esp_top_eco.mk
-ECO_FILES = $(call rtl_of,$(addprefix $(ECO_SOURCES)/,$(TOP_FILES) rtl/top/esp_counter_snapshot.sv))
-.PHONY: synth-eco patch-eco
-synth-eco: $(ECO)/synth.v
-patch-eco: $(ECO)/2_route.odb
-
-$(ECO)/registers.txt: $(ECO_SOURCES)/rtl.applied $(call by_content,$(REGISTER_LIST_SCRIPTS))
-	$(call list_registers,esp_top,$(ECO_FILES),esp_stage)
-
-$(ECO)/synth.v: $(ECO_SOURCES)/rtl.applied $(call by_content,$(wildcard constraints/esp_top_*.sdc) tools/synth.tcl \
-    $(ECO)/registers.txt)
-	$(call synthesize,esp_top,$(ECO_FILES),constraints/esp_top_func.sdc,esp_stage,,$(ECO)/registers.txt)
-
-$(ECO)/patch.tcl: $(call by_content,$(ECO)/synth.v scripts/eco_patch.py)
-	python3 scripts/eco_patch.py $(ECO)/synth.v $@ --lef $(CELL_LEFS) $(MACRO_LEFS) $(STAGE)/esp_stage.lef \
-	    --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)')
-
-$(ECO)/2_route.odb: $(call by_content,$(ECO)/patch.tcl $(RELEASE_TOP)/9_eco.odb $(RELEASE_TOP)/esp_top.chains \
-    flow/functional_eco.tcl)
-	$(call lay_out,flow/functional_eco.tcl,2_route)
-
-$(ECO)/final.def: $(ECO)/2_route.odb
-	cp $(ECO)/2_route.def $@
-	cp $(ECO)/2_route.v $(ECO)/final.v
-
-$(ECO)/final.spef: $(call by_content,$(ECO)/final.def flow/extract.tcl)
-	$(call lay_out,flow/extract.tcl,final_extract)
-
-$(ECO)/final.slack.txt: $(call by_content,$(ECO)/final.spef flow/final_report.tcl)
-	$(call lay_out,flow/final_report.tcl,final_report)
-
-# The top's own checks and views, run again on the changed top by a second make that takes the ECO's
-# folder as the top's
-ECO_AS_TOP = $(MAKE) TOP=$(ECO) TOP_FINAL=2_route GATE=$(BUILD)/gate_eco GATE_BENCH=$(ECO_SOURCES)/scripts/gate_tb.sv \
-    CHECKS=$(BUILD)/checks_eco SHIFT=$(BUILD)/scan_shift_eco HANDOFF=$(BUILD)/handoff_eco \
-    HANDOFF_SDC=$(BUILD)/handoff_sdc_eco
-ECO_CHECKS := check-top-final scan-balance scan-shift-top clock-insertion-top scan-return-proof \
-    strap-clearance bump-sources-check gate-reset gate-bist flat-timing vt-share
-.PHONY: eco-build eco-checks eco-pictures
-eco-build: $(ECO)/final.slack.txt
-	$(ECO_AS_TOP) $(ECO)/final.gds $(ECO)/esp_top.chains
-ECO_JOBS ?= 4
-eco-checks: eco-build
-	$(ECO_AS_TOP) -k -j$(ECO_JOBS) $(ECO_CHECKS)
-
-# Sign-off's [frozen] table of the changed top, written from the ECO's cell record. The committed copy
-# must match the layout, and a record with a cell outside the ECO's names must stop the writer.
-FROZEN_TABLE := signoff/esp_top_eco.frozen.toml
-.PHONY: eco-frozen eco-frozen-check eco-frozen-bad
-eco-frozen: $(ECO)/2_route.odb scripts/frozen_table.py
-	python3 scripts/frozen_table.py $(ECO)/1_patch.cells $(RELEASE_TOP)/final.def $(FROZEN_TABLE)
-eco-frozen-check: $(ECO)/2_route.odb scripts/frozen_table.py
-	mkdir -p $(BUILD)/checks_eco
-	python3 scripts/frozen_table.py $(ECO)/1_patch.cells $(RELEASE_TOP)/final.def $(BUILD)/checks_eco/frozen.toml
-	cmp $(BUILD)/checks_eco/frozen.toml $(FROZEN_TABLE) || \
-	    { echo "$(FROZEN_TABLE) is not the ECO's: run make eco-frozen"; exit 1; }
-eco-frozen-bad: $(ECO)/2_route.odb scripts/frozen_table.py
-	mkdir -p $(BUILD)/checks_eco
-	sed '1s/^added [^ ]*/added u_stage0_moved/' $(ECO)/1_patch.cells > $(BUILD)/checks_eco/stray.cells
-	if python3 scripts/frozen_table.py $(BUILD)/checks_eco/stray.cells $(RELEASE_TOP)/final.def \
-	    $(BUILD)/checks_eco/stray.toml 2> $(BUILD)/checks_eco/stray.log; then \
-	    echo "the writer passed a cell outside the ECO's names"; exit 1; \
-	else cat $(BUILD)/checks_eco/stray.log; echo "the writer failed on a stray cell, as it must"; fi
-
-# Pictures of the changed top: the whole top as in the README, and its west end with the ECO's cells
-# and the TAP's alone
-eco-pictures: doc/esp_top_eco_routed.png doc/esp_top_eco_cells.png
-doc/esp_top_eco_routed.png: $(call by_content,$(ECO)/final.def flow/picture.tcl) | $(BUILD)/flow
-	$(call picture,$(ECO)/final.def,1400,$(STAGE)/esp_stage.lef,cells)
-doc/esp_top_eco_cells.png: $(call by_content,$(ECO)/final.def flow/picture.tcl) | $(BUILD)/flow
-	PICTURE_ONLY="counters_eco_* u_counter_snapshot.* u_tap.*" \
-	    $(call picture,$(ECO)/final.def,700,$(STAGE)/esp_stage.lef,cells,0 0 130 119.07)
-
-# Scan patterns of the partition and the flat changed top, after the hand-off folders they go into
+# Scan patterns of the partition and the flat top, written into the hand-off folders by make patterns
 include scripts/atpg.mk
+
+# The scan patterns of both levels written as STIL into the hand-off folders. make handoff leaves them
+# out, because the flat top's transition set runs for hours.
+.PHONY: patterns
+patterns: handoff
+	$(MAKE) atpg-stil

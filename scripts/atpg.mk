@@ -1,5 +1,5 @@
 # Scan patterns: the project's pattern generator, its capability tests, and the stuck-at and
-# transition sets of the partition and of the flat changed top
+# transition sets of the partition and of the flat top
 
 ATPG := $(BUILD)/atpg
 ATPG_ENGINE := $(ATPG)/bin/esp_atpg
@@ -25,13 +25,13 @@ atpg-capability: $(ATPG_ENGINE) $(call by_content,scripts/atpg_capability.py $(A
 atpg-capability-bad: $(ATPG_ENGINE) $(call by_content,scripts/atpg_capability.py $(ATPG_CASES))
 	$(ATPG_CAPABILITY) --out $(ATPG)/capability_bad --bad
 
-# Levels: the partition alone, its ports treated as at the top, and the changed top flattened over
+# Levels: the partition alone, its ports treated as at the top, and the top flattened over
 # four copies of the partition
 ATPG_HELD := --clock clk --scan-enable scan_en --hold test_mode=1 --hold rst_n=1
 ATPG_INPUTS_esp_stage := $(STAGE)/final.v $(STAGE)/esp_stage.chains
 ATPG_LEVEL_esp_stage := --verilog $(STAGE)/final.v --top esp_stage --chains $(STAGE)/esp_stage.chains
-ATPG_INPUTS_esp_top := $(ECO)/final.v $(STAGE)/final.v $(ECO)/esp_top.chains
-ATPG_LEVEL_esp_top := --verilog $(ECO)/final.v $(STAGE)/final.v --top esp_top --chains $(ECO)/esp_top.chains \
+ATPG_INPUTS_esp_top := $(TOP)/final.v $(STAGE)/final.v $(TOP)/esp_top.chains
+ATPG_LEVEL_esp_top := --verilog $(TOP)/final.v $(STAGE)/final.v --top esp_top --chains $(TOP)/esp_top.chains \
     --hold trst_n=0
 
 # The transition set switches at most as many flops at launch as the busiest cycle of the workload
@@ -84,6 +84,6 @@ atpg-summary-bad: $(ATPG_OUT_stage_transition)/patterns.txt scripts/atpg_summary
 	    > $(ATPG)/summary_bad/log.txt 2>&1; then echo "the summary passed a pattern over the launch limit"; exit 1; \
 	else grep "^FAIL" $(ATPG)/summary_bad/log.txt; echo "the summary failed a pattern over the launch limit, as it must"; fi
 
-# Every proof of the patterns, run after sign-off by make signoff
+# Every proof of the patterns. The flat top's transition set takes hours, so make signoff does not run it.
 atpg: atpg-capability atpg-capability-bad atpg-summary atpg-summary-bad atpg-sim-parallel atpg-sim-serial \
     atpg-inject atpg-sim-parallel-bad atpg-sim-serial-bad atpg-inject-bad

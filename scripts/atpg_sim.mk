@@ -15,15 +15,15 @@ ATPG_OUT_stage_transition ?= $(ATPG)/esp_stage_transition
 ATPG_OUT_top_stuck ?= $(ATPG)/esp_top_stuck
 ATPG_OUT_top_transition ?= $(ATPG)/esp_top_transition
 
-# Final netlists and chains of each level, the changed top E2 with four copies of the partition
+# Final netlists and chains of each level, the top with four copies of the partition
 ATPG_MODULE_stage := esp_stage
 ATPG_MODULE_top := esp_top
 ATPG_NETLISTS_stage ?= $(ATPG_HANDOFF)/esp_stage/esp_stage.v
-ATPG_NETLISTS_top ?= $(ATPG_HANDOFF)/esp_top_eco/esp_top.v $(ATPG_HANDOFF)/esp_stage/esp_stage.v
+ATPG_NETLISTS_top ?= $(ATPG_HANDOFF)/esp_top/esp_top.v $(ATPG_HANDOFF)/esp_stage/esp_stage.v
 ATPG_CHAINS_stage ?= $(ATPG_HANDOFF)/esp_stage/esp_stage.chains
-ATPG_CHAINS_top ?= $(ATPG_HANDOFF)/esp_top_eco/esp_top.chains
+ATPG_CHAINS_top ?= $(ATPG_HANDOFF)/esp_top/esp_top.chains
 ATPG_HANDOFF_DIR_stage := $(ATPG_HANDOFF)/esp_stage
-ATPG_HANDOFF_DIR_top := $(ATPG_HANDOFF)/esp_top_eco
+ATPG_HANDOFF_DIR_top := $(ATPG_HANDOFF)/esp_top
 
 # Samples: patterns run serially besides the chain test, faults injected
 ATPG_SERIAL_PATTERNS ?= 3

@@ -47,11 +47,7 @@ SETTING_RULES := $(shell awk '/^[^\#]*:[ \t]*(override[ \t]+)?(private[ \t]+)?ex
     for (i = 1; i < count && words[i] != "export"; i++); \
     if (words[i] != "export") next; \
     split(substr($$0, 1, colon - 1), targets, " "); \
-    for (t in targets) printf "%s|%s ", targets[t], words[i + 1] }' flow/esp_stage.mk flow/esp_top.mk \
-    flow/esp_top_eco.mk)
-# The top's rules name the released top's folder, also in the second make that takes the changed top's
-# folder as the top's, so that both makes write the same stamps.
-$(eval SETTING_RULES := $(subst $$(TOP),$$(RELEASE_TOP),$(SETTING_RULES)))
+    for (t in targets) printf "%s|%s ", targets[t], words[i + 1] }' flow/esp_stage.mk flow/esp_top.mk)
 
 # Settings stamps. Secondary expansion evaluates each name in the stage's own context. A stage
 # takes only the names set on its own target or on a pattern that matches it, because make also
@@ -67,7 +63,7 @@ setting_names = $(sort $(foreach rule,$(SETTING_RULES), \
     $(if $(filter $(firstword $(subst |, ,$(rule))),$(1)),$(lastword $(subst |, ,$(rule))))))
 setting_line = $(1) = $(call without_build,$(strip $($(1))))$(newline)
 settings_text = $(subst $(newline) ,$(newline),$(foreach name,$(call setting_names,$(1)),$(call setting_line,$(name))))
-stamp_text = inputs = $(call without_build,$(strip $(2)))$(newline)$(if $(filter $(STAGE)/% $(RELEASE_TOP)/% $(ECO)/%,$(1)),$(call settings_text,$(1)))
+stamp_text = inputs = $(call without_build,$(strip $(2)))$(newline)$(if $(filter $(STAGE)/% $(TOP)/%,$(1)),$(call settings_text,$(1)))
 settings_stamp = $(call write_stamp,$(STAMPS)/settings/$(patsubst $(BUILD)/%,%,$(1)),$(call stamp_text,$(1),$(2)))
 write_stamp = $(shell mkdir -p $(dir $(1)))$(file >$(1).$(STAMP_PID),$(2))$(shell \
     $(call replace_if_changed,$(1).$(STAMP_PID),$(1),-d @0))$(1)

@@ -1,8 +1,8 @@
-# Flops switching at each rising edge of clk in the changed top's workload run, the run that power
+# Flops switching at each rising edge of clk in the top's workload run, the run that power
 # sign-off takes its activity from, on the final netlists and on the RTL. The launch switching of
 # the transition patterns is held to busiest_cycle_flops of the netlist run.
 WORKLOAD := $(BUILD)/workload
-WORKLOAD_SOURCES := scripts/workload_activity.py scripts/workload_activity_tb.sv designs/esp_top_eco.json
+WORKLOAD_SOURCES := scripts/workload_activity.py scripts/workload_activity_tb.sv design.json
 # CPU seconds per run
 WORKLOAD_CPU_LIMIT ?= 1200
 .PHONY: workload-activity workload-activity-netlist workload-activity-rtl workload-activity-bad
@@ -11,10 +11,10 @@ workload-activity: workload-activity-netlist workload-activity-rtl
 workload-activity-netlist: $(WORKLOAD)/activity_netlist.txt
 workload-activity-rtl: $(WORKLOAD)/activity_rtl.txt
 
-$(WORKLOAD)/%/files.f: $(call by_content,$(WORKLOAD_SOURCES) $(MEMORY_MODELS)) $(ECO)/final.v $(STAGE)/final.v \
-    $(SHIFT)/cells.v $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/bench.applied
-	python3 scripts/workload_activity.py prepare $* $(@D) --design designs/esp_top_eco.json \
-	    --top $(ECO)/final.v --stage $(STAGE)/final.v --liberty $(LIBS_SS) $(MACRO_LIBS) \
+$(WORKLOAD)/%/files.f: $(call by_content,$(WORKLOAD_SOURCES) $(MEMORY_MODELS)) $(TOP)/final.v $(STAGE)/final.v \
+    $(SHIFT)/cells.v
+	python3 scripts/workload_activity.py prepare $* $(@D) --design design.json \
+	    --top $(TOP)/final.v --stage $(STAGE)/final.v --liberty $(LIBS_SS) $(MACRO_LIBS) \
 	    --cells $(SHIFT)/cells.v --models $(MEMORY_MODELS) --monitor scripts/workload_activity_tb.sv
 
 $(WORKLOAD)/activity_%.txt: $(WORKLOAD)/%/files.f
