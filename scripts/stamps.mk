@@ -48,6 +48,9 @@ SETTING_RULES := $(shell awk '/^[^\#]*:[ \t]*(override[ \t]+)?(private[ \t]+)?ex
     if (words[i] != "export") next; \
     split(substr($$0, 1, colon - 1), targets, " "); \
     for (t in targets) printf "%s|%s ", targets[t], words[i + 1] }' flow/esp_stage.mk flow/esp_top.mk)
+# The names come out of the shell with their level's folder escaped, and one more expansion gives
+# the folder.
+$(eval SETTING_RULES := $(SETTING_RULES))
 
 # Settings stamps. Secondary expansion evaluates each name in the stage's own context. A stage
 # takes only the names set on its own target or on a pattern that matches it, because make also
