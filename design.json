@@ -82,7 +82,8 @@
       "+test=backpressure",
       "+test=bist +macro_fault=all +bist_fault_mask=3fffffff",
       "+test=counters",
-      "+test=counter_resets"
+      "+test=counter_resets",
+      "+test=kept_rows"
     ],
     "timescale": "1ns/1ps"
   },

@@ -74,7 +74,8 @@
       "+test=config",
       "+test=latency",
       "+test=backpressure",
-      "+test=bist +macro_fault=all +bist_fault_mask=3fffffff"
+      "+test=bist +macro_fault=all +bist_fault_mask=3fffffff",
+      "+test=kept_rows"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_stage0"

@@ -76,8 +76,6 @@ package esp_ref_pkg;
     int double_delivery;
     int delivered;
     int retired;
-    longint superseded_edge;
-    int previous;
   } esp_fill_t;
 
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
@@ -502,7 +500,8 @@ package esp_ref_pkg;
 
   // The drop counts by clk edge and the snapshot handshake on both clocks,
   // with the timing of the interface specification. The bench calls tck_edge
-  // and clk_edge at every rising edge and passes the simulation time, so that
+  // (ack_edge while trst_n is low) and clk_edge at every rising edge and
+  // passes the simulation time, so that
   // a change and a sample in the same time step are ordered the same way
   // whichever process runs first: the sample takes the old value.
   class esp_counters_model;
@@ -524,6 +523,7 @@ package esp_ref_pkg;
     real request_time;
     bit ack_seen [2];
     int requests;
+    bit tap_held;
 
     // Core side
     bit core_reset;
@@ -563,6 +563,7 @@ package esp_ref_pkg;
       request_time = -1.0;
       ack_seen = '{0, 0};
       requests = 0;
+      tap_held = 1;
       core_reset = 1;
       release_edges = -1;
       last_edge_time = -1.0;
@@ -618,15 +619,12 @@ package esp_ref_pkg;
 
     // Resets
 
-    function void core_reset_fall(input real now);
+    // rst_n stops loads and cuts short a load whose acknowledge is due, and
+    // leaves the request synchronizer, the acknowledge and the snapshot alone
+    function void core_reset_fall();
       core_reset = 1;
       release_edges = -1;
-      request_sync = '{0, 0};
-      close_sync = '{0, 0};
       load_pending = 0;
-      ack_old = ack;
-      ack = 0;
-      ack_time = now;
       drop_counter.delete();
       drop_edge.delete();
     endfunction
@@ -643,12 +641,21 @@ package esp_ref_pkg;
       loaded = 0;
     endfunction
 
+    // trst_n clears the request and holds the acknowledge at 0
     function void tap_reset(input real now);
       state = TAP_RESET;
       instruction = INSTRUCTION_IDCODE;
       request_old = request;
       request = 0;
       request_time = now;
+      ack_old = ack;
+      ack = 0;
+      ack_time = now;
+      tap_held = 1;
+    endfunction
+
+    function void tap_release();
+      tap_held = 0;
     endfunction
 
     function bit outstanding();
@@ -688,29 +695,37 @@ package esp_ref_pkg;
         shifted = 4'b0001;
       else if (state == TAP_SHIFT_IR)
         shifted = {tdi, shifted[3:1]};
+      ack_edge(now);
+      state = next;
+    endfunction
+
+    // The acknowledge synchronizer on tck has no reset
+    function void ack_edge(input real now);
       ack_seen[1] = ack_seen[0];
       ack_seen[0] = now > ack_time ? ack : ack_old;
-      state = next;
     endfunction
 
     function void clk_edge(input longint edge_number, input real now);
       bit seen;
       bit close;
-      if (core_reset) begin
-        if (release_edges > 0) begin
-          release_edges--;
-          if (release_edges == 0)
-            core_reset = 0;
-        end
-        last_edge_time = -1.0;
-        return;
+      bit held;
+      held = core_reset;
+      if (core_reset && release_edges > 0) begin
+        release_edges--;
+        if (release_edges == 0)
+          core_reset = 0;
       end
 
-      // Snapshot at the third edge after the request, acknowledge at the fourth
-      if (load_pending) begin
-        ack_old = ack;
-        ack = !ack;
-        ack_time = now;
+      // Snapshot at the third edge after the request, acknowledge at the
+      // fourth, none while the core is in reset
+      if (held)
+        load_pending = 0;
+      else if (load_pending) begin
+        if (!tap_held) begin
+          ack_old = ack;
+          ack = !ack;
+          ack_time = now;
+        end
         load_pending = 0;
       end else if (request_sync[1] != ack) begin
         snapshot = counts_after(edge_number - 1);

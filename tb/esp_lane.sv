@@ -17,6 +17,10 @@ class esp_lane;
   int retire_delay_max;
   bit retire_hold;
 
+  // Sizes of the coming batches, whose rows are kept until the whole batch
+  // has been delivered
+  int batches[$];
+
   // Requests
   bit req_valid;
   int requests_accepted;
@@ -65,11 +69,13 @@ class esp_lane;
     retire_valid = 0;
     unretired = 0;
     extra_requests = 0;
+    batches.delete();
   endfunction
 
   function bit idle();
     return requests_accepted == rows_delivered && !req_valid && beat == 0 &&
-           retire_queue.size() == 0 && held.size() == 0 && !retire_valid && unretired == 0;
+           retire_queue.size() == 0 && held.size() == 0 && !retire_valid && unretired == 0 &&
+           batches.size() == 0;
   endfunction
 
   // rows_known counts the rows that indices have sent to this lane since reset
@@ -97,7 +103,8 @@ class esp_lane;
     request_edges.push_back(edge_number);
   endfunction
 
-  // A delivered row is retired after a delay, or kept while retire_hold is set
+  // A delivered row is retired after a delay, or kept while retire_hold is
+  // set or its batch is incomplete
   function void row_done(input int slot, input int fill, input longint edge_number);
     retire_t retire;
     rows_delivered++;
@@ -109,7 +116,13 @@ class esp_lane;
     retire.fill = fill;
     retire.stray = 0;
     retire.due_edge = edge_number + longint'($urandom_range(retire_delay_max, retire_delay_min));
-    if (retire_hold)
+    if (batches.size() > 0) begin
+      held.push_back(retire);
+      if (held.size() >= batches[0]) begin
+        void'(batches.pop_front());
+        release_held(edge_number);
+      end
+    end else if (retire_hold)
       held.push_back(retire);
     else
       retire_queue.push_back(retire);

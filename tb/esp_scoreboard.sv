@@ -1,6 +1,21 @@
-// Scoreboard of lane order and data, prefetch fields and prefetches per pinned row
+// Scoreboard of lane order and data, prefetch fields and the directory
 `timescale 1ns / 1ps
 class esp_scoreboard;
+  typedef enum int {
+    NO,
+    YES,
+    MAYBE
+  } verdict_t;
+
+  // A retire taken at the lane port reaches the slot counts within this many
+  // edges, and a poisoning lies within this many edges of the beat that shows
+  // it. A miss is looked up only once the sixth miss of its partition before
+  // it has left on m_axi_ar, because its prefetch lane, the arbiter's entries
+  // for that lane and the address register hold five at most.
+  localparam int RETIRE_REACH = 4;
+  localparam int POISON_REACH = 8;
+  localparam int PREFETCH_REACH = 6;
+
   int slots;
   esp_ref_pkg::esp_ref_model model;
 
@@ -24,6 +39,21 @@ class esp_scoreboard;
   bit current_double [4];
   bit current_bad [4];
 
+  // Directory shadow, replayed in lookup order as rows are delivered. A
+  // lookup's own cycle is only known to lie within bounds, and a retire or a
+  // poisoning inside them can go either way, so each entry lists every
+  // prefetch that it may hold, with -1 for no valid entry.
+  int directory [4][2][128][$];
+  int directory_generation [4];
+  longint lookup_floor [4];
+  longint miss_issue_edges [4][$];
+  int slot_holder [4][128];
+  int readers [int];
+  longint retire_edges [int][$];
+  int judged_lookups;
+  int open_lookups;
+  int unowned_fetches;
+
   // Delivery latency of resident rows
   bit measure_delivery;
   int resident_margin;
@@ -40,6 +70,9 @@ class esp_scoreboard;
     delivery_worst = 0;
     delivery_samples = 0;
     next_fill = 0;
+    judged_lookups = 0;
+    open_lookups = 0;
+    unowned_fetches = 0;
     clear_state();
   endfunction
 
@@ -57,6 +90,22 @@ class esp_scoreboard;
     end
     slot_fill.delete();
     latest_fill.delete();
+    for (int p = 0; p < 4; p++) begin
+      directory_clear(p);
+      directory_generation[p] = -1;
+      lookup_floor[p] = -1;
+      miss_issue_edges[p].delete();
+      for (int slot = 0; slot < 128; slot++)
+        slot_holder[p][slot] = -1;
+    end
+  endfunction
+
+  function void directory_clear(input int partition);
+    for (int way = 0; way < 2; way++)
+      for (int set = 0; set < 128; set++) begin
+        directory[partition][way][set].delete();
+        directory[partition][way][set].push_back(-1);
+      end
   endfunction
 
   // On a core reset everything in flight is lost and the directory is cleared
@@ -151,12 +200,6 @@ class esp_scoreboard;
     end
 
     key = row_key(partition, address);
-    fill.previous = latest(partition, address);
-    if (fill.previous >= 0)
-      if (fills[fill.previous].poison_edge > edge_number &&
-          fills[fill.previous].superseded_edge == esp_ref_pkg::NEVER)
-        fills[fill.previous].superseded_edge = edge_number;
-
     fill.partition = partition;
     fill.slot = slot;
     fill.address = address;
@@ -174,7 +217,6 @@ class esp_scoreboard;
     fill.double_delivery = -1;
     fill.delivered = 0;
     fill.retired = 0;
-    fill.superseded_edge = esp_ref_pkg::NEVER;
     number = next_fill;
     next_fill++;
     fills[number] = fill;
@@ -295,9 +337,8 @@ class esp_scoreboard;
         if (fills[number].beats_in < 2)
           esp_log::fail($sformatf("lane %0d: row %h delivered from slot %0d before both fill beats arrived",
                                   partition, lookup.row, slot));
-        if (fills[number].superseded_edge <= edge_number)
-          esp_log::fail($sformatf("lane %0d: row %h read from slot %0d after a second prefetch of it at edge %0d, while the slot was pinned",
-                                  partition, lookup.row, slot, fills[number].superseded_edge));
+        if (!current_bad[partition] && fills[number].generation == lookup.generation)
+          directory_lookup(partition, lookup, number, appear_edge);
         current_double[partition] =
             esp_ref_pkg::beat_decode(fills[number].data0, fills[number].check0, fixed) == esp_ref_pkg::ERR_BAD ||
             esp_ref_pkg::beat_decode(fills[number].data1, fills[number].check1, fixed) == esp_ref_pkg::ERR_BAD;
@@ -341,8 +382,8 @@ class esp_scoreboard;
           end
       if (status == esp_ref_pkg::ERR_BAD && !poisoned && fills[number].double_delivery < 0) begin
         fills[number].double_delivery = fills[number].delivered;
-        if (fills[number].poison_edge > edge_number)
-          fills[number].poison_edge = edge_number;
+        if (fills[number].poison_edge > appear_edge)
+          fills[number].poison_edge = appear_edge;
       end
     end
 
@@ -377,12 +418,229 @@ class esp_scoreboard;
     if (number < 0)
       return;
     fills[number].retired++;
+    retire_edges[number].push_back(edge_number);
     if (fills[number].retired > fills[number].delivered)
       esp_log::fail($sformatf("lane %0d: slot %0d retired more often than delivered", partition,
                               fills[number].slot));
-    if (fills[number].superseded_edge <= edge_number)
-      esp_log::fail($sformatf("lane %0d: row address %h in slot %0d was still pinned when it was prefetched again at edge %0d",
-                              partition, fills[number].address, fills[number].slot,
-                              fills[number].superseded_edge));
+  endfunction
+
+  // Directory shadow
+
+  function verdict_t pinned_at(input int number, input longint first, input longint last);
+    int surely;
+    int maybe;
+    longint edges [$];
+    surely = 0;
+    maybe = 0;
+    if (retire_edges.exists(number))
+      edges = retire_edges[number];
+    foreach (edges[i]) begin
+      if (edges[i] + RETIRE_REACH <= first)
+        surely++;
+      if (edges[i] < last)
+        maybe++;
+    end
+    if (readers[number] > maybe)
+      return YES;
+    if (readers[number] <= surely)
+      return NO;
+    return MAYBE;
+  endfunction
+
+  function verdict_t poisoned_at(input int number, input longint first, input longint last);
+    if (fills[number].poison_edge + POISON_REACH <= first)
+      return YES;
+    if (fills[number].poison_edge - POISON_REACH >= last)
+      return NO;
+    return MAYBE;
+  endfunction
+
+  // Whether an entry holding prefetch number matches a lookup of address
+  function verdict_t entry_matches(input int partition, input int number,
+                                   input logic [47:0] address, input longint first,
+                                   input longint last);
+    verdict_t poisoned;
+    if (number < 0)
+      return NO;
+    if (fills[number].address != address || slot_holder[partition][fills[number].slot] != number)
+      return NO;
+    poisoned = poisoned_at(number, first, last);
+    if (poisoned == YES)
+      return NO;
+    return poisoned == NO ? YES : MAYBE;
+  endfunction
+
+  // An entry may be replaced when it is invalid, stale (its slot taken again
+  // or poisoned) or its slot is not pinned
+  function verdict_t entry_replaceable(input int partition, input int number,
+                                       input longint first, input longint last);
+    verdict_t pinned;
+    verdict_t poisoned;
+    if (number < 0)
+      return YES;
+    if (slot_holder[partition][fills[number].slot] != number)
+      return YES;
+    pinned = pinned_at(number, first, last);
+    poisoned = poisoned_at(number, first, last);
+    if (pinned == NO || poisoned == YES)
+      return YES;
+    if (pinned == MAYBE || poisoned == MAYBE)
+      return MAYBE;
+    return NO;
+  endfunction
+
+  // An entry whose slot has been taken again or that is surely poisoned
+  // counts as no entry from then on
+  function void directory_prune(input int partition, input int way, input int set,
+                                input longint first);
+    int kept [$];
+    int candidate;
+    bit listed;
+    foreach (directory[partition][way][set][i]) begin
+      candidate = directory[partition][way][set][i];
+      if (candidate >= 0)
+        if (slot_holder[partition][fills[candidate].slot] != candidate ||
+            fills[candidate].poison_edge + POISON_REACH <= first)
+          candidate = -1;
+      listed = 0;
+      foreach (kept[k])
+        if (kept[k] == candidate)
+          listed = 1;
+      if (!listed)
+        kept.push_back(candidate);
+    end
+    directory[partition][way][set] = kept;
+  endfunction
+
+  function void directory_write(input int partition, input int way, input int set,
+                                input int number, input verdict_t written);
+    bit listed;
+    if (written == YES) begin
+      directory[partition][way][set].delete();
+      directory[partition][way][set].push_back(number);
+    end else if (written == MAYBE) begin
+      listed = 0;
+      foreach (directory[partition][way][set][i])
+        if (directory[partition][way][set][i] == number)
+          listed = 1;
+      if (!listed)
+        directory[partition][way][set].push_back(number);
+    end
+  endfunction
+
+  // Replays one lookup, served from prefetch number. The first lookup served
+  // from a prefetch is its miss, every later one a hit.
+  function void directory_lookup(input int partition, input esp_ref_pkg::esp_lookup_t lookup,
+                                 input int number, input longint appear_edge);
+    int sets [2];
+    int sure [2];
+    int candidate;
+    bit listed [2];
+    bit miss;
+    longint first;
+    longint last;
+    verdict_t match;
+    verdict_t verdict;
+    verdict_t replaceable [2];
+
+    if (lookup.generation != directory_generation[partition]) begin
+      directory_clear(partition);
+      directory_generation[partition] = lookup.generation;
+    end
+    sets[0] = esp_ref_pkg::index_set0(lookup.row);
+    sets[1] = esp_ref_pkg::index_set1(lookup.row);
+    miss = !readers.exists(number);
+    last = miss ? fills[number].ar_edge : appear_edge;
+    judged_lookups++;
+
+    // The lookup's cycle lies after its stream beat, after the lookup before
+    // it, and for a miss after the prefetch PREFETCH_REACH misses earlier
+    first = lookup.accept_edge;
+    if (first <= lookup_floor[partition])
+      first = lookup_floor[partition] + 1;
+    if (miss && miss_issue_edges[partition].size() >= PREFETCH_REACH &&
+        first < miss_issue_edges[partition][0])
+      first = miss_issue_edges[partition][0];
+    lookup_floor[partition] = first;
+    if (miss) begin
+      miss_issue_edges[partition].push_back(last);
+      if (miss_issue_edges[partition].size() > PREFETCH_REACH)
+        void'(miss_issue_edges[partition].pop_front());
+    end
+
+    // Hit or miss
+    for (int way = 0; way < 2; way++) begin
+      directory_prune(partition, way, sets[way], first);
+      sure[way] = -1;
+      listed[way] = 0;
+      foreach (directory[partition][way][sets[way]][i]) begin
+        candidate = directory[partition][way][sets[way]][i];
+        match = entry_matches(partition, candidate, lookup.address, first, last);
+        if (match == YES && directory[partition][way][sets[way]].size() == 1)
+          sure[way] = candidate;
+        if (match != NO && candidate == number)
+          listed[way] = 1;
+      end
+    end
+    if (!miss) begin
+      if (!listed[0] && !listed[1])
+        esp_log::fail($sformatf("lane %0d: row %h served from slot %0d by a hit, but no directory entry of the row can point there",
+                                partition, lookup.row, fills[number].slot));
+      for (int way = 0; way < 2; way++)
+        if (sure[way] >= 0 && sure[way] != number)
+          esp_log::fail($sformatf("lane %0d: row %h served from slot %0d by a hit, but way %0d set %h points at slot %0d",
+                                  partition, lookup.row, fills[number].slot, way, sets[way],
+                                  fills[sure[way]].slot));
+      if (sure[0] < 0 && sure[1] < 0)
+        open_lookups++;
+
+      // A hit shows which entry it found when only one way may hold it
+      for (int way = 0; way < 2; way++)
+        if (listed[way] && !listed[1 - way]) begin
+          directory[partition][way][sets[way]].delete();
+          directory[partition][way][sets[way]].push_back(number);
+        end
+      readers[number]++;
+      return;
+    end
+    for (int way = 0; way < 2; way++)
+      if (sure[way] >= 0)
+        esp_log::fail($sformatf("lane %0d: row %h fetched again into slot %0d, but way %0d set %h holds it in slot %0d",
+                                partition, lookup.row, fills[number].slot, way, sets[way],
+                                fills[sure[way]].slot));
+
+    // A miss shows that no entry that would surely match its row is there
+    for (int way = 0; way < 2; way++)
+      for (int i = directory[partition][way][sets[way]].size() - 1; i >= 0; i--)
+        if (directory[partition][way][sets[way]].size() > 1 &&
+            entry_matches(partition, directory[partition][way][sets[way]][i], lookup.address, first,
+                          last) == YES)
+          directory[partition][way][sets[way]].delete(i);
+
+    // The miss takes its slot, which frees every entry pointing there, and
+    // writes way 0 if it may, else way 1 if it may, else no entry
+    readers[number] = 1;
+    slot_holder[partition][fills[number].slot] = number;
+    for (int way = 0; way < 2; way++)
+      foreach (directory[partition][way][sets[way]][i]) begin
+        verdict = entry_replaceable(partition, directory[partition][way][sets[way]][i], first, last);
+        if (i == 0)
+          replaceable[way] = verdict;
+        else if (verdict != replaceable[way])
+          replaceable[way] = MAYBE;
+      end
+    if (replaceable[0] == MAYBE || (replaceable[0] == NO && replaceable[1] == MAYBE))
+      open_lookups++;
+    if (replaceable[0] == YES)
+      directory_write(partition, 0, sets[0], number, YES);
+    else if (replaceable[0] == NO) begin
+      directory_write(partition, 1, sets[1], number, replaceable[1]);
+      if (replaceable[1] == NO)
+        unowned_fetches++;
+    end else begin
+      directory_write(partition, 0, sets[0], number, MAYBE);
+      if (replaceable[1] != NO)
+        directory_write(partition, 1, sets[1], number, MAYBE);
+    end
   endfunction
 endclass

@@ -266,16 +266,24 @@ module esp_tb;
   // The COUNTERS model follows both clocks and both resets. In test mode
   // rst_n reaches the core past the synchronizer.
   always @(posedge tck)
-    if (counters != null && trst_n === 1'b1)
-      counters.tck_edge(tms, tdi, $realtime);
+    if (counters != null) begin
+      if (trst_n === 1'b1)
+        counters.tck_edge(tms, tdi, $realtime);
+      else
+        counters.ack_edge($realtime);
+    end
 
   always @(negedge trst_n)
     if (counters != null)
       counters.tap_reset($realtime);
 
+  always @(posedge trst_n)
+    if (counters != null)
+      counters.tap_release();
+
   always @(negedge rst_n)
     if (counters != null)
-      counters.core_reset_fall($realtime);
+      counters.core_reset_fall();
 
   always @(posedge rst_n)
     if (counters != null)
@@ -567,6 +575,8 @@ module esp_tb;
   endfunction
 
   function automatic void finish_run();
+    $display("directory: %0d lookups replayed, %0d of them open to either outcome, %0d rows fetched without an entry",
+             scoreboard.judged_lookups, scoreboard.open_lookups, scoreboard.unowned_fetches);
     if (esp_log::errors == 0)
       $display("BENCH PASS");
     else
@@ -827,12 +837,12 @@ module esp_tb;
     release_reset(cycles);
   endtask
 
-  task automatic power_on();
+  task automatic power_on(input int release_cycles = 40);
     repeat (2) @(posedge clk);
     reset_armed = 1;
     #(TCK_PERIOD_NS * 2.0);
     trst_n = 1'b1;
-    release_reset(40);
+    release_reset(release_cycles);
     tap_idle();
     wait_ports(1000, "after the power-on reset");
   endtask
@@ -2399,7 +2409,9 @@ module esp_tb;
       wait_idle(2000, "hit and retire");
     end
 
-    // Lookups wait while both ways of the row's sets are pinned
+    // A miss whose two ways are both pinned takes the next slot without an
+    // entry, so a second lookup of its row misses again. Once A and B are
+    // retired, C takes way 0 and then hits.
     begin
       int p;
       p = 3;
@@ -2414,11 +2426,17 @@ module esp_tb;
       send_rows(rows);
       wait_fetched(p, address_of(b), 1, 500, "both ways pinned");
       send_row(c);
-      wait_edges(40);
-      if (scoreboard.fetches(p, address_of(c)) != 0)
-        esp_log::fail("a miss whose two ways are both pinned was fetched instead of waiting");
+      wait_fetched(p, address_of(c), 1, 500, "miss with both ways pinned");
+      expect_slot(c, 2, "miss with both ways pinned");
+      send_row(c);
+      wait_fetched(p, address_of(c), 2, 500, "row again behind a miss without an entry");
+      expect_slot(c, 3, "row again behind a miss without an entry");
       lanes[p].request_enable = 1;
       wait_idle(2000, "both ways pinned");
+      rows = {c, c};
+      send_rows(rows);
+      wait_idle(2000, "row after both ways were retired");
+      expect_fetches(c, 3, "row after both ways were retired");
     end
 
     hazard_no_free_slot(1);
@@ -3271,10 +3289,8 @@ module esp_tb;
 
   // rst_n falls shortly before the capture of a read whose request was
   // answered, at offsets that sweep the tck period and more, mostly with
-  // request and acknowledge at 1. The read returns that snapshot marked
-  // ready, or 65 zeros once the cleared acknowledge has passed the
-  // synchronizer, and never a mix. Within one tck period of the capture it
-  // can only be the snapshot.
+  // request and acknowledge at 1. rst_n leaves the acknowledge as it is, so
+  // the read returns that snapshot marked ready.
   task automatic counters_reset_sweep();
     real offsets [14] = '{0.4, 0.9, 1.176, 1.6, 2.3, 4.9, 9.8, 15.1, 19.7, 20.6, 28.4, 39.5, 40.7,
                           47.3};
@@ -3282,10 +3298,8 @@ module esp_tb;
     logic [64:0] snapshot;
     int retire_drops [4];
     int fill_drops [4];
-    int cleared;
     string when;
 
-    cleared = 0;
     for (int j = 0; j < 14; j++) begin
       retire_drops = '{0, 0, 0, 0};
       fill_drops = '{0, 0, 0, 0};
@@ -3308,17 +3322,12 @@ module esp_tb;
           retire_ready_strict = 1;
         end
       join
-      counters_check(value, -1, when);
-      if (value !== snapshot && value !== 65'd0)
-        esp_log::fail($sformatf("COUNTERS %s: %s, expected %s or 65 zeros", when,
-                                counters_text(value), counters_text(snapshot)));
-      else if (offsets[j] < TCK_PERIOD_NS && value !== snapshot)
-        esp_log::fail($sformatf("COUNTERS %s: 65 zeros, expected %s", when, counters_text(snapshot)));
-      if (value === 65'd0)
-        cleared++;
+      counters_check(value, 1, when);
+      if (value !== snapshot)
+        esp_log::fail($sformatf("COUNTERS %s: %s, expected %s", when, counters_text(value),
+                                counters_text(snapshot)));
       wait_ports(1000, "after a reset of the sweep");
     end
-    $display("counters: %0d of 14 reads across rst_n were not ready", cleared);
   endtask
 
   // rst_n falls while the TAP waits in Run-Test/Idle, so a request is
@@ -3424,15 +3433,332 @@ module esp_tb;
     wait_ports(1000, "after both resets");
   endtask
 
+  // Each case starts from trst_n. A read then ends in Update-DR at edge T,
+  // whose request takes the request bit from request_from to its other
+  // value, and a retire is dropped during its shift, so the counts at T
+  // differ from the snapshot that it returns (stale). rst_n falls delay ns
+  // after T and the next read goes straight to Capture-DR, with ready as in
+  // counters_check. rst_n is released after release_cycles clk cycles, or
+  // after that read when release_cycles is 0, and the first read after the
+  // release shows the counts after reset.
+  task automatic counters_reset_after_request(input bit request_from, input real delay,
+                                              input int release_cycles, input int ready,
+                                              input string when, output logic [64:0] stale,
+                                              output logic [64:0] fresh,
+                                              output logic [64:0] value);
+    logic [64:0] after;
+    int lane;
+    int retire_drops [4];
+    int fill_drops [4];
+
+    lane = $urandom_range(3);
+    retire_drops = '{0, 0, 0, 0};
+    fill_drops = '{0, 0, 0, 0};
+    retire_drops[lane] = 1;
+    trst_now();
+    tap_idle();
+    tap_ir(IR_COUNTERS);
+    align_request(request_from);
+    fork
+      counters_scan(1'b1, 0, 0, stale);
+      begin
+        while (counters.state != TAP_SHIFT_DR)
+          @(posedge clk);
+        send_stray_retire(lane, edge_number);
+      end
+    join
+    counters_check(stale, 1, {when, ", read that makes the request"});
+    fresh = counters_plus(stale, retire_drops, fill_drops);
+
+    fork
+      counters_scan(1'b0, 0, 0, value);
+      begin
+        #(delay);
+        if (counters.request == request_from)
+          esp_log::fail($sformatf("bench: %s: no request at the Update-DR edge", when));
+        rst_n = 1'b0;
+        #0.05;
+        check_outputs_low("just after rst_n fell");
+        if (release_cycles > 0)
+          release_reset(release_cycles);
+      end
+    join
+    counters_check(value, ready, when);
+    if (release_cycles == 0)
+      release_reset(3);
+    tap_idle();
+    counters_scan(1'b0, 0, 0, after);
+    counters_check(after, 1, {when, ", first read after the release"});
+    if (after !== {1'b1, 64'd0})
+      esp_log::fail($sformatf("COUNTERS %s, first read after the release: %s, expected zeros marked ready",
+                              when, counters_text(after)));
+    wait_ports(1000, {"after ", when});
+  endtask
+
+  // Case A: rst_n falls 0.1 to 0.9 ns after T, before the request can reach
+  // the core, and stays low over the next capture or is released 3 to 8 clk
+  // cycles after it fell. Case B: rst_n falls 7 to 12 ns after T, once the
+  // request has been answered, and stays low over the next capture.
+  task automatic counters_reset_at_request();
+    real early [3] = '{0.1, 0.5, 0.9};
+    real late [3] = '{7.2, 9.6, 12.0};
+    int release_cycles [3] = '{3, 5, 8};
+    logic [64:0] stale;
+    logic [64:0] fresh;
+    logic [64:0] value;
+    string when;
+
+    for (int request_from = 1; request_from >= 0; request_from--)
+      for (int j = 0; j < 3; j++) begin
+        send_strays_now('{1 + j, 2, 0, 1}, '{0, 1 + request_from, 2, 1});
+        when = $sformatf("with rst_n falling %.1f ns after a request from %0d, low over the capture",
+                         early[j], request_from);
+        counters_reset_after_request(1'(request_from), early[j], 0, 0, when, stale, fresh, value);
+
+        send_strays_now('{0, 1, 2 + j, 1}, '{2, 0, 1, request_from});
+        when = $sformatf("with rst_n falling %.1f ns after a request from %0d, released after %0d cycles",
+                         early[j], request_from, release_cycles[j]);
+        counters_reset_after_request(1'(request_from), early[j], release_cycles[j], -1, when, stale,
+                                     fresh, value);
+        if (value !== 65'd0 && value !== {1'b1, 64'd0})
+          esp_log::fail($sformatf("COUNTERS %s: %s, expected 65 zeros or zeros marked ready", when,
+                                  counters_text(value)));
+
+        send_strays_now('{2, 0, 1, 1 + j}, '{1, 2, request_from, 0});
+        when = $sformatf("with rst_n falling %.1f ns after a request from %0d, answered before",
+                         late[j], request_from);
+        counters_reset_after_request(1'(request_from), late[j], 0, 1, when, stale, fresh, value);
+        if (value !== fresh)
+          esp_log::fail($sformatf("COUNTERS %s: %s, expected the snapshot for the request %s", when,
+                                  counters_text(value), counters_text(fresh)));
+      end
+  endtask
+
   task automatic test_counter_resets();
-    watchdog_edges = 100000;
+    watchdog_edges = 200000;
     power_on();
     tap_ir(IR_COUNTERS);
     counters_reset_sweep();
     counters_reset_outstanding();
     counters_first_after_resets();
+    tap_ir(IR_COUNTERS);
+    counters_reset_at_request();
     $display("counters: %0d snapshots for %0d requests, %0d of them taken close to a clk edge",
              counters.loads, counters.requests, counters.close_loads);
+    $display("FIGURE cycles %0d", edge_number);
+  endtask
+
+  // Test: rows kept by a lane
+
+  // Waits until a lane has retired every row it was delivered
+  task automatic wait_retired(input int lane, input int limit, input string what);
+    longint start;
+    start = edge_number;
+    while (lanes[lane].unretired > 0) begin
+      @(posedge clk);
+      if (edge_number - start > longint'(limit)) begin
+        esp_log::fail($sformatf("%s: lane %0d still holds %0d unretired rows after %0d cycles", what,
+                                lane, lanes[lane].unretired, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Fresh rows for the requests that the lanes hold or present beyond their
+  // rows, so that the run can end
+  task automatic settle_requests();
+    logic [31:0] rows [$];
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].extra_requests = 0;
+      for (int n = scoreboard.rows_known[i]; n < lanes[i].requests_accepted + int'(lanes[i].req_valid); n++)
+        rows.push_back(fresh_row(i));
+    end
+    send_rows(rows);
+  endtask
+
+  // Lane 2 retires the rows of a batch only once it holds all three. The
+  // rows share way-0 set 66, and the last two way-1 set 7f, so the third
+  // finds both of its ways held by kept rows. Every lane holds requests
+  // from before the first beat, and rows of the other partitions follow.
+  task automatic kept_rows_case();
+    logic [31:0] kept [3] = '{32'h4167_E893, 32'h6936_C92B, 32'h9BC6_5C0C};
+    int sets [3][2] = '{'{'h66, 'h29}, '{'h66, 'h7F}, '{'h66, 'h7F}};
+    logic [31:0] words [8];
+    logic [31:0] others [$];
+    int unowned;
+    int number;
+
+    for (int i = 0; i < 3; i++)
+      if (index_partition(kept[i]) != 2 || index_set0(kept[i]) != sets[i][0] ||
+          index_set1(kept[i]) != sets[i][1])
+        esp_log::fail($sformatf("bench: row %h hashes to partition %0d, sets %h and %h", kept[i],
+                                index_partition(kept[i]), index_set0(kept[i]), index_set1(kept[i])));
+    if (stream_ready_edge != 181)
+      esp_log::fail($sformatf("bench: the ports were ready at edge %0d, the case needs 181",
+                              stream_ready_edge));
+    for (int i = 0; i < LANES; i++)
+      lanes[i].extra_requests = 4;
+    lanes[2].batches.push_back(3);
+    unowned = scoreboard.unowned_fetches;
+
+    for (int i = 0; i < 3; i++) begin
+      words[0] = kept[i];
+      send_words_at(words, 8'b0000_0001, 183 + 2 * i);
+    end
+    for (int k = 0; k < 4; k++)
+      if (k != 2)
+        others.push_back(fresh_row(k));
+    send_rows(others);
+    for (int k = 0; k < 4; k++)
+      if (k != 2)
+        wait_delivered(k, 1, 500, "row of another partition beside the kept rows");
+    wait_delivered(2, 3, 1000, "kept rows");
+    for (int i = 0; i < 3; i++) begin
+      expect_fetches(kept[i], 1, "kept rows");
+      expect_slot(kept[i], i, "kept rows");
+      number = scoreboard.latest(2, address_of(kept[i]));
+      if (number >= 0)
+        $display("kept_rows: row %h prefetched with ARID %h at edge %0d", kept[i],
+                 {2'd2, 7'(scoreboard.fills[number].slot)}, scoreboard.fills[number].ar_edge);
+    end
+    wait_retired(2, 500, "kept rows");
+    if (scoreboard.unowned_fetches != unowned + 1)
+      esp_log::fail($sformatf("bench: the directory shadow saw %0d rows fetched without an entry, expected 1",
+                              scoreboard.unowned_fetches - unowned));
+  endtask
+
+  // The third row of a batch of four comes twice while both of its ways are
+  // kept, and is fetched twice. Once the batch is retired, it takes way 0
+  // and then hits.
+  task automatic kept_rows_twice();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] rows [$];
+
+    wait_retired(2, 500, "before a kept row twice");
+    a = fresh_row(2);
+    b = fresh_row_sets(2, index_set0(a), other_set(index_set1(a)));
+    c = fresh_row_sets(2, index_set0(a), index_set1(b));
+    lanes[2].batches.push_back(4);
+    rows = {a, b, c, c};
+    send_rows(rows);
+    wait_delivered(2, lanes[2].rows_delivered + 4, 1000, "kept row twice");
+    expect_fetches(c, 2, "kept row twice");
+    wait_retired(2, 500, "kept row twice");
+    lanes[2].batches.push_back(2);
+    rows = {c, c};
+    send_rows(rows);
+    wait_delivered(2, lanes[2].rows_delivered + 2, 1000, "kept row after its batch");
+    expect_fetches(c, 3, "kept row after its batch");
+    wait_retired(2, 500, "kept row after its batch");
+  endtask
+
+  // Random batches of 1 to 16 kept rows in every lane. Each partition's rows
+  // come from two way-0 and three way-1 sets, so that the ways of a row are
+  // often held by kept rows, and a quarter are rows looked up before.
+  task automatic kept_rows_random();
+    localparam int ROWS_PER_LANE = 240;
+    localparam int BACKLOG = 24;
+    int set0 [4][2];
+    int set1 [4][3];
+    int left [4];
+    int size;
+    int unowned;
+    int partition;
+    logic [31:0] row;
+    logic [31:0] seen [4][$];
+    logic [31:0] rows [$];
+    logic [31:0] beat [$];
+    bit room;
+    int delivered;
+    longint moved;
+
+    fabric.ar_ready_percent = 70;
+    fabric.latency_min = 6;
+    fabric.latency_max = 40;
+    fabric.interleave = 3;
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].retire_delay_min = 0;
+      lanes[i].retire_delay_max = 6;
+      lanes[i].data_ready_percent = 80;
+      left[i] = ROWS_PER_LANE;
+      while (left[i] > 0) begin
+        size = $urandom_range(16, 1);
+        if (size > left[i])
+          size = left[i];
+        lanes[i].batches.push_back(size);
+        left[i] -= size;
+      end
+      left[i] = ROWS_PER_LANE;
+      set0[i][0] = $urandom_range(127);
+      set0[i][1] = other_set(set0[i][0]);
+      set1[i][0] = $urandom_range(127);
+      set1[i][1] = other_set(set1[i][0]);
+      set1[i][2] = other_set(set1[i][1]);
+    end
+    unowned = scoreboard.unowned_fetches;
+
+    for (int n = 0; n < 4 * ROWS_PER_LANE; n++) begin
+      do
+        partition = $urandom_range(3);
+      while (left[partition] == 0);
+      left[partition]--;
+      if (seen[partition].size() > 0 && $urandom_range(3) == 0)
+        row = seen[partition][$urandom_range(seen[partition].size() - 1)];
+      else begin
+        row = fresh_row_sets(partition, set0[partition][$urandom_range(1)],
+                             set1[partition][$urandom_range(2)]);
+        seen[partition].push_back(row);
+      end
+      rows.push_back(row);
+    end
+
+    // A short backlog keeps each lookup's cycle close to its stream beat
+    delivered = 0;
+    moved = edge_number;
+    while (rows.size() > 0) begin
+      if (scoreboard.rows_delivered.sum() != delivered) begin
+        delivered = scoreboard.rows_delivered.sum();
+        moved = edge_number;
+      end else if (edge_number - moved > 2000) begin
+        esp_log::fail($sformatf("random kept batches: no row delivered for 2000 cycles (%s)",
+                                scoreboard.summary()));
+        break;
+      end
+      room = source.queue.size() < 2;
+      for (int p = 0; p < 4; p++)
+        if (scoreboard.rows_known[p] - lanes[p].rows_delivered >= BACKLOG)
+          room = 0;
+      if (room) begin
+        for (int i = 0; i < 8; i++)
+          if (rows.size() > 0)
+            beat.push_back(rows.pop_front());
+        send_rows(beat);
+        beat.delete();
+      end
+      @(posedge clk);
+    end
+    wait_idle(20000, "random kept batches");
+    $display("kept_rows: %0d rows fetched without a directory entry in the random batches",
+             scoreboard.unowned_fetches - unowned);
+    if (scoreboard.unowned_fetches == unowned)
+      esp_log::fail("bench: no row of the random batches was fetched without a directory entry");
+  endtask
+
+  // rst_n is released early, so that the ports are ready at edge 181 and the
+  // case's first beat can be timed from there
+  task automatic test_kept_rows();
+    watchdog_edges = 80000;
+    fork
+      power_on(10);
+    join_none
+    wait (ports_up);
+    kept_rows_case();
+    kept_rows_twice();
+    settle_requests();
+    wait_idle(2000, "kept rows");
+    kept_rows_random();
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
@@ -3519,6 +3845,7 @@ module esp_tb;
       "backpressure": test_backpressure();
       "counters": test_counters();
       "counter_resets": test_counter_resets();
+      "kept_rows": test_kept_rows();
       default: esp_log::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
