@@ -13,7 +13,8 @@ review of the coherent drop counters of release 1.1 ("Chasmophyte-ESP plan",
 Coherent drop counters), and their runs are those of the changed top's
 testbench. Rows P1 to P5 come from the review of the scan pattern plan that
 followed release 1.1 ("Chasmophyte-ESP production test", Scan patterns), and
-their runs are targets of ``make atpg``.
+their runs are targets of ``make atpg``. Rows D1 and D2 are faults of the
+laid-out design found after release 1.1, each shown by its failing case.
 
 Testbench runs are named as in the top-level testbench. The slot protocol and
 directory pipeline models are run by ``make model``.
@@ -250,11 +251,10 @@ directory pipeline models are run by ``make model``.
        bit set, or goes metastable.
      - medium
      - The snapshot has no reset and changes only at a load that the
-       acknowledge announces. Only the request synchronizer and the
-       acknowledge are reset.
+       acknowledge announces.
      - run counter_resets: ``rst_n`` one ``clk`` cycle before a capture,
-       swept over the ``tck`` phase; gate-reset on the changed top, the
-       snapshot unknown and never read as ready
+       swept over the ``tck`` phase; gate-reset on the top, the snapshot
+       unknown and never read as ready
    * - E4
      - ``trst_n`` has a maximum delay in the SDC, so sign-off takes it as
        asynchronous, and the crossing entry of release 1.0 names the TAP
@@ -326,3 +326,29 @@ directory pipeline models are run by ``make model``.
        faults as the old value held from launch until after capture.
      - atpg-sim-parallel, atpg-sim-serial and atpg-inject with their bad
        cases
+   * - D1
+     - Lane 2 keeps the rows of a batch until it holds all three. Indices
+       0x4167E893 (way-0 set 0x66, way-1 set 0x29), 0x6936C92B and
+       0x9BC65C0C (both sets 0x66 and 0x7F) all go to partition 2. The first
+       two take way 0 of set 0x66 and way 1 of set 0x7F and are kept, so the
+       third finds both ways pinned and waits for a retire that never comes.
+       Once partition 2's queues are full, every partition stops.
+     - high
+     - A miss whose two entries may both not be replaced takes a free slot
+       with no owner and writes no entry. Lookups wait only for a free slot,
+       the order queue, the prefetch lane or a full count.
+     - run kept_rows; directory pipeline model with a lane that keeps rows
+   * - D2
+     - COUNTERS is read, the acknowledge is 1, and the read's Update-DR
+       toggles the request to 0. ``rst_n`` falls a fraction of a ``clk``
+       period later and clears the acknowledge, which then equals the
+       request, so the next capture shows the snapshot from before the reset
+       as ready. With the request going to 1 and answered before ``rst_n``
+       falls, the reset makes it look outstanding, and the read returns 65
+       zeros.
+     - low
+     - ``trst_n`` clears the acknowledge with the request, and ``rst_n``
+       only holds off loads and their acknowledge, so an outstanding request
+       is answered after the release with the counts after reset.
+     - run counter_resets, both cases with each value of the request; the
+       crossings check on ``trst_n``

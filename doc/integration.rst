@@ -251,8 +251,11 @@ cycles). The memory fabric and the four pooling lanes must be reset with
 flight:
 
 * Prefetches issued and not yet returned are lost. The fabric must drop its
-  outstanding reads to this block, or their beats arrive later as stray fill
-  beats (dropped and counted, never stored).
+  outstanding reads to this block. After reset slots are taken from 0 again,
+  so a late beat carries the ARID of a slot whose new fill may be pending, and
+  is then stored as part of the new row. That row goes out with wrong data,
+  silently when the stale beat's check bits are good. A late beat for a slot
+  with no fill pending is dropped and counted.
 * Rows delivered and not yet retired are lost. The lanes must forget them and
   send no retire for them.
 * Indices accepted and not yet looked up are lost. Software resends the batch.
@@ -299,11 +302,12 @@ block takes at most one beat every two cycles.
 
 A beat with ``s_axis_tuser[0]`` = 1 is a configuration beat and a barrier. Once
 it is accepted, the stream stays not ready until every earlier index has been
-looked up and every prefetch it caused has left on ``m_axi_ar``. Set table base
-and invalidate then also wait until every slot in every partition has been
-retired, and clear the directory (128 cycles). The pooling lanes must therefore
-keep requesting and retiring rows across such a beat, or the stream never
-becomes ready again.
+looked up and every prefetch it caused has left on ``m_axi_ar``, and then
+becomes ready. Set table base and invalidate also clear the directory of every
+partition (128 cycles), each once every one of its slots has been retired, and
+the indices that follow wait behind the clear in their partition's queue. The
+pooling lanes must therefore keep requesting and retiring rows across such a
+beat, or the following indices are never looked up.
 
 Example: a batch of 13 indices, then a new table base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,9 +328,11 @@ Beat 1 holds five indices, so only ``tkeep[19:0]`` is set and words 5 to 7 are
 dropped at the input. In beat 2 the operation code 0x1 (set table base) is in
 ``tdata[3:0]`` and the base in ``tdata[111:64]``, which is word 2 and the low
 half of word 3. Those of the 13 indices that miss are fetched from the old
-base (index 1 from the old base + 128). After beat 2 is accepted the stream waits, the lanes take and
-retire the 13 rows, every partition clears its directory, and the stream
-becomes ready. Index 1 in the next batch is then read from 0x0000_4000_0080.
+base (index 1 from the old base + 128). After beat 2 is accepted the stream
+waits until those prefetches have left, and then becomes ready. Each partition
+clears its directory once the lanes have taken and retired its rows, and the
+indices of the next batch wait behind that clear. Index 1 in the next batch is
+then read from 0x0000_4000_0080.
 
 Test access port
 ----------------
@@ -410,18 +416,18 @@ parity are in the hand-off chain files (``esp_top.chains`` and
 
 * Shift: ``scan_en`` = 1 and ``test_mode`` = 1, ``clk`` at up to 100 MHz.
 * Capture: ``scan_en`` = 0 and ``test_mode`` = 1, ``clk`` at speed.
-* Hold ``rst_n`` at 1 and ``trst_n`` at 0 throughout. The reset synchronizer
-  and the TAP are not in the chains.
+* Hold ``rst_n`` at 1 and ``trst_n`` at 0 throughout. The reset synchronizer,
+  the TAP and the counter snapshot's acknowledge are not in the chains.
 
 The SRAMs are not written while ``scan_en`` is 1. After scan test, assert
 ``rst_n`` with ``test_mode`` at 0 before functional use.
 
 The scan patterns need nothing of the chip during test beyond these pins.
 Every functional input may take any value at any time, because the patterns
-take them as unknown, and no functional output is compared. ``make handoff``
+take them as unknown, and no functional output is compared. ``make patterns``
 writes the pattern sets as STIL beside the chain files
-(``esp_top_stuck.stil`` and ``esp_top_transition.stil`` for the changed top),
-each starting with a chain test. Their coverage and what is still open are in
+(``esp_top_stuck.stil`` and ``esp_top_transition.stil`` for the top), each
+starting with a chain test. Their coverage and what is still open are in
 "Chasmophyte-ESP production test" (Measured figures) and the README.
 
 Hand-off views
@@ -429,12 +435,10 @@ Hand-off views
 
 ``make handoff`` builds these views for both levels, ``esp_top`` and
 ``esp_stage``, from a clean checkout and the installed tools, and collects
-them under ``build/handoff/LEVEL``. The views of the changed top of release
-1.1 (``esp_top`` after Change 1, with the coherent COUNTERS) go beside them
-under ``build/handoff/esp_top_eco``, with the same file names. Its ports,
-pins, outline and supply straps are those of release 1.0, and its LEF is the
-same file as 1.0's, so the chip can take it in place of 1.0's with nothing
-else moved. Its GDS, netlist, Liberty, SPEF and chain files differ.
+them under ``build/handoff/LEVEL``. The top includes the coherent COUNTERS of
+release 1.1 and is laid out from its own sources, so its views take the place
+of both release 1.0's top and release 1.1's changed top
+(``build/handoff/esp_top_eco`` in that release).
 
 ==========================  ========================================================
 view                        content
@@ -466,6 +470,12 @@ against the final layout of its level and stops on any object that matches
 nothing or any endpoint left unconstrained. The top's unused stream inputs
 (``s_axis_tkeep`` bits other than every fourth, and ``s_axis_tlast``) drive
 nothing and are the only exception.
+
+The design needs the two-port register files to hold their last read word on
+``rdata_out`` while ``ren_in`` is low, because the scanner's head group and the
+directory compare use it across stalls. A memory without that hold needs a
+holding register in the register-file wrapper (``esp_regfile_128x64``). The
+project's simulation model of the register file models this hold.
 
 The SRAM timing views are typical only, so Liberty figures on paths through the
 macros are estimates carried with a 10% derate. A Liberty view of

@@ -337,8 +337,10 @@ bits          meaning
 ============  =================================================================
 
 Each count saturates at 255 and is cleared by ``rst_n``. A dropped retire taken
-on lane k at edge 0 is counted from edge 2 on, and a dropped fill beat for
-partition k taken at edge 0 from edge 2+k.
+on lane k at edge 0 is counted from edge 2 on. A dropped fill beat for
+partition k taken at the port at edge 0 is counted from edge d+k+2, where d is
+the number of cycles it waits in the fill router's buffer (Memory fabric port),
+0 when nothing holds it.
 
 The counts are copied into a snapshot register in the ``clk`` domain when the TAP
 asks for it. The TAP holds a request bit and the core domain an acknowledge bit,

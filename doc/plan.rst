@@ -94,8 +94,8 @@ directory                   Two ``fakeregfile_128x64``, one per way, each read a
                             the slot, a valid bit and even parity.
 slot allocator              Per slot an 8-bit reader count, resident,
                             fill-pending and poisoned bits and the owner (way and
-                            set). A free vector and a first-free pick over all
-                            slots.
+                            set, or none for a miss that wrote no entry). A free
+                            vector and a first-free pick over all slots.
 order queue                 ``SLOTS`` entries of slot numbers in arrival order.
 prefetch lane               Four-entry queue of misses towards the arbiter.
 fill path                   Registers every beat of the chain, takes those whose
@@ -118,7 +118,11 @@ structure. A lookup hit counts only when the slot's owner is the way and set
 that hit, so an old entry never returns a reused slot. A retire that takes a
 count to zero frees the slot for a miss in the next cycle, so the count
 update, the free vector, the first-free pick and the slot mux form one
-combinational path, which is the partition's expected critical path.
+combinational path, which is the partition's expected critical path. A lookup
+never waits for a retire of a pinned entry: a lane may keep up to 16 rows
+without retiring them, and two kept rows can cover both sets of a later row.
+Such a miss takes a slot with no owner and writes no entry, so it is fetched
+and delivered once and no later lookup hits it.
 
 The parity and SEC-DED trees are plain balanced XOR trees. The narrow-value
 shortcut of "Reducing Parity Generation Latency through Input Value Aware
@@ -781,8 +785,9 @@ Release 1.0 captured the eight 8-bit drop counts straight from the core domain
 in Capture-DR of COUNTERS, so a read during traffic could take some bits of a
 count before an increment and some after. Release 1.1 reads them from a
 snapshot, so that chip integration can watch the fabric between batches
-without stopping the block. The change is a functional ECO at the top level.
-The partition, its RTL and its GDS and every top port stay as released.
+without stopping the block. Release 1.1 made the change as a functional ECO
+on the released top, with the partition and every top port as released. It
+is now part of the top's own sources, and the top is laid out from them.
 
 A new top unit ``esp_counter_snapshot`` runs on ``clk`` beside ``u_stage0``'s
 status pins, where the counts arrive with the least slack. It holds a 64-bit
@@ -822,9 +827,11 @@ Sign-off checks the new crossings as two synchronizers (request into ``clk``,
 acknowledge into ``tck``) and the snapshot as qualified data under the
 acknowledge. The 1.0 entry that took the counts into the TAP as unverified
 goes, and the request register joins the ``trst_n`` entry of the TAP's other
-registers. The 68 new ``clk`` flops join the top's scan chains by placement,
-split over all eight chains so that each stays within 5% of the mean. The TAP's
-four new flops stay out of the chains like the rest of the TAP.
+registers, and the acknowledge, which ``trst_n`` clears, has an entry of its
+own. The unit's other 67 ``clk`` flops join the top's scan chains by
+placement, split over all eight chains so that each stays within 5% of the
+mean. The acknowledge has an asynchronous clear, so like the TAP's four new
+flops it stays out of the chains, held at 0 by ``trst_n`` during scan test.
 
 The ECO is a script on the released top's routed database (K3). It
 synthesizes the changed RTL, copies the fan-in cones of the changed and new

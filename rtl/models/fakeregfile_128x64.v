@@ -19,7 +19,8 @@ module fakeregfile_128x64 (
 
   initial stuck = $test$plusargs("macro_fault=all") || $test$plusargs($sformatf("macro_fault=%m"));
 
-  // A read and a write of one word at one edge return the old word.
+  // A read and a write of one word at one edge return the old word. The read
+  // word is held while ren_in is low, which the design assumes of the macro.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
