@@ -15,7 +15,9 @@ Both models are small on purpose: two slots, two rows and one set per way is the
 smallest partition in which two requests can meet on one entry or one slot. No
 rule of the interface specification (Directory and slots, Pooling lanes)
 depends on the number of slots, but some collisions need two sets in one way,
-so the pipeline model also runs with two.
+so the pipeline model also runs with two. A miss whose two entries are both
+pinned needs a third slot and a third row, so the pipeline model also runs with
+three of each.
 
 Slot protocol model
 -------------------
@@ -88,16 +90,18 @@ edge   stage               model
 5      compare             row match, parity, owner and poison checks,
                            corrected by the inserts in flight, registered
 6      write               hit: count up, slot queued. Miss: first free slot,
-                           entry written, owner, fill pending, prefetch queued
+                           entry and owner written unless both entries are
+                           pinned, fill pending, prefetch queued
 =====  ==================  ===================================================
 
 The model holds every table the write stage touches: both directory ways (valid,
-row, slot, parity), and per slot the reader count, fill pending, resident,
-owner way and set, and poison, with the free vector taken as count zero and no
-fill pending. It also holds the order queue, the prefetch lane, the beats
-outstanding at the fabric and the rows each lane holds. Retires, fill beats and
-the pick all meet at the write edge. A hit and a retire of one slot at one edge
-both take effect, and a slot freed by a retire is picked from the next cycle on.
+row, slot, parity), and per slot the reader count, fill pending, resident, owner
+(valid, way and set) and poison, with the free vector taken as count zero and no
+fill pending. Every owner is invalid after reset. The model also holds the order
+queue, the prefetch lane, the beats outstanding at the fabric and the rows each
+lane holds. Retires, fill beats and the pick all meet at the write edge. A hit
+and a retire of one slot at one edge both take effect, and a slot freed by a
+retire is picked from the next cycle on.
 
 The bypasses and stalls are those of the interface specification, with the
 settled rules below:
@@ -105,15 +109,29 @@ settled rules below:
 * The compare stage takes the insert being written at this edge and the insert
   written at the previous edge in place of the SRAM word wherever way and set
   match.
+* A miss whose two entries are both pinned takes the first free slot with an
+  invalid owner, writes no entry and issues its prefetch. Both bypasses take
+  it as no insert, and the owner bypass gives its slot no owner, so no lookup
+  in flight can hit it.
 * The write stage stalls when a hit slot's count is at its limit, when no slot
-  is free, when both entries are pinned, when the order queue or the prefetch
-  lane is full, and a clear marker stalls until every slot is retired.
+  is free, or when the order queue or the prefetch lane is full. A clear marker
+  stalls until every slot is retired.
 
 Reference state and checks are those of the slot protocol model, with two more
 assertions: no row hits in both ways, and a hit never returns a slot that holds
-or is being filled with another row. A parity error may cost an entry of a
-pinned slot, so the one-prefetch checks stop after the first corruption, while
-ownership and data are still checked.
+or is being filled with another row. The one-prefetch check is narrower here.
+A miss must find no other unpoisoned slot that holds its row and is still named
+by its own entry, because a pinned or filling slot with no owner may hold the
+row. A second lookup of that row then misses and fetches it again, as the
+interface specification states. Likewise, only a pinned slot with an owner
+must keep its entry. A parity error may cost an entry of a pinned slot, so the
+one-prefetch checks stop after the first corruption, while ownership and data
+are still checked.
+
+The lane normally retires any row it holds in any cycle. In the kept-rows run
+it may hold back its retires, as a real lane may while it keeps fewer than 16
+rows. It then retires only once it holds its limit of rows, or when no row is
+due to it (no lookup in flight and none queued).
 
 The model also asserts that it reaches each collision. A cover that is never
 reached counts as an error in rumur, so these are part of the pass:
@@ -126,6 +144,8 @@ reached counts as an error in rumur, so these are part of the pass:
 * a clear marker waiting for pinned slots
 * a lookup reading its own row with a parity error
 * a hit waiting at the reader limit
+* a miss with both entries pinned, which writes no entry (three-slot runs)
+* a row fetched again while its copy with no owner is pinned (three-slot runs)
 
 Deadlock
 --------
@@ -139,26 +159,45 @@ a partition that cannot drain after its lookups stop is found. Because every
 event of a quiet partition is finite, this also excludes a livelock of a quiet
 partition.
 
+With a lane that keeps its rows, a stall for two pinned entries deadlocks. In
+the trace found, rows 0 and 1 miss in consecutive cycles and take way 0 and
+way 1 of the one set, with slots 0 and 1. Both are filled and delivered, and the
+lane keeps them (two rows of its limit of three) because row 2 is still due. Row
+2 then finds both entries pinned and waits for a retire that the lane holds back
+until row 2 arrives. ``make model`` keeps this as a broken copy of the kept-rows
+run with ``PINNED_STALL`` set, which must report the deadlock. With the stall
+removed, the kept-rows run drains from every state.
+
 Sizes and runs
 --------------
 
 =============================  ======================================  =========  =======
 run                            size                                    states     time
 =============================  ======================================  =========  =======
-``slot_protocol``              2 slots, 2 rows, one set a way          221,364    2 s
-``slot_protocol_rows3``        as above with 3 rows                    841,836    7 s
-``dir_pipeline``               2 slots, 2 rows, one set a way          4,240,740  200 s
-``dir_pipeline_sets2``         rows in different way-0 sets, one       1,318,194  65 s
+``slot_protocol``              2 slots, 2 rows, one set a way          221,364    1 s
+``slot_protocol_rows3``        as above with 3 rows                    841,836    6 s
+``dir_pipeline``               2 slots, 2 rows, one set a way          4,240,740  147 s
+``dir_pipeline_sets2``         rows in different way-0 sets, one       1,318,194  49 s
                                way-1 set, no clear, no parity errors
+``dir_pipeline_slots3``        3 slots, 3 rows, one set a way, no      2,273,552  107 s
+                               clear, no parity errors, no poison
+``dir_pipeline_kept_rows``     as ``dir_pipeline_slots3`` with a lane  2,350,064  105 s
+                               that keeps its rows, reader limit and
+                               lane limit 3
 =============================  ======================================  =========  =======
 
 Times are for two threads on a shared machine, and ``make model`` takes about
-six minutes in all. In both models the reader limit is 2 (255 in the design),
+eight minutes in all. In both models the reader limit is 2 (255 in the design),
 the order queue holds 2 entries and the lane keeps 2 rows (16). The slot
 protocol model holds 2 row requests (4), and the pipeline model's prefetch lane
 has one entry (4). With two sets in way 0 the full pipeline model ran past ten
 minutes, so that run leaves out the clear marker and parity errors, which the
-one-set run covers. Every run has a time-out of five minutes.
+one-set run covers. The three-slot runs also leave out poison (fill beats with
+an error response and double errors on delivery), because with it the three-slot
+run ran past ten minutes. The kept-rows run raises the reader limit and the
+lane's limit to 3, so the lane can keep two rows while it waits for a third.
+Kept rows alone then never reach the reader limit, as in the design (16 against
+255). Every run has a time-out of five minutes.
 
 What the models leave out:
 
@@ -173,6 +212,18 @@ What the models leave out:
 * Request pacing, the credit loops and the prefetch arbiter's order.
 * SEC-DED, parity and hash arithmetic. A parity error is an event that marks an
   entry bad.
+* A miss with no entry whose slot's old entry lies in another set. This needs
+  two sets, three slots and four rows, and at that size the pipeline model ran
+  past twenty minutes. The runs therefore do not show that the owner must be
+  cleared at such a miss. With one set the slot's old entry is always one of
+  the two pinned entries, which names another slot, so an owner left as it was
+  would pass there too.
+* A poisoned slot's entry. The model never replaces the entry of a pinned,
+  poisoned slot, while the design clears the slot's owner at poisoning, so
+  that entry counts as stale and may be replaced. A miss whose other way is
+  pinned therefore writes an entry in the design where the model writes none.
+* The slot protocol model still holds the old stall for two pinned entries.
+  Its lane retires freely, so the stall cannot deadlock there.
 
 Rules settled by the models
 ---------------------------
@@ -189,9 +240,9 @@ off, which must fail. The other three are built into the models.
    poisoned, and the row is fetched twice. The stated insert bypass alone does
    not fix R, R.
 #. **Pin state at the write stage** (``REPLACE_AT_WRITE``). Whether an entry
-   may be replaced, and so the choice of way and the stall for two pinned
-   entries, is decided in the write stage from the entry words that the compare
-   stage registered and the current counts and fill-pending bits. If it is
+   may be replaced, and so the choice of way or of no entry at all, is decided
+   in the write stage from the entry words that the compare stage registered
+   and the current counts and fill-pending bits. If it is
    registered in the compare stage, a lookup one cycle behind a miss sees the
    new entry's slot as free and overwrites the entry of a pinned slot. The
    write stage then reads, for each way's entry, its slot's free bit and owner,
@@ -255,8 +306,8 @@ cycle  index         check
 1      A             must hit the slot of cycle 0; one prefetch for A
 =====  ============  =======================================================
 
-An equivalent case from reset: B, B in consecutive cycles where B's way-0 set
-is not the set that the slot's owner register holds after reset.
+An equivalent case from reset: B, B in consecutive cycles, since every owner is
+invalid after reset.
 
 **Miss behind a miss in one set** (pin state at the write stage).
 Empty directory, all slots free.
@@ -286,6 +337,26 @@ cycle  index         check
 
 The lane must receive B, then A twice from one new slot with A's data, never
 B's data as A. Exactly one prefetch for A leaves.
+
+**Two kept rows pin a third row's entries** (no stall for pinned entries).
+A, B and C share their way-0 set and their way-1 set. Empty directory, all
+slots free. The lane requests every row and retires none until it has received
+all five.
+
+=====  ============  =======================================================
+cycle  index         check
+=====  ============  =======================================================
+0      A             miss, way 0
+1      B             miss, way 1
+n      C             sent once A and B are delivered: miss with both entries
+                     pinned, takes a free slot and issues one prefetch, both
+                     entries keep A and B
+n+1    C             misses again, takes another slot, a second prefetch for C
+n+2    A             hits A's slot, no prefetch
+=====  ============  =======================================================
+
+Every row must arrive with its own data. After the lane retires all five, the
+two slots of C are free and no entry names them.
 
 **Head read waiting on the last beat** (residency at the bank write, design
 review R2, slot protocol model). Row A misses into slot S, whose banks hold

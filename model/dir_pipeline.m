@@ -13,6 +13,11 @@ const
   -- events a cut-down run may switch off
   CLEAR_MARKERS : true;
   PARITY_ERRORS : true;
+  POISON_EVENTS : true;
+
+  -- A lane may hold back its retires while a row is still due to it, as long
+  -- as it keeps fewer rows than its limit.
+  LANE_KEEPS : false;
 
   -- events beside the lookup, at most one a cycle
   RETIRE_BASE : SLOTS*4 + 1;
@@ -27,6 +32,7 @@ const
   OWNER_BYPASS : true;
   REPLACE_AT_WRITE : true;
   HOLD_ON_STALL : true;
+  PINNED_STALL : false;
 
 type
   slot_t : 0..SLOTS-1;
@@ -51,6 +57,7 @@ type
     pending : boolean;
     resident : boolean;
     poison : boolean;
+    owned : boolean;
     owner_way : way_t;
     owner_set : set_t;
     beat_written : array [beat_t] of boolean;
@@ -75,6 +82,7 @@ type
 
   write_t : record
     action : action_t;
+    owned : boolean;
     slot : slot_t;
     way : way_t;
     set : set_t;
@@ -135,7 +143,8 @@ begin
   if !e.valid | !e.parity_ok then
     return true;
   endif;
-  if slots[e.slot].owner_way != way | slots[e.slot].owner_set != set then
+  if !slots[e.slot].owned
+     | slots[e.slot].owner_way != way | slots[e.slot].owner_set != set then
     return true;
   endif;
   return IsFree(e.slot);
@@ -174,20 +183,38 @@ begin
        & HeldTotal() < HELD_MAX;
 end;
 
+-- A row is still due to the lane while a lookup is in flight or queued
+function RowDue() : boolean;
+begin
+  return order_count > 0
+       | (input_stage.valid & input_stage.kind = LOOKUP)
+       | (read_stage.valid & read_stage.kind = LOOKUP)
+       | (compare_stage.valid & compare_stage.kind = LOOKUP);
+end;
+
+function RetireOk(s : slot_t) : boolean;
+begin
+  return held[s] > 0 & (!LANE_KEEPS | HeldTotal() = HELD_MAX | !RowDue());
+end;
+
 function EntryIntact(s : slot_t) : boolean;
 var e : entry_t;
 begin
+  if !slots[s].owned then
+    return false;
+  endif;
   e := directory[slots[s].owner_way][slots[s].owner_set];
   return e.valid & e.parity_ok & e.slot = s & e.row = slots[s].row;
 end;
 
--- A slot holds its row for later lookups while pinned or while its entry is intact
+-- A slot serves later lookups of its row only while its own entry names it.
+-- A pinned or filling slot with no entry may hold the same row.
 function Live(s : slot_t) : boolean;
 begin
   if isundefined(slots[s].row) | slots[s].poison then
     return false;
   endif;
-  return slots[s].count > 0 | slots[s].pending | EntryIntact(s);
+  return EntryIntact(s);
 end;
 
 -- Event codes: 0 none, 1 + slot * 4 + beat * 2 + error a fill beat,
@@ -224,11 +251,14 @@ begin
     return true;
   elsif IsFill(code) then
     s := FillSlot(code);
-    return slots[s].issued & !slots[s].beat_written[FillBeat(code)];
+    return slots[s].issued & !slots[s].beat_written[FillBeat(code)]
+         & (POISON_EVENTS | !FillError(code));
   elsif code < DELIVER then
-    return held[code - RETIRE_BASE] > 0;
-  elsif code = DELIVER | code = DELIVER_ECC then
+    return RetireOk(code - RETIRE_BASE);
+  elsif code = DELIVER then
     return CanDeliver();
+  elsif code = DELIVER_ECC then
+    return POISON_EVENTS & CanDeliver();
   elsif code = ACCEPT then
     return prefetch_count > 0;
   else
@@ -322,13 +352,19 @@ begin
   endfor;
 
   if !picked | order_count = QUEUE_DEPTH | prefetch_count = PREFETCH_DEPTH
-     | !(replace[0] | replace[1]) then
+     | (PINNED_STALL & !(replace[0] | replace[1])) then
     w.action := STALL;
     undefine w.slot;
     return;
   endif;
 
+  -- With both entries pinned the row is fetched into a slot that no entry
+  -- names. Waiting for a retire instead can wait for ever on kept rows.
   w.action := MISS;
+  w.owned := replace[0] | replace[1];
+  if !w.owned then
+    return;
+  endif;
   if replace[0] then
     w.way := 0;
   else
@@ -343,9 +379,6 @@ procedure Compare(w : write_t; var c : stage_t);
 var
   e : entry_t;
   set : set_t;
-  owner_way : way_t;
-  owner_set : set_t;
-  poisoned : boolean;
 begin
   c := read_stage;
   if !read_stage.valid | read_stage.kind = CLEAR_MARKER then
@@ -360,7 +393,7 @@ begin
       if last_write.valid & last_write.way = way & last_write.set = set then
         e := last_write.entry;
       endif;
-      if w.action = MISS & w.way = way & w.set = set then
+      if w.action = MISS & w.owned & w.way = way & w.set = set then
         e.valid := true;
         e.parity_ok := true;
         e.row := w.row;
@@ -372,17 +405,16 @@ begin
     c.hit[way] := false;
     if e.valid & e.parity_ok then
       if e.row = read_stage.row then
-        owner_way := slots[e.slot].owner_way;
-        owner_set := slots[e.slot].owner_set;
-        poisoned := slots[e.slot].poison;
-        -- The slot being allocated takes its new owner and a clear poison
-        -- bit at this edge, so its old values must not decide the hit.
+        -- The slot being allocated takes its new owner, or none, and a clear
+        -- poison bit at this edge, so its old values must not decide the hit.
         if OWNER_BYPASS & w.action = MISS & w.slot = e.slot then
-          owner_way := w.way;
-          owner_set := w.set;
-          poisoned := false;
+          c.hit[way] := w.owned & w.way = way & w.set = set;
+        else
+          c.hit[way] := slots[e.slot].owned
+                      & slots[e.slot].owner_way = way
+                      & slots[e.slot].owner_set = set
+                      & !slots[e.slot].poison;
         endif;
-        c.hit[way] := owner_way = way & owner_set = set & !poisoned;
       endif;
     endif;
 
@@ -418,8 +450,7 @@ begin
     slots[s].resident := false;
     slots[s].poison := false;
     slots[s].issued := false;
-    slots[s].owner_way := 0;
-    slots[s].owner_set := 0;
+    slots[s].owned := false;
     held[s] := 0;
   endfor;
 
@@ -464,7 +495,7 @@ begin
   -- run switches off counts as hit.
   if read_stage.valid & read_stage.kind = LOOKUP then
     for way : way_t do
-      if w.action = MISS & w.way = way & w.row = read_stage.row then
+      if w.action = MISS & w.owned & w.way = way & w.row = read_stage.row then
         cover "lookup meets an insert of its row in the write stage" c.hit[way];
       endif;
       if last_write.valid & last_write.way = way
@@ -488,6 +519,14 @@ begin
       event - RETIRE_BASE = w.slot & slots[w.slot].count = 1;
   endif;
   cover "fill beat in the cycle of an allocation" w.action = MISS & IsFill(event);
+  if w.action = MISS then
+    cover "miss with both entries pinned writes no entry" SLOTS < 3 | !w.owned;
+    cover "row fetched again while its copy with no entry is pinned"
+      SLOTS < 3
+      | exists t : slot_t do
+          slots[t].count > 0 & !slots[t].owned & slots[t].row = w.row
+        endexists;
+  endif;
   cover "clear waits for pinned slots"
     !CLEAR_MARKERS | (w.action = STALL & compare_stage.kind = CLEAR_MARKER);
   if w.action = STALL & compare_stage.kind = LOOKUP & !isundefined(w.slot) then
@@ -525,20 +564,28 @@ begin
     if !corrupted then
       for t : slot_t do
         assert !(Live(t) & slots[t].row = w.row)
-          "second prefetch of a row that is resident or in flight";
+          "second prefetch of a row whose entry still names its slot";
       endfor;
     endif;
-    directory[w.way][w.set].valid := true;
-    directory[w.way][w.set].parity_ok := true;
-    directory[w.way][w.set].row := w.row;
-    directory[w.way][w.set].slot := w.slot;
     s := w.slot;
+    if w.owned then
+      directory[w.way][w.set].valid := true;
+      directory[w.way][w.set].parity_ok := true;
+      directory[w.way][w.set].row := w.row;
+      directory[w.way][w.set].slot := s;
+    endif;
     slots[s].count := 1;
     slots[s].pending := true;
     slots[s].resident := false;
     slots[s].poison := false;
-    slots[s].owner_way := w.way;
-    slots[s].owner_set := w.set;
+    slots[s].owned := w.owned;
+    if w.owned then
+      slots[s].owner_way := w.way;
+      slots[s].owner_set := w.set;
+    else
+      undefine slots[s].owner_way;
+      undefine slots[s].owner_set;
+    endif;
     slots[s].beat_written[0] := false;
     slots[s].beat_written[1] := false;
     slots[s].issued := false;
@@ -636,7 +683,7 @@ begin
   else
     undefine last_write;
     last_write.valid := false;
-    if w.action = MISS then
+    if w.action = MISS & w.owned then
       last_write.valid := true;
       last_write.way := w.way;
       last_write.set := w.set;
@@ -665,7 +712,7 @@ invariant "fill pending only on a pinned slot"
 
 invariant "pinned slot keeps its entry"
   corrupted | forall s : slot_t do
-    (slots[s].count > 0 & !slots[s].poison) -> EntryIntact(s)
+    (slots[s].count > 0 & !slots[s].poison & slots[s].owned) -> EntryIntact(s)
   endforall;
 
 -- Deadlock check. Once the index lanes go quiet the partition must drain,

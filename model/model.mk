@@ -8,14 +8,16 @@ MODEL_THREADS := 2
 model_default_goal := $(.DEFAULT_GOAL)
 
 # Models that must pass
-MODEL_CLEAN := slot_protocol slot_protocol_rows3 dir_pipeline dir_pipeline_sets2
+MODEL_CLEAN := slot_protocol slot_protocol_rows3 dir_pipeline dir_pipeline_sets2 \
+               dir_pipeline_slots3 dir_pipeline_kept_rows
 
 # Models with one rule removed, which must each report an error
 MODEL_BROKEN := slot_protocol_early_resident \
                 dir_pipeline_no_insert_bypass \
                 dir_pipeline_no_owner_bypass \
                 dir_pipeline_replace_at_compare \
-                dir_pipeline_no_stall_hold
+                dir_pipeline_no_stall_hold \
+                dir_pipeline_kept_rows_pinned_stall
 
 # Copy a model with some constants changed. Each setting must match a
 # constant line, so a renamed constant cannot leave a broken model unbroken.
@@ -36,11 +38,14 @@ $(eval $(call model_variant,slot_protocol,model/slot_protocol.m,))
 $(eval $(call model_variant,slot_protocol_rows3,model/slot_protocol.m,ROWS=3))
 $(eval $(call model_variant,dir_pipeline,model/dir_pipeline.m,))
 $(eval $(call model_variant,dir_pipeline_sets2,model/dir_pipeline.m,SETS=2 CLEAR_MARKERS=false PARITY_ERRORS=false))
+$(eval $(call model_variant,dir_pipeline_slots3,model/dir_pipeline.m,SLOTS=3 ROWS=3 CLEAR_MARKERS=false PARITY_ERRORS=false POISON_EVENTS=false))
+$(eval $(call model_variant,dir_pipeline_kept_rows,model/dir_pipeline.m,SLOTS=3 ROWS=3 COUNT_MAX=3 HELD_MAX=3 LANE_KEEPS=true CLEAR_MARKERS=false PARITY_ERRORS=false POISON_EVENTS=false))
 $(eval $(call model_variant,slot_protocol_early_resident,model/slot_protocol.m,RESIDENT_AT_WRITE=false))
 $(eval $(call model_variant,dir_pipeline_no_insert_bypass,model/dir_pipeline.m,INSERT_BYPASS=false))
 $(eval $(call model_variant,dir_pipeline_no_owner_bypass,model/dir_pipeline.m,OWNER_BYPASS=false))
 $(eval $(call model_variant,dir_pipeline_replace_at_compare,model/dir_pipeline.m,REPLACE_AT_WRITE=false))
 $(eval $(call model_variant,dir_pipeline_no_stall_hold,model/dir_pipeline.m,HOLD_ON_STALL=false))
+$(eval $(call model_variant,dir_pipeline_kept_rows_pinned_stall,model/dir_pipeline.m,SLOTS=3 ROWS=3 COUNT_MAX=3 HELD_MAX=3 LANE_KEEPS=true CLEAR_MARKERS=false PARITY_ERRORS=false POISON_EVENTS=false PINNED_STALL=true))
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --quiet --output $@ $<
