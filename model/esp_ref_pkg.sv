@@ -452,6 +452,102 @@ package esp_ref_pkg;
     endfunction
   endclass
 
+  // Fill router
+
+  typedef struct {
+    int partition;
+    bit dropped;
+    longint taken_edge;
+  } esp_fill_beat_t;
+
+  // The fill router's two-entry buffer as seen at the read data channel.
+  // step() is called for every clk edge with the beat taken there, if any,
+  // and returns the beat that left the buffer for the fill chain at it.
+  class esp_fill_buffer_model;
+    // Beats held after the last edge, oldest first
+    esp_fill_beat_t held[$];
+
+    // Partitions of the beats that left at the last three edges, the latest
+    // first, -1 for an edge without one
+    int recent [3];
+
+    // Figures since the start of the run
+    int beats;
+    int waited;
+    int dropped_waited;
+    int longest_wait;
+    int most_held;
+
+    function new();
+      beats = 0;
+      waited = 0;
+      dropped_waited = 0;
+      longest_wait = 0;
+      most_held = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      held.delete();
+      recent = '{-1, -1, -1};
+    endfunction
+
+    // m_axi_rready in the cycle after the last edge
+    function bit ready();
+      return held.size() < 2;
+    endfunction
+
+    function bit allowed(input int partition);
+      int count;
+      count = 0;
+      foreach (recent[i])
+        if (recent[i] == partition)
+          count++;
+      return count < 2;
+    endfunction
+
+    // A beat taken at edge 0 that leaves at edge 1 waits 0 cycles
+    function bit step(input longint edge_number, input bit taken, input int partition,
+                      input bit dropped, output esp_fill_beat_t left, output int wait_cycles);
+      esp_fill_beat_t beat;
+      int pick;
+
+      // Oldest allowed beat leaves
+      pick = -1;
+      for (int i = 0; i < held.size() && pick < 0; i++)
+        if (allowed(held[i].partition))
+          pick = i;
+      recent[2] = recent[1];
+      recent[1] = recent[0];
+      recent[0] = pick >= 0 ? held[pick].partition : -1;
+      wait_cycles = -1;
+      if (pick >= 0) begin
+        left = held[pick];
+        held.delete(pick);
+        wait_cycles = int'(edge_number - left.taken_edge - 1);
+        if (wait_cycles > 0) begin
+          waited++;
+          if (left.dropped)
+            dropped_waited++;
+        end
+        if (wait_cycles > longest_wait)
+          longest_wait = wait_cycles;
+      end
+
+      // Taken beat enters
+      if (taken) begin
+        beat.partition = partition;
+        beat.dropped = dropped;
+        beat.taken_edge = edge_number;
+        held.push_back(beat);
+        beats++;
+      end
+      if (held.size() > most_held)
+        most_held = held.size();
+      return pick >= 0;
+    endfunction
+  endclass
+
   // COUNTERS through the TAP
 
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0010;
@@ -594,14 +690,15 @@ package esp_ref_pkg;
       drop_edge.push_back(counted_edge);
     endfunction
 
-    // A drop taken at edge 0 is counted at edge 3, or 3+k for a fill beat of
-    // partition k
+    // A retire dropped at edge 0 is counted from edge 2. A fill beat of
+    // partition k taken at edge 0 is counted from edge d+k+2, with d its wait
+    // in the fill router's buffer.
     function void retire_dropped(input int lane, input longint taken_edge);
       drop(2 * lane, taken_edge + DROP_COUNT_EDGES);
     endfunction
 
-    function void fill_dropped(input int partition, input longint taken_edge);
-      drop(2 * partition + 1, taken_edge + DROP_COUNT_EDGES + partition);
+    function void fill_dropped(input int partition, input longint taken_edge, input int wait_cycles);
+      drop(2 * partition + 1, taken_edge + wait_cycles + partition + DROP_COUNT_EDGES);
     endfunction
 
     // The counts as the registers hold them after an edge

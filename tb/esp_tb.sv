@@ -217,6 +217,12 @@ module esp_tb;
   int counters_reads = 0;
   longint retire_drop_edge [LANES];
   longint fill_drop_edge [4];
+  longint fill_drop_count_edge [4];
+
+  // Fill router's buffer as seen at the read data channel. m_axi_rready is
+  // judged against it once it has been seen at 1 after a reset or BIST.
+  esp_fill_buffer_model fill_buffer;
+  bit fill_port_up;
 
   // Clocks
 
@@ -376,6 +382,8 @@ module esp_tb;
       fill_accept_edges[i].delete();
     end
     scoreboard.reset();
+    fill_buffer.reset();
+    fill_port_up = 0;
     ar_waiting = 0;
     ar_presented = 0;
     stream_ready_seen = 0;
@@ -402,6 +410,8 @@ module esp_tb;
     bit all_retire_ready;
     bit earlier_clean;
     bit clean;
+    bit fill_taken;
+    bit fill_kept;
 
     outputs = handshake_outputs();
 
@@ -497,15 +507,18 @@ module esp_tb;
       else
         read_beats++;
     end
-    if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+    check_fill_ready();
+    fill_taken = m_axi_rvalid && m_axi_rready === 1'b1;
+    fill_kept = 1;
+    if (fill_taken) begin
       check_fill_pace(int'(m_axi_rid[8:7]));
-      if (fabric.take_r(edge_number + 1))
+      fill_kept = fabric.take_r(edge_number + 1);
+      if (fill_kept)
         scoreboard.fill_beat(m_axi_rid, m_axi_rresp, edge_number + 1);
-      else begin
-        counters.fill_dropped(int'(m_axi_rid[8:7]), edge_number + 1);
+      else
         fill_drop_edge[m_axi_rid[8:7]] = edge_number + 1;
-      end
     end
+    fill_router_edge(fill_taken, int'(m_axi_rid[8:7]), !fill_kept);
 
     // Pooling lanes
     for (int i = 0; i < LANES; i++) begin
@@ -560,6 +573,70 @@ module esp_tb;
     end
   endtask
 
+  // m_axi_rready is registered from the beats held after the last edge. BIST
+  // and reset hold it at 0 with the buffer empty, and the specification does
+  // not give the edge at which it first rises afterwards, so a 0 with room
+  // in the buffer is judged only once it has been seen at 1.
+  function automatic void check_fill_ready();
+    if (bist_watch)
+      fill_port_up = 0;
+    else if (m_axi_rready === 1'b1)
+      fill_port_up = 1;
+    if (m_axi_rready === 1'b1 && !fill_buffer.ready())
+      esp_log::fail("m_axi_rready is 1 while both entries of the fill router's buffer are held");
+    else if (fill_port_up && m_axi_rready !== 1'b1 && fill_buffer.ready())
+      esp_log::fail($sformatf("m_axi_rready is %b while %0d of the fill router's two entries are held",
+                              m_axi_rready, fill_buffer.held.size()));
+  endfunction
+
+  // A dropped fill beat is counted once the model knows its wait in the
+  // buffer, which is always before the edge it is counted from
+  function automatic void fill_router_edge(input bit taken, input int partition, input bit dropped);
+    esp_fill_beat_t left;
+    int wait_cycles;
+    if (fill_buffer.step(edge_number + 1, taken, partition, dropped, left, wait_cycles) && left.dropped) begin
+      counters.fill_dropped(left.partition, left.taken_edge, wait_cycles);
+      fill_drop_count_edge[left.partition] = left.taken_edge + wait_cycles + left.partition +
+                                             DROP_COUNT_EDGES;
+    end
+    if (fill_buffer.held.size() > 2)
+      esp_log::fail($sformatf("bench: the fill router model holds %0d beats", fill_buffer.held.size()));
+  endfunction
+
+  // The specification's example: beats of one partition offered at every
+  // edge from idle are taken at edges 1, 2, 3 and 4, then two in every four
+  function automatic void check_fill_example();
+    esp_fill_buffer_model example;
+    esp_fill_beat_t left;
+    int wait_cycles;
+    bit taken [1:40];
+    int count;
+    string edges;
+    example = new();
+    edges = "";
+    for (int e = 1; e <= 40; e++) begin
+      taken[e] = example.ready();
+      void'(example.step(e, taken[e], 0, 0, left, wait_cycles));
+      if (taken[e])
+        edges = {edges, $sformatf(" %0d", e)};
+    end
+    count = 0;
+    for (int e = 1; e <= 4; e++)
+      count += taken[e];
+    if (count != 4)
+      esp_log::fail($sformatf("bench: the fill router model takes beats at edges%s", edges));
+    for (int e = 5; e <= 37; e++) begin
+      count = 0;
+      for (int i = e; i < e + 4; i++)
+        count += taken[i];
+      if (count != 2) begin
+        esp_log::fail($sformatf("bench: the fill router model takes %0d beats at edges %0d to %0d (edges%s)",
+                                count, e, e + 3, edges));
+        break;
+      end
+    end
+  endfunction
+
   // The router lets at most two beats of one partition into the fill chain in
   // any four cycles and buffers two more, so the port takes at most ten of
   // them in any 16 cycles
@@ -575,6 +652,9 @@ module esp_tb;
   endfunction
 
   function automatic void finish_run();
+    $display("fill router: %0d beats taken, %0d waited in the buffer (%0d of them dropped), longest wait %0d cycles, at most %0d held",
+             fill_buffer.beats, fill_buffer.waited, fill_buffer.dropped_waited, fill_buffer.longest_wait,
+             fill_buffer.most_held);
     $display("directory: %0d lookups replayed, %0d of them open to either outcome, %0d rows fetched without an entry",
              scoreboard.judged_lookups, scoreboard.open_lookups, scoreboard.unowned_fetches);
     if (esp_log::errors == 0)
@@ -1443,14 +1523,14 @@ module esp_tb;
     // BIST on the idle block
     zeros = '{0, 0, 0, 0};
     retire_ready_strict = 0;
+    bist_watch = 1;
+    quiet_from = -1;
     first_edge = edge_number;
     bist_write_start(1'b1, previous);
     if (previous !== 1'b0)
       esp_log::fail("BIST_CTRL start did not capture 0 before the first start");
     tap_ir(IR_BIST_STATUS);
     status = '0;
-    bist_watch = 1;
-    quiet_from = -1;
     while (status[0] !== 1'b1) begin
       bist_scan_status(status);
       last_edge = edge_number;
@@ -2989,11 +3069,15 @@ module esp_tb;
   // Test: COUNTERS
 
   // Strays timed against the snapshot of one Update-DR, whose edge is chosen
-  // at least 0.2 ns from every clk edge. Every lane has a dropped retire
-  // counted at the edge before the snapshot's, which the next read must show,
-  // and one counted at the snapshot's own edge, which only the read after it
-  // shows. The dropped fill beats are counted at the edge before in round 0
-  // and at the snapshot's edge in round 1.
+  // at least 0.2 ns from every clk edge. In rounds 0 and 1 every lane has a
+  // dropped retire counted at the edge before the snapshot's, which the next
+  // read must show, and one counted at the snapshot's own edge, which only
+  // the read after it shows. The dropped fill beats are counted at the edge
+  // before in round 0 and at the snapshot's edge in round 1. Rounds 2 to 5
+  // send partition 0 to 3 three stray fill beats at consecutive edges. The
+  // third waits two cycles in the fill router's buffer, so it is counted
+  // from the snapshot's edge, two edges later than it would be without the
+  // wait.
   task automatic counters_timed_strays();
     logic [64:0] earlier;
     logic [64:0] value;
@@ -3004,16 +3088,16 @@ module esp_tb;
     real clearance;
     longint snapshot_edge;
     longint planned;
-    int ones [4];
-    int twos [4];
-    int fills [4];
+    int partition;
+    int first_retires [4];
+    int first_fills [4];
+    int next_retires [4];
+    int next_fills [4];
 
-    ones = '{1, 1, 1, 1};
-    twos = '{2, 2, 2, 2};
     tap_ir(IR_COUNTERS);
     counters_scan(1'b0, 0, 0, earlier);
     counters_check(earlier, 1, "before the timed strays");
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 6; round++) begin
       // Whole scan, then a rest in Pause-DR
       tap_tms("100");
       for (int i = 0; i < 65; i++) begin
@@ -3036,28 +3120,41 @@ module esp_tb;
         if ((1.0 - (position - $floor(position))) * period_ns < clearance)
           clearance = (1.0 - (position - $floor(position))) * period_ns;
       end
+
       // A stray is due one edge before it is taken
       snapshot_edge = edge_number + longint'($floor(position)) + 3;
-      for (int k = 0; k < 4; k++) begin
-        send_stray_retire(k, snapshot_edge - 2 - DROP_COUNT_EDGES);
-        send_stray_retire(k, snapshot_edge - 1 - DROP_COUNT_EDGES);
-        send_stray_fill(k, 1'b1, snapshot_edge - 2 - DROP_COUNT_EDGES - k + round);
+      partition = round - 2;
+      if (round < 2) begin
+        for (int k = 0; k < 4; k++) begin
+          send_stray_retire(k, snapshot_edge - 2 - DROP_COUNT_EDGES);
+          send_stray_retire(k, snapshot_edge - 1 - DROP_COUNT_EDGES);
+          send_stray_fill(k, 1'b1, snapshot_edge - 2 - DROP_COUNT_EDGES - k + round);
+        end
+        first_retires = '{1, 1, 1, 1};
+        first_fills = round == 0 ? '{1, 1, 1, 1} : '{0, 0, 0, 0};
+        next_retires = '{2, 2, 2, 2};
+        next_fills = '{1, 1, 1, 1};
+      end else begin
+        for (int i = 0; i < 3; i++)
+          send_stray_fill(partition, 1'b1, snapshot_edge - 7 - partition + i);
+        first_retires = '{0, 0, 0, 0};
+        first_fills = '{0, 0, 0, 0};
+        first_fills[partition] = 2;
+        next_retires = '{0, 0, 0, 0};
+        next_fills = '{0, 0, 0, 0};
+        next_fills[partition] = 3;
       end
       tap_tms("11");
 
       // Straight from Update-DR, twice
-      if (round == 0)
-        fills = ones;
-      else
-        fills = '{0, 0, 0, 0};
-      expected = counters_plus(earlier, ones, fills);
+      expected = counters_plus(earlier, first_retires, first_fills);
       counters_scan(1'b1, 0, 0, value);
       counters_check(value, 1, $sformatf("timed strays, round %0d, snapshot at edge %0d", round,
                                          snapshot_edge));
       if (value !== expected)
         esp_log::fail($sformatf("COUNTERS timed strays, round %0d: %s, expected %s", round,
                                 counters_text(value), counters_text(expected)));
-      expected = counters_plus(earlier, twos, ones);
+      expected = counters_plus(earlier, next_retires, next_fills);
       counters_scan(1'b0, 0, 0, value);
       counters_check(value, 1, $sformatf("timed strays, round %0d, next read", round));
       if (value !== expected)
@@ -3066,14 +3163,22 @@ module esp_tb;
 
       // The plan holds only if every stray went at its edge
       for (int k = 0; k < 4; k++) begin
-        planned = snapshot_edge - DROP_COUNT_EDGES;
-        if (retire_drop_edge[k] != planned)
-          esp_log::fail($sformatf("bench: last stray retire of lane %0d taken at edge %0d, planned %0d",
-                                  k, retire_drop_edge[k], planned));
-        planned = snapshot_edge - 1 - DROP_COUNT_EDGES - k + round;
+        if (round >= 2 && k != partition)
+          continue;
+        if (round < 2) begin
+          planned = snapshot_edge - DROP_COUNT_EDGES;
+          if (retire_drop_edge[k] != planned)
+            esp_log::fail($sformatf("bench: last stray retire of lane %0d taken at edge %0d, planned %0d",
+                                    k, retire_drop_edge[k], planned));
+        end
+        planned = round < 2 ? snapshot_edge - 1 - DROP_COUNT_EDGES - k + round : snapshot_edge - 4 - k;
         if (fill_drop_edge[k] != planned)
-          esp_log::fail($sformatf("bench: stray fill beat of partition %0d taken at edge %0d, planned %0d",
+          esp_log::fail($sformatf("bench: last stray fill beat of partition %0d taken at edge %0d, planned %0d",
                                   k, fill_drop_edge[k], planned));
+        planned = round == 0 ? snapshot_edge - 1 : snapshot_edge;
+        if (fill_drop_count_edge[k] != planned)
+          esp_log::fail($sformatf("bench: last stray fill beat of partition %0d counted from edge %0d, planned %0d",
+                                  k, fill_drop_count_edge[k], planned));
       end
       earlier = value;
     end
@@ -3766,9 +3871,12 @@ module esp_tb;
 
   initial begin
     counters = new();
+    fill_buffer = new();
+    fill_port_up = 0;
     for (int i = 0; i < LANES; i++) begin
       retire_drop_edge[i] = -1;
       fill_drop_edge[i] = -1;
+      fill_drop_count_edge[i] = -1;
     end
     rst_n = 1'b1;
     trst_n = 1'b0;
@@ -3833,6 +3941,7 @@ module esp_tb;
 
     watchdog_edges = 40000;
     $display("test %s, clk period %.3f ns, seed %0d", test_name, period_ns, seed);
+    check_fill_example();
     case (test_name)
       "workload": test_workload();
       "bist": test_bist();
