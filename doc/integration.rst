@@ -9,36 +9,38 @@ port and register behaviour is specified in "Chasmophyte-ESP interface", and
 the design, floorplan and budgets in "Chasmophyte-ESP plan". These notes give
 what chip integration needs on top of them.
 
-Layout figures are read from the final runs, F6 for the partition and K3 for
+Layout figures are read from the final runs, F7 for the partition and K4 for
 the top, and each names its run. Budgets and clock figures without a run are
 the plan's.
 
 Outline
 -------
 
-The block is a rectangle of 651.456 x 119.070 um, and its core is its outline
-(run K3). Positions here are in um from the die's south-west corner. The west
+The block is a rectangle of 650.160 x 119.070 um, and its core is its outline
+(run K4). Positions here are in um from the die's south-west corner. The west
 region holds the top's own logic and the scanner's two register files. East of
-it the four partitions stand in one row, all in R0, each 146.88 x 114.48 um
-(run F6).
+it the four partitions stand in one row, all in R0, each 146.448 x 114.48 um
+(run F7). The partition's width follows its synthesized cell area, so the
+outline of both levels can move by a few 0.432 um steps from one layout run to
+the next (release 1.0's top was 651.456 um wide).
 
 ==================  ======================  ======================
 part                x                       y
 ==================  ======================  ======================
-west region         0 to 51.408             0 to 119.070
-``u_stage0``        51.408 to 198.288       3.648 to 118.128
-``u_stage1``        201.312 to 348.192      3.648 to 118.128
-``u_stage2``        351.216 to 498.096      3.648 to 118.128
-``u_stage3``        501.120 to 648.000      3.648 to 118.128
-south band          51.408 to 648.000       0 to 3.648
-east strip          648.000 to 651.456      0 to 119.070
+west region         0 to 51.840             0 to 119.070
+``u_stage0``        51.840 to 198.288       3.648 to 118.128
+``u_stage1``        201.312 to 347.760      3.648 to 118.128
+``u_stage2``        350.784 to 497.232      3.648 to 118.128
+``u_stage3``        500.256 to 646.704      3.648 to 118.128
+south band          51.840 to 646.704       0 to 3.648
+east strip          646.704 to 650.160      0 to 119.070
 ==================  ======================  ======================
 
 Pins
 ----
 
 Every pin sits on the die edge with at least one free track beside it. The
-table gives each group's span along its edge (run K3), and the LEF abstract
+table gives each group's span along its edge (run K4), and the LEF abstract
 gives every pin's exact place.
 
 ===================================================  =====  =====  ======  ======================
@@ -55,25 +57,24 @@ pins                                                 count  edge   layers  span 
 ``s_axis_tdata[255:0]``                              256    west   M4, M6  y = 3.856 to 17.868
 ``m_axi_ar*``                                        83     north  M5, M7  x = 0.528 to 5.136
 ``m_axi_r*``                                         590    north  M5, M7  x = 5.196 to 39.948
-``pool0_*``                                          535    south  M5      x = 61.212 to 193.932
-``pool1_*``                                          535    south  M5      x = 211.404 to 343.836
-``pool2_*``                                          535    south  M5      x = 361.020 to 493.740
-``pool3_*``                                          535    south  M5      x = 510.924 to 643.692
+``pool0_*``                                          535    south  M5      x = 61.356 to 194.172
+``pool1_*``                                          535    south  M5      x = 210.732 to 343.644
+``pool2_*``                                          535    south  M5      x = 360.300 to 493.116
+``pool3_*``                                          535    south  M5      x = 509.772 to 642.588
 ===================================================  =====  =====  ======  ======================
 
 The west pins fill the lowest 18 um of the west edge from the south end up,
 clock and reset first. The 673 fabric pins take every other M5 track (0.096 um)
 and every other M7 track (0.128 um) above the west region. A place that would
 lie under one of the top's M5 supply straps moves on by one track, because the
-pin would otherwise stop that strap short of the top rail. Seven M5 places do
-so in K3.
+pin would otherwise stop that strap short of the top rail.
 
 Each pool pin stands straight under the partition's own pin of the same bit,
 so that the lane registers in the south band need no wire along the band.
 Within a lane, words 0 to 3 of ``poolN_data`` come first from the west, then
 the request, retire and data control, then words 4 to 7. A pool pin that would
-lie under one of the top's M5 straps moves along the edge by at most 0.432 um
-(in K3, none of lane 0 and 145, 25 and 113 pins of lanes 1 to 3 moved).
+lie under one of the top's M5 straps moves along the edge by at most 0.432
+um.
 
 Layers and keep-outs
 --------------------
@@ -88,7 +89,7 @@ check holds the channels, the band, the halo and the pin sides on the placed
 and the finished top.
 
 ====================  ================================  ======================================
-rule                  value (run K3)                    use
+rule                  value (run K4)                    use
 ====================  ================================  ======================================
 partition channel     3.024 um, wires only (3 um        wires from one partition's east pins
                       rounded up to the 0.432 um        straight to the next one's west pins
@@ -114,7 +115,7 @@ Power
 The block's supply pins are its M9 straps. M9 runs north to south and M8 east
 to west, both 0.96 um wide, with two straps of each net in every 10 um: VDD
 at 5 + 10i and 7.5 + 10i um, VSS at 10 + 10i and 12.5 + 10i um, in x on M9 and
-in y on M8 (run K3, 130 VDD and 129 VSS straps on M9). M7 straps, 0.544 um
+in y on M8 (run K4, 130 VDD and 128 VSS straps on M9). M7 straps, 0.544 um
 wide on the same places, land on the partitions' M6 supply pins. Over the
 scanner's two register files, M5 and M6 straps every 2.7 um join their M4
 supply pins to the M7 straps.
@@ -139,12 +140,12 @@ as 0.4% and 2.0%. At the top, sign-off takes the supply as ideal at the bump
 points above, so its figure covers the drop from the bumps down to the cells.
 The partition is fed as ideal over its M6 supply pins. The chip's own drop above
 the bumps is not part of it. At the workload's power sign-off read
-1.78% (VDD) and 1.17% (VSS) at the top (run K3) and 0.34% and 0.35% in the
-partition (run F6); at 1.25 times that power the two levels add up to 2.65%
-and 1.90% against 3%. The top's worst VDD node lies in the strip of cells
+1.63% (VDD) and 1.12% (VSS) at the top (run K4) and 0.34% and 0.35% in the
+partition (run F7); at 1.25 times that power the two levels add up to 2.47%
+and 1.84% against 3%. The top's worst VDD node lies in the strip of cells
 west of the register file ``u_rows_a``, the farthest point from the VDD
-bumps. Sign-off's power check reads 267.2 mW for the whole block at the
-workload, at TT (K3), against the plan's estimate of about 180 mW.
+bumps. Sign-off's power check reads 263.6 mW for the whole block at the
+workload, at TT (K4), against the plan's estimate of about 180 mW.
 
 Clocks and modes
 ----------------
@@ -174,20 +175,20 @@ Clock entry
 ``tck`` just above it (y = 0.656 um, M6). The top's tree takes ``clk`` to the
 fabric, stream and scanner registers in the west region, to the lane
 registers in the south band, and to the partitions' clock pins, which sit at
-the middle of each partition's south edge (x = 124.860, 274.764, 424.668 and
-574.572 um, y = 3.648 um, from F6's pin and K3's placement). The top's own
+the middle of each partition's south edge (x = 125.052, 274.524, 423.996 and
+573.468 um, y = 3.648 um, from F7's pin and K4's placement). The top's own
 registers are balanced to arrive as late as the partitions' flops. The SRAM
 clock pins of both levels are fed one buffer level above the flops, so they
-arrive earlier, which covers the SRAMs' hold. In F6 at SS they arrive at 140
-to 154 ps against 161 to 194 ps for the flops.
+arrive earlier, which covers the SRAMs' hold. In F7 at SS they arrive at 151
+to 163 ps against 170 to 197 ps for the flops.
 
 ====================================  ==========  ============  ==================
 clock arrival                         limit       plan, at SS   measured, at SS
 ====================================  ==========  ============  ==================
 ``clk`` pin to a partition clock pin              250 ps
-partition clock pin to its flops                  200 ps        209.7 ps (F6)
-``clk`` pin to any register           595 ps      about 450 ps  435.2 ps (K3)
-skew, SRAM clock pins included        100 ps      about 80 ps   90.7 ps (K3)
+partition clock pin to its flops                  200 ps        212.3 ps (F7)
+``clk`` pin to any register           595 ps      about 450 ps  435.8 ps (K4)
+skew, SRAM clock pins included        100 ps      about 80 ps   91.4 ps (K4)
 ====================================  ==========  ============  ==================
 
 The project's clock insertion check measures these on each finished level,
@@ -195,7 +196,7 @@ and on the top flat with the partitions' sinks, at SS, FF and TT. The
 fabric's and the lanes' registers must be clocked from the same spine as the
 block, so that they see the same edge as its port registers. The budgets below
 count from the mean clock arrival at the block's registers, which the layout
-tool reads on K3's final layout as 361.5 ps at SS and 241.2 ps at FF, as the
+tool reads on K4's final layout as 352.4 ps at SS and 236.1 ps at FF, as the
 comment above the budgets in each hand-off SDC gives. A chip
 register that faces a port must therefore be clocked that much after the edge
 at the ``clk`` pin, or take the difference out of its own side of the
@@ -264,7 +265,7 @@ From the moment ``rst_n`` falls every valid and ready output of the block is 0,
 so no transfer happens at the first edge of reset. After release each
 partition clears its directory in 128 cycles. ``s_axis_tready``,
 ``poolN_req_ready`` and ``poolN_retire_ready`` stay 0 until every partition has
-finished. The simulation of the final netlists (gate-reset, F6 and K3) sees
+finished. The simulation of the final netlists (gate-reset, F7 and K4) sees
 ``s_axis_tready`` rise 135 cycles after the release. No port of the block is
 ready while the logic behind it is in reset or clearing.
 

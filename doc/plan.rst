@@ -10,8 +10,8 @@ hands every row to its pooling lane in the order in which its index arrived.
 It is built in ASAP7 at 850 MHz (1.176 ns) as one top level, ``esp_top``, with
 four copies of one hardened staging partition, ``esp_stage`` (instances
 ``u_stage0`` to ``u_stage3``), and holds 30 SRAM macros. The requirements
-estimated about 114,000 placed cells. The final layouts hold 186,648 when the
-four partitions are counted flat (runs F6 and K3), and Sizing explains the
+estimated about 114,000 placed cells. The final layouts hold 184,839 when the
+four partitions are counted flat (runs F7 and K4), and Sizing explains the
 difference. What is seen at the ports and registers is specified in
 "Chasmophyte-ESP interface", and this plan does not repeat it.
 
@@ -393,25 +393,25 @@ the run record "Closure: both levels at their outline goals" gives the
 attempts. Every change below is made by the flow's scripts, not by hand.
 Utilization of both levels is given in the README's target table.
 
-The partition is 146.88 x 114.48 um (run F6). Its height is the south band
+The partition is 146.448 x 114.48 um (run F7). Its height is the south band
 (the banks stand at y = 10.272 um), the 84 um bank row and the 20.208 um
-corridor above it. Its width is what the cells need at 54%, which F6's
-floorplan put at 146.88 um against the 142.56 um that the macro rows need at
+corridor above it. Its width is what the cells need at 54%, which F7's
+floorplan put at 146.448 um against the 142.56 um that the macro rows need at
 least. From west to east the partition holds:
 
 ==================  ==================  ==================================================
 part                x (um)              contents
 ==================  ==================  ==================================================
-west region         0 to 51.724         allocator, directory logic, order queue and fill
+west region         0 to 51.680         allocator, directory logic, order queue and fill
                                         register, over the directory row
 directory row       1.08 to 41.278      way 0 (MY) and way 1 (R0) facing each other
                                         across a 6.48 um channel, then the check bank (MY)
                                         back to back with way 1, its pins facing the
                                         logic beside bank 0
-banks 0 and 1       51.724 to 95.964    bank 0 (MY) and bank 1 (R0) facing a 10.8 um
+banks 0 and 1       51.680 to 95.920    bank 0 (MY) and bank 1 (R0) facing a 10.8 um
                                         channel with the SEC-DED slices and write taps
-banks 2 and 3       96.828 to 141.068   the same, 0.864 um east of bank 1
-east margin         141.068 to 146.88   5.812 um
+banks 2 and 3       96.800 to 141.040   the same, 0.88 um east of bank 1
+east margin         141.040 to 146.448  5.408 um
 ==================  ==================  ==================================================
 
 The ways reach y = 43.872 um and the check bank 52.272 um, and the pins of the
@@ -419,13 +419,13 @@ west edge start at y = 49.836 um, so no pin lies beside a way and the logic
 over the row is one piece. The pool pins take every fourth M5 track of the
 south edge (0.192 um), and a pin that would lie under an M5 strap moves on to
 the next track clear of it. Words 0 to 3 of the data lie on the side of the first bank pair's channel
-(x = 9.804 to 72.348 um), the clock at the middle of the edge (73.452 um), the
+(x = 9.516 to 71.964 um), the clock at the middle of the edge (73.212 um), the
 lane's control next to it, and words 4 to 7 on the side of the second pair
-(80.028 to 142.524 um). The partition's M5 straps come every 2.7 um for each
+(79.836 to 142.332 um). The partition's M5 straps come every 2.7 um for each
 net, for the static drop, and its M6 straps, which are its supply pins, every
 5.4 um.
 
-The top is 651.456 x 119.070 um (runs K2 and K3). Its west region is 51.408 um
+The top is 650.160 x 119.070 um (run K4). Its west region is 51.840 um
 wide. The 673 fabric pins need only 40 um of it (they end at x = 39.948 um), and the
 floorplan widens the region to what the flat utilization target asks for. The
 partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
@@ -441,7 +441,7 @@ partitions stand 3.024 um apart, their lower edge at y = 3.648 um.
   over a partition runs north to south.
 * The north fabric pins, on every other M5 and M7 track, step past the top's
   M5 straps (0.12 um wide, every 5.4 um for each net), so that every strap
-  reaches the top rail (seven steps in K2 and K3). The top's pool pins step past the
+  reaches the top rail. The top's pool pins step past the
   same straps, at most 0.432 um from the partition's own pin.
 * The scanner's two register files stand as a facing pair low in the west
   region, and the east file's pin edge lies between M5 tracks.
@@ -728,20 +728,20 @@ widest below the width at which the kit asks for two via cuts, and their pitch
 is the result. With M7 and its vias the top totals about 9 mV of 14 mV. The
 power grid script takes these widths and pitches from this estimate.
 
-As built (runs F6 and K3), the partition's M5 straps come every 2.7 um per pair
+As built (runs F7 and K4), the partition's M5 straps come every 2.7 um per pair
 rather than 2.16 um. The grid script derives a width for the top's mesh from
 a power density of 2.3 W/mm2 at 0.7 V (0.64 um for two straps of each net
 every 10 um) and takes no less than 0.96 um, because straps of the width it
 derived before (1.2 um, one of each net every 10 um, run K2) dropped 2.18%
-(VDD) and 5.80% (VSS) when fed only under the bumps. K3 has two M8 and M9
+(VDD) and 5.80% (VSS) when fed only under the bumps. K4 has two M8 and M9
 straps of 0.96 um and two M7 straps of 0.544 um of each net every 10 um, M5
 and M6 straps over the scanner's register files, and bumps on the 50 um
 array of each rail, VDD at (35 + 50i, 35 + 50j) um and VSS at
 (10 + 50i, 10 + 50j) um. Sign-off feeds the top at points on the M9 straps
 under each 20 um bump, and the partition over its M6 supply pins. It read
-0.34% (VDD) and 0.35% (VSS) in the partition and 1.78% and 1.17% at the top,
+0.34% (VDD) and 0.35% (VSS) in the partition and 1.63% and 1.12% at the top,
 at the workload's power. At 1.25 times that power the rails drop 0.43% and
-0.44% in the partition and 2.22% and 1.47% at the top, 2.65% and 1.90% in all
+0.44% in the partition and 2.04% and 1.40% at the top, 2.47% and 1.84% in all
 against the 3% of the requirement.
 
 Test
@@ -833,15 +833,12 @@ placement, split over all eight chains so that each stays within 5% of the
 mean. The acknowledge has an asynchronous clear, so like the TAP's four new
 flops it stays out of the chains, held at 0 by ``trst_n`` during scan test.
 
-The ECO is a script on the released top's routed database (K3). It
-synthesizes the changed RTL, copies the fan-in cones of the changed and new
-registers into the database, removes the gates that are left without loads,
-places the new cells in free sites next to the pins they join with every other
-cell locked, gives the new flops leaf clock buffers of their own, stitches them
-into the chains, and reroutes only the nets that changed. The findings of the
-change's review are in "Chasmophyte-ESP design review" (E1 to E5).
+Release 1.1 made the change by a script on the released top's routed
+database (K3), with the RTL and bench changes as patches. Those scripts and
+patches run at release 1.1's commit. The findings of the change's review are
+in "Chasmophyte-ESP design review" (E1 to E5).
 
-The changed top's testbench models the TAP, both sides of the handshake and
+The testbench models the TAP, both sides of the handshake and
 the drop counts edge by edge, and compares every COUNTERS read with the counts
 at its snapshot's edge. Reads run all through the workload, and two new runs
 hold the cases of the change: counters (reads in traffic and after a batch,

@@ -215,11 +215,10 @@ their inputs.
 Pattern files
 ~~~~~~~~~~~~~
 
-``make handoff`` writes the patterns of each level as STIL (IEEE 1450) beside
+``make patterns`` writes the patterns of each level as STIL (IEEE 1450) beside
 its chain files: ``esp_stage_stuck.stil`` and ``esp_stage_transition.stil`` in
 ``build/handoff/esp_stage``, and ``esp_top_stuck.stil`` and
-``esp_top_transition.stil`` in ``build/handoff/esp_top_eco`` for the changed
-top. Each file holds the signals and their held values, the timing of shift
+``esp_top_transition.stil`` in ``build/handoff/esp_top``. Each file holds the signals and their held values, the timing of shift
 and capture, the chains with every cell's inversion, the load and unload
 procedure, and the burst: the chain test first, then every pattern with its
 load and its expected unload. The files are generated from the final netlists
@@ -371,11 +370,10 @@ instruction, start and ``tdo`` flops are cleared asynchronously by ``trst_n``.
 The reset synchronizer stays out because its two flops are cleared
 asynchronously by the raw ``rst_n`` port, and no ASAP7 scan flop has an
 asynchronous clear. In the scan modes ``test_mode`` takes the reset past them.
-These 88 flops of the top (86 in the TAP, 2 in the synchronizer) are the only
-ones outside the chains, and the partition has none. The changed top of
-release 1.1 adds four TAP flops outside the chains (the snapshot request, its
-acknowledge synchronizer and COUNTERS' ready bit), 92 in all, and its 68 new
-``clk`` flops are in the chains, eight or nine in each.
+The counter snapshot's acknowledge stays out because ``trst_n`` clears it
+asynchronously. These 93 flops of the top (90 in the TAP, 2 in the
+synchronizer and the acknowledge) are the only ones outside the chains, and
+the partition has none.
 
 Fault models and classes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,21 +423,21 @@ a transition test coverage of at least 85%.
 Measured figures
 ----------------
 
-The figures come from the final layouts, runs F6 (partition) and K3 (top),
+The figures come from the final layouts, runs F7 (partition) and K4 (top),
 whose chains are in the order above.
 
 ==========================================  ==============  ==================================
 figure                                      value           run
 ==========================================  ==============  ==================================
-scan flops, partition and top's own         6,313, 6,221    final netlists, F6 and K3
-partition chain length                      789 to 790      ``make scan-chains-stage``, F6
-top chain length, with all four partitions  3,933 to 3,937  ``make scan-chains-top``, K3
-top's own segment                           777 to 778      ``make check-top-final``, K3
-flops outside the chains, top               88              final netlist, K3
+scan flops, partition and top's own         6,313, 6,288    final netlists, F7 and K4
+partition chain length                      789 to 790      ``make scan-chains-stage``, F7
+top chain length, with all four partitions  3,942 to 3,946  ``make scan-chains-top``, K4
+top's own segment                           786             ``make check-top-final``, K4
+flops outside the chains, top               93              final netlist, K4
 ``bist_cycles``, RTL                        3,758           testbench, bist run
-``bist_cycles``, final netlists             3,750           ``make gate-bist``, F6 and K3
-macros passing, final netlists              30 of 30        ``make gate-bist``, F6 and K3
-macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F6 and K3
+``bist_cycles``, final netlists             3,750           ``make gate-bist``, F7 and K4
+macros passing, final netlists              30 of 30        ``make gate-bist``, F7 and K4
+macros reported failing with a cell fault   30 of 30        ``make gate-bist-bad``, F7 and K4
 in every macro
 ``bist_cycles`` limit                       50,000          requirement
 ==========================================  ==============  ==================================
