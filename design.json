@@ -82,8 +82,7 @@
       "+test=backpressure",
       "+test=bist +macro_fault=all +bist_fault_mask=3fffffff",
       "+test=counters",
-      "+test=counter_resets",
-      "+test=kept_rows"
+      "+test=counter_resets"
     ],
     "timescale": "1ns/1ps"
   },

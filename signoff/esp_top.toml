@@ -7,6 +7,14 @@ synth = "build/esp_top/synth.v"
 def = "build/esp_top/final.def"
 gds = "build/esp_top/final.gds"
 
+# The kept-rows run of the top's own bench. The bench may hold twelve runs, and the top's twelve are
+# taken, so this one stands here; the partition holds it among its own runs.
+[[extra_bench]]
+top = "esp_tb"
+files = ["model/esp_ref_pkg.sv", "tb/esp_log.sv", "tb/esp_stream_source.sv", "tb/esp_fabric.sv", "tb/esp_lane.sv", "tb/esp_scoreboard.sv", "tb/esp_tb.sv"]
+plusargs = ["+test=kept_rows"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/esp_top_func.sdc"]
