@@ -18,17 +18,17 @@ PROOF_CONSTANTS.$(1) := $(5)
 PROOF_MODELS.$(1) := $(6)
 endef
 
-$(eval $(call proof_level,stage_15,esp_stage_slots,u_slots,rst_n,,))
-$(eval $(call proof_level,stage_18,esp_stage,,rst_n,scan_en test_mode,))
-$(eval $(call proof_level,stage_28,esp_stage,,rst_n,scan_en test_mode,))
-$(eval $(call proof_level,stage_101,esp_stage,,rst_n,scan_en test_mode,))
+$(eval $(call proof_level,stage_16,esp_stage_slots,u_slots,rst_n,,))
+$(eval $(call proof_level,stage_19,esp_stage,,rst_n,scan_en test_mode,))
+$(eval $(call proof_level,stage_29,esp_stage,,rst_n,scan_en test_mode,))
+$(eval $(call proof_level,stage_100,esp_stage,,rst_n,scan_en test_mode,))
 $(eval $(call proof_level,top_0,esp_stage,,rst_n,scan_en test_mode,tests/mutants/fakeram_256x128.v))
-$(eval $(call proof_level,top_101,esp_stage_read,u_read,rst_n rst_n_port,scan_en,))
+$(eval $(call proof_level,top_102,esp_stage_read,u_read,rst_n rst_n_port,scan_en,))
 $(eval $(call proof_level,read_full_bad,esp_stage_read,u_read,rst_n rst_n_port,scan_en,))
 
 # Mutants proved to change no output. The other jobs end without a pass (top_0 with a difference at
 # pool_data while the core is held in reset for BIST), and make mutant-proof-NAME repeats one of them.
-PROVED_MUTANTS := stage_15 top_101
+PROVED_MUTANTS := stage_16 top_102
 
 # Settings of mutant $(1)
 proof_libs = $(filter-out $(foreach model,$(PROOF_MODELS.$(1)),%/$(basename $(notdir $(model))).lib),$(EQUIVALENCE_LIBS))
