@@ -840,13 +840,25 @@ in "Chasmophyte-ESP design review" (E1 to E5).
 
 The testbench models the TAP, both sides of the handshake and
 the drop counts edge by edge, and compares every COUNTERS read with the counts
-at its snapshot's edge. Reads run all through the workload, and two new runs
-hold the cases of the change: counters (reads in traffic and after a batch,
-back to back, with rests in Pause-DR, at a 3.5 ns ``clk``, and with ``clk``
-stopped) and counter_resets (``rst_n`` swept over the ``tck`` phase before a
-capture, a reset with a request outstanding, and the first read after each
-reset). The gate-level reset run reads COUNTERS with the core in reset and
-after it.
+at its snapshot's edge. For dropped fill beats it models the fill router's
+two-entry buffer from the interface's rules, so each beat is counted after its
+wait. Reads run all through the workload, and two runs hold the cases of the
+change: counters (reads in traffic and after a batch, back to back, with rests
+in Pause-DR, at a 3.5 ns ``clk``, with ``clk`` stopped, and stray beats of each
+partition timed so that one waits two cycles and is counted at the snapshot's
+edge) and counter_resets (``rst_n`` swept over the ``tck`` phase before a
+capture, a reset with a request outstanding, ``rst_n`` falling 0.1 to 0.9 ns
+after a request edge from 1 and 7 to 12 ns after an answered one from 0, and
+the first read after each reset). The gate-level reset run reads COUNTERS with
+the core in reset and after it.
+
+The run kept_rows holds the lane that keeps a batch's rows until the batch is
+complete: the three rows of design review D1, a row twice in one batch, and
+random batches of up to 16 kept rows on every lane. The scoreboard keeps its
+own copy of each partition's directory and slot owners, replayed in lookup
+order, and fails a miss that an entry surely holds or a hit that no entry
+explains. Since the bench cannot see the cycle of a lookup, a lookup close to
+a retire or a poisoning accepts either outcome.
 
 Resets and mode changes
 -----------------------

@@ -442,25 +442,25 @@ in every macro
 ``bist_cycles`` limit                       50,000          requirement
 ==========================================  ==============  ==================================
 
-The pattern figures come from runs A1 to A3 ("Scan patterns after release
-1.1" in ``runs/``), on the partition F6 and on the flat changed top E2 with
-four copies of F6. Coverage counts uncollapsed faults. The top's transition
-set has not finished a run yet.
+The pattern figures come from runs C1 to C3 ("Scan patterns after release
+1.1" in ``runs/``), on the partition F7 and on the flat top K4 with four
+copies of F7, by the engine as committed. Coverage counts uncollapsed faults.
+The top's transition set has not finished a run, so it has no figure.
 
 ==========================================  ==============  ==================================
 figure                                      value           run
 ==========================================  ==============  ==================================
-stuck-at faults, partition and flat top     299,416,        A1, A2
-                                            1,417,278
-stuck-at test coverage, partition           77.31%          A1
-stuck-at test coverage, flat top            85.79%          A2 (aim at least 98%)
-stuck-at fault coverage, flat top           81.05%          A2
-faults detected by the chain test, top      218,241         A2
-stuck-at patterns, partition and top        3,823, 6,584    A1, A2
-transition test coverage, partition         47.88%          A3 (aim at least 85% at the top)
-flops switching at launch, partition        at most 3,049   A3, every pattern
-tester time of the top's stuck-at set       260 ms          A2, at 100 MHz shift
-flops switching in the workload's busiest   4,444           ``make workload-activity``, E2
+stuck-at faults, partition and flat top     297,234,        C1, C2
+                                            1,409,630
+stuck-at test coverage, partition           78.26%          C1
+stuck-at test coverage, flat top            86.28%          C2 (aim at least 98%)
+stuck-at fault coverage, flat top           81.10%          C2
+faults detected by the chain test, top      219,894         C2
+stuck-at patterns, partition and top        3,847, 6,572    C1, C2
+transition test coverage, partition         44.44%          C3 (aim at least 85% at the top)
+flops switching at launch, partition        at most 3,027   C3, every pattern
+tester time of the top's stuck-at set       260 ms          C2, at 100 MHz shift
+flops switching in the workload's busiest   4,427           ``make workload-activity``, K4
 cycle, the transition set's launch limit
 ==========================================  ==============  ==================================
 
