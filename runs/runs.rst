@@ -42,6 +42,8 @@ K3a    esp_top    final       +11.8     0          +7.2       n/a       n/a    n
 K3     esp_top    final       +24.8     0          +6.6       0         0      72,263       28,892  `closure`_
 E1     esp_top    ECO         +16.8     0          +6.5       0         0      72,303       29,141  `eco`_
 E2     esp_top    ECO         +16.0     0          +6.9       0         0      72,305       29,166  `eco`_
+F7     esp_stage  final       +1.8      0          +10.7      0         0      12,243       38,846  `mends`_
+K4     esp_top    final       +8.3      0          +7.3       0         0      72,150       29,455  `mends`_
 =====  =========  ==========  ========  =========  =========  ========  =====  ===========  ======  ===================
 
 D8 is a trial floorplan (taller partition) that was not kept. Overflow in the
@@ -66,7 +68,12 @@ area are those of its routed and repaired database. P2 counts taps among its
 instances, and later rows do not. P6 is the first partition with ``SLOTS`` =
 96, the value the design now uses.
 
-The pattern generation runs after release 1.1 (A1 to A6, B1 and B3) change no
+F7 and K4 are the partition and the top laid out from RTL after the two
+mends that followed release 1.1, the top from its own sources with Change 1
+in them. Their overflow is that of the G to K rows: 3,637 gcell edges of F7
+and 20 of K4 went over their adjusted capacity, all with free tracks.
+
+The pattern generation runs after release 1.1 (A1 to A6, B1 to B3 and C1 to C3) change no
 layout and are tabled in `patterns`_.
 
 .. _first_synthesis: first_synthesis.rst
@@ -78,3 +85,4 @@ layout and are tabled in `patterns`_.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _patterns: patterns.rst
+.. _mends: mends.rst
