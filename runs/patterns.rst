@@ -234,3 +234,74 @@ At the top the redundant faults ran over every eighth pattern only, because
 one pattern takes about 0.09 s there and 20 faults over every pattern would
 take about three hours.
 
+
+Runs on F7 and K4
+-----------------
+
+The mends after release 1.1 gave new netlists, the partition F7 and the top
+K4 ("Kept rows and COUNTERS across rst_n"), so the stuck-at sets of both
+levels and the partition's transition set were generated again, by the
+engine as committed (the SAT fallback of B1 to B3 included), at 8 threads
+with seed 1 and effort 100. The launch limit is the busiest cycle of the
+workload on K4's netlists, 4,427 flops. The engine seconds were taken with
+sign-off runs beside them, so they are slower than the engine alone.
+
+=====  =====================  ==========  =========  ======  ======  ========  ========  =======
+run    level and set          faults      collapsed  FC %    TC %    patterns  tester    engine
+=====  =====================  ==========  =========  ======  ======  ========  ========  =======
+C1     F7, stuck-at           297,234     208,924    74.44   78.26   3,847     30.5 ms   195 s
+C2     K4 flat, stuck-at      1,409,630   980,981    81.10   86.28   6,572     260 ms    738 s
+C3     F7, transition         297,234     228,780    42.50   44.44   7,511     59.6 ms   1,287 s
+=====  =====================  ==========  =========  ======  ======  ========  ========  =======
+
+The classes, uncollapsed:
+
+=====  ========  ==========  ========
+class  C1        C2          C3
+=====  ========  ==========  ========
+DT     177,690   923,333     85,292
+DC     43,579    219,894     41,045
+PD     1,568     998         5,946
+UC     30,702    60,615      70,455
+UB     14,504    59,748      18,687
+UO     14,658    60,286      2,939
+RE     14,502    84,665      12,928
+AB     31        91          59,942
+=====  ========  ==========  ========
+
+C3's UC counts 30,952 faults that launch off capture cannot launch, and 51,114
+of its aborts lie in the slot allocator. C3's patterns switch at most 3,027
+flops at launch. The flat top's transition set was not run on K4.
+
+The proofs ran as for A1 to A3, through ``make atpg``'s targets for the three
+sets:
+
+=====  ==============================  ==============================  ===================================
+run    parallel, every pattern         serial, chain test and three    injection, 50 detected and 20
+                                       patterns                        redundant
+=====  ==============================  ==============================  ===================================
+C1     3,847 patterns, 0 mismatching   35,893 strobes, 0 mismatching,  every detected fault mismatched,
+       bits, 15 s                      15 s                            no redundant one over any pattern,
+                                                                       92 s
+C2     6,572 patterns of 31,540 flops, 115,500 strobes, 0              every detected fault mismatched,
+       0 mismatching bits, 398 s       mismatching, 439 s              no redundant one over every eighth
+                                                                       pattern, 575 s
+C3     7,511 patterns, 0 mismatching   31,029 strobes, 0 mismatching,  every detected fault mismatched,
+       bits, 11 s                      6 s                             no redundant one over any pattern,
+                                                                       116 s
+=====  ==============================  ==============================  ===================================
+
+Every bad case failed as it must on the three sets, but one. The serial bad
+case of C1, the parity of chain 3's middle flop (``u_slots.poisoned_q[13]``)
+flipped in the chain file, failed the serial run, but on ``scan_out[0]``
+(pattern 551, flops 520 and 521 of chain 0) and not at the flipped flop, so
+its target fails as written::
+
+    FAIL unload of pattern 551, shift cycle 268: scan_out[0] is 1, expected 0 (flop at position 521)
+    FAIL unload of pattern 551, shift cycle 269: scan_out[0] is 0, expected 1 (flop at position 520)
+    the serial check failed, but without the expected line
+
+The flipped parity also inverts the bit loaded into that flop, and the wrong
+load reaches chain 0 at capture, while the flop's own captured bit is not
+compared in the three sampled patterns. The case needs a flop whose unload is
+compared. It stays in as a listed miss.
