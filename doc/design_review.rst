@@ -10,7 +10,7 @@ Rows R1 to R17 come from the first review and rows S1 to S3 from a second
 review of the fixed plan. Rows S4 and S5 came later, from the testbench's
 reference model and from the protocol models. Rows E1 to E5 come from the
 review of the coherent drop counters of release 1.1 ("Chasmophyte-ESP plan",
-Coherent drop counters), and their runs are those of the changed top's
+Coherent drop counters), and their runs are those of the top's
 testbench. Rows P1 to P5 come from the review of the scan pattern plan that
 followed release 1.1 ("Chasmophyte-ESP production test", Scan patterns), and
 their runs are targets of ``make atpg``. Rows D1 and D2 are faults of the

@@ -218,8 +218,9 @@ Pattern files
 ``make patterns`` writes the patterns of each level as STIL (IEEE 1450) beside
 its chain files: ``esp_stage_stuck.stil`` and ``esp_stage_transition.stil`` in
 ``build/handoff/esp_stage``, and ``esp_top_stuck.stil`` and
-``esp_top_transition.stil`` in ``build/handoff/esp_top``. Each file holds the signals and their held values, the timing of shift
-and capture, the chains with every cell's inversion, the load and unload
+``esp_top_transition.stil`` in ``build/handoff/esp_top``. Each file holds the
+signals and their held values, the timing of shift and capture, the chains
+with every cell's inversion, the load and unload
 procedure, and the burst: the chain test first, then every pattern with its
 load and its expected unload. The files are generated from the final netlists
 and are not kept in the repository.
