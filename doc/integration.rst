@@ -269,8 +269,8 @@ finished. The simulation of the final netlists (gate-reset, F7 and K4) sees
 ``s_axis_tready`` rise 135 cycles after the release. No port of the block is
 ready while the logic behind it is in reset or clearing.
 
-``trst_n`` resets the TAP alone. It aborts a running BIST and leaves the core
-running. Release it with ``tms`` at 1, so the TAP stays in Test-Logic-Reset at
+``trst_n`` resets the TAP and the COUNTERS handshake. It aborts a running BIST
+and leaves the core running. Release it with ``tms`` at 1, so the TAP stays in Test-Logic-Reset at
 the first ``tck`` edge. Tie it low in functional use if the TAP is not wired.
 
 =========================  ==============================================  ==========================

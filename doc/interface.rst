@@ -283,8 +283,9 @@ the clear of every partition has ended. Prefetches, fills and deliveries in
 flight when ``rst_n`` falls are lost. The system resets the fabric and lanes
 with the block, so they drop them too.
 
-``trst_n`` resets the TAP alone. It clears the BIST control register, which
-aborts a running BIST. The core domain is not reset by it.
+``trst_n`` resets the TAP. It clears the BIST control register, which aborts a
+running BIST, and the COUNTERS acknowledge, the core domain's side of the
+TAP's handshake. The rest of the core domain is not reset by it.
 
 Test access port
 ----------------
