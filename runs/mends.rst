@@ -91,8 +91,8 @@ Sign-off
 --------
 
 The lines below are sign-off's own, from ``make signoff SIGNOFF_RECORD=--record``
-on the build of these sources.
-It took 50 minutes on 15 cores and exited 0.
+on the build of these sources, which ``make signoff-build`` had made from RTL
+in an empty build folder. The run took 50 minutes on 15 cores and exited 0.
 
 Partition, F7::
 
