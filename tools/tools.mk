@@ -98,6 +98,12 @@ cd $(1) && $(EQUIVALENCE) --config swapped.yaml > swapped.log 2>&1; status=$$?; 
     else echo "the layout proof gave $$status on a swapped gate"; exit 1; fi
 endef
 
+# One run of an RTL testbench in the simulator, from the project's root: $(1) file list, $(2) top,
+# $(3) plusargs, $(4) log. Its status is the simulator's, 1 after $error, $fatal or a failed assertion.
+define simulate_rtl
+poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
+endef
+
 # A netlist testbench in the simulator: $(1) file list, $(2) top, $(3) log. A $error ends it with 1.
 SIM_THREADS := 2
 define simulate
