@@ -2962,6 +2962,41 @@ module esp_tb;
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
+  // The scanner fills while no prefetch leaves. Its 128 rows of four indices
+  // take beats while it holds at most 124 rows and at most four rows with
+  // absent words, whose masks wait in an eight-entry side queue. Beats with
+  // absent words in both halves fill the side queue first; whole beats fill
+  // the rows. Either way the stream must stop with beats still waiting, and
+  // once prefetches leave again every index must come out once, in order,
+  // with no absent word looked up.
+  task automatic scanner_fill(input logic [7:0] present, input int beats, input string what);
+    logic [31:0] words [8];
+    longint start;
+    int taken;
+    fabric.ar_ready_percent = 0;
+    source.gap_percent = 0;
+    taken = source.accepted;
+    for (int b = 0; b < beats; b++) begin
+      for (int i = 0; i < 8; i++)
+        words[i] = present[i] ? fresh_row($urandom_range(3)) : 32'd0;
+      send_words(words, present, 1'b0);
+    end
+    // Wait until no beat has been taken for 100 cycles
+    start = edge_number;
+    do begin
+      wait_edges(10);
+    end while (edge_number - start < 3000 && !source.idle() &&
+               (source.last_accept_edge < 0 || edge_number - source.last_accept_edge < 100));
+    taken = source.accepted - taken;
+    $display("scanner fill, %s: %0d of %0d beats taken while no prefetch could leave", what, taken,
+             beats);
+    if (source.idle())
+      esp_log::fail($sformatf("scanner fill, %s: the stream took all %0d beats while no prefetch could leave",
+                              what, beats));
+    fabric.ar_ready_percent = 100;
+    wait_idle(20000, {"scanner fill, ", what});
+  endtask
+
   // Test: back-pressure and random timing
 
   task automatic test_backpressure();
@@ -3063,6 +3098,10 @@ module esp_tb;
       send_rows(held_rows);
       wait_idle(3000, "fill beats of one partition at full rate");
     end
+
+    // The scanner full, of rows with absent words and of whole rows
+    scanner_fill(8'b0111_0111, 48, "rows with absent words");
+    scanner_fill(8'b1111_1111, 112, "whole rows");
     $display("FIGURE cycles %0d", edge_number);
   endtask
 
