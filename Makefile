@@ -289,7 +289,7 @@ ci-layout:
 # What every landing must pass: the function checks run beside the layout, then the early runs
 ci:
 	$(MAKE) -j4 signoff-function-stage signoff-function-top ci-layout atpg-capability
-	$(MAKE) atpg-capability-bad
+	$(MAKE) atpg-capability-bad bench-faults bench-faults-bad
 	$(MAKE) -j2 signoff-early-stage signoff-early-top
 
 # Insertion delay and skew at every corner: 595 ps from the top's clock port to any sink and 100 ps
@@ -406,6 +406,10 @@ include scripts/layout_checks.mk
 
 # Flops switching in the workload's busiest cycle
 include scripts/workload.mk
+
+# The top's testbench must fail on each fault in tests/faults
+include scripts/bench_faults.mk
+
 scan-shift-stage: $(SHIFT)/stage/pass
 scan-shift-top: $(SHIFT)/top/pass
 

@@ -47,7 +47,11 @@ stream input                Registers each beat and drops absent words, as set
                             configuration beat.
 lookahead scanner           A 512-index FIFO in two ``fakeregfile_128x64``, two
                             indices a word, four indices written and four read
-                            per cycle. An empty scanner is bypassed.
+                            per cycle. An empty scanner is bypassed. A row with
+                            absent words keeps its word mask in an eight-entry
+                            side queue. The stream takes a beat only while the
+                            scanner holds at most 124 rows and at most four
+                            masks, so that the beat draining and a new one fit.
 hash                        The fixed 16 x 32 GF(2) matrix of circulant 8 x 8
                             blocks, as XOR trees, four indices per cycle.
 crossbar                    One queue per partition that takes up to four
@@ -851,6 +855,18 @@ capture, a reset with a request outstanding, ``rst_n`` falling 0.1 to 0.9 ns
 after a request edge from 1 and 7 to 12 ns after an answered one from 0, and
 the first read after each reset). The gate-level reset run reads COUNTERS with
 the core in reset and after it.
+
+The run backpressure ends by filling the scanner while the fabric takes no
+read address: 48 beats with absent words in both halves, which fill the side
+queue of masks, then 112 whole beats, more than the scanner's 512 indices and
+the queues after it hold. Each time the stream must stop with beats still
+waiting, and once addresses are taken again every index must come out once and
+in order, with no absent word looked up. ``make bench-faults`` runs the bench
+in the simulator on each one-line fault of the RTL in ``tests/faults`` (the
+scanner's space check with an OR for its AND, and with either limit dropped),
+and requires the run and the failure line that each fault's header names; the
+unchanged RTL must pass that run. CI runs it, and ``make bench-faults-bad``,
+which must refuse a reworded comment and a fault named with the wrong line.
 
 The run kept_rows holds the lane that keeps a batch's rows until the batch is
 complete: the three rows of design review D1, a row twice in one batch, and
