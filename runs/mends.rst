@@ -176,3 +176,31 @@ Not run: a release run (``SIGNOFF_RELEASE=--release``) from an empty build
 folder, and ``make patterns``, whose flat-top transition set has never
 finished. The record check compares the next run with the figures this run
 wrote.
+
+The scanner full
+----------------
+
+The top's backpressure run now ends by filling the scanner, whose limits
+"Chasmophyte-ESP plan" gives under Top level, while the fabric takes no read
+address: first 48 beats whose halves both have absent words, then 112 whole
+beats. With
+the scanner's space check as designed, sign-off's bench check (Verilator)
+took 11 of the 48 and 70 of the 112 beats before the stream stopped, and the
+simulator took 10 and 69 (``make bench-faults``). With the check's AND made
+an OR, or with its mask limit dropped, the stream took all 48 beats and
+overwrote the side queue of masks, so words that were absent were fetched::
+
+    scanner fill, rows with absent words: the stream took all 48 beats while no prefetch could leave
+    prefetch ARID 08a ARADDR 00011d6ee000 ARCACHE 3 ARPROT 0 ARQOS 0 matches no waiting index of partition 1
+
+and with its row limit dropped the stream took all 112 and rows came out of
+order (``lane 3: next row is 9a237ffe ... but slot 7 holds address ...``).
+These three faults are ``tests/faults``, which CI runs.
+
+``make signoff`` on F7 and K4 rebuilt from RTL (the design files unchanged,
+run at commit 8245ce3) gave SIGNOFF PASS on both levels, 29 checks on
+esp_stage and 30 on esp_top, with the record check comparing 24 figures of
+each with ``runs/signoff.csv`` and finding them unchanged. gatesim passed 22
+and 24 items, and the top's mutants check caught 29 of 30 and 19 of 20 with
+the same survivors, 0 and 102. Every own check passed, with its bad cases
+failing as they must, in 40 minutes.
